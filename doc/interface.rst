@@ -1,0 +1,300 @@
+IBFB interface
+==============
+
+The block has a slice input and a kick output on ``clk``, a register port on
+``reg_clk`` and the scan ports. This document gives what is seen at the ports
+and registers. The timing of the pipeline, the runs and the commit window are
+defined in the IBFB block specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 144 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - asynchronous
+     - core reset, active low
+   * - ``slice_data``
+     - in
+     - 12
+     - ``clk``
+     - difference-signal slice, two's complement, one per cycle
+   * - ``rev_marker``
+     - in
+     - 1
+     - ``clk``
+     - revolution marker, a one-cycle pulse once per turn
+   * - ``kick_data``
+     - out
+     - 14
+     - ``clk``
+     - kick slice, two's complement; zero outside kick windows
+   * - ``kick_valid``
+     - out
+     - 1
+     - ``clk``
+     - high for the 32 kick slices of each kicked bunch
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - register port clock, 50 MHz, asynchronous to ``clk``
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - register port reset, active low
+   * - ``reg_req``
+     - in
+     - 1
+     - ``reg_clk``
+     - request level
+   * - ``reg_we``
+     - in
+     - 1
+     - ``reg_clk``
+     - 1 for a write, 0 for a read
+   * - ``reg_addr``
+     - in
+     - 8
+     - ``reg_clk``
+     - register address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - ``reg_clk``
+     - write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - ``reg_clk``
+     - acknowledge level
+   * - ``reg_rdata``
+     - out
+     - 32
+     - ``reg_clk``
+     - read data, valid while ``reg_ack`` is high, zero while it is low
+   * - ``scan_en``
+     - in
+     - 1
+     - static in ``func``
+     - scan shift enable and clock-gate test enable
+   * - ``scan_mode``
+     - in
+     - 1
+     - static in ``func``
+     - scan test mode: reset synchronizers bypassed, SRAMs disabled
+   * - ``scan_in``
+     - in
+     - 8
+     - shift mode
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - shift mode
+     - scan chain outputs
+
+``scan_en`` and ``scan_mode`` must be 0 in functional operation.
+
+Slice and kick streams
+----------------------
+
+A slice is accepted at every ``clk`` edge. There is no valid or ready signal:
+the position of each slice in the turn follows from the marker and PHASE. The
+kick stream carries 32 slices for each kicked bunch, with ``kick_valid`` high,
+starting 10 + MODES edges after the edge that loads the bunch's slice 31 into
+the input register (14 edges at four modes). The input register is the first
+register behind ``slice_data``. Between kick windows ``kick_valid`` is low and
+``kick_data`` is zero.
+
+Register handshake
+------------------
+
+The port serves one access at a time by a four-phase handshake:
+
+1. The host sets ``reg_addr``, ``reg_we`` and ``reg_wdata`` and raises
+   ``reg_req``. It holds all four until it sees ``reg_ack`` high.
+2. The block raises ``reg_ack`` when the access is done. For a read,
+   ``reg_rdata`` holds the value while ``reg_ack`` is high. For a write it is
+   zero.
+3. The host lowers ``reg_req``.
+4. The block lowers ``reg_ack`` and clears ``reg_rdata``. The host raises
+   ``reg_req`` for the next access only after it has seen ``reg_ack`` low.
+
+An access to the shadow set (coefficients and GAIN) or to an unmapped address
+is acknowledged at most four ``reg_clk`` edges after the edge that first
+samples ``reg_req`` high. An access to CONTROL, PHASE, COMMIT, STATUS or INFO
+is forwarded to ``clk`` and acknowledged at most twelve ``reg_clk`` edges after
+that edge. A COMMIT during a run waits in addition for its commit window, at
+most one turn. ``reg_ack`` falls at most four ``reg_clk`` edges after the
+edge that first samples ``reg_req`` low.
+
+Register map
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Domain
+     - Fields
+   * - 0x00 to 0x27
+     - COEF
+     - read, write
+     - shadow, ``reg_clk``
+     - h[mode][tap] at mode x 8 + tap: real part in bits 11:0, imaginary part in bits 27:16, two's complement with 1.0 = 1024
+   * - 0x40
+     - CONTROL
+     - read, write
+     - ``clk``
+     - bit 0 ENABLE
+   * - 0x41
+     - PHASE
+     - read, write
+     - ``clk``
+     - bits 10:0, 0 to 1535
+   * - 0x42
+     - GAIN
+     - read, write
+     - shadow, ``reg_clk``
+     - bits 4:0, right shift of the kick, 0 to 31
+   * - 0x43
+     - COMMIT
+     - write
+     - ``clk``
+     - bit 0: 1 copies the shadow set into the active set
+   * - 0x48
+     - STATUS
+     - read, write 1 to clear
+     - ``clk``
+     - bit 0 RUNNING, bit 1 MARKER_ERROR, bit 2 MARKER_MISSING, bit 3 LOCKED, bits 6:4 DEPTH
+   * - 0x4F
+     - INFO
+     - read
+     - ``clk``
+     - bits 2:0 MODES
+
+All other addresses, and the coefficient addresses of modes at or above MODES,
+are unmapped. Bits that no field names read as zero and are ignored on write.
+
+Reset values are zero for every register. The shadow set (COEF and GAIN) is
+reset by ``reg_rst_n``. The active set, CONTROL, PHASE and STATUS are reset by
+``rst_n``.
+
+Register behaviour
+------------------
+
+COEF and GAIN are written to the shadow set and read back from it. The active
+set, which the MAC and the inverse transform use, cannot be read. A write takes
+effect in the datapath only through COMMIT.
+
+CONTROL.ENABLE set to 1 arms the sequencer: a run starts at the next captured
+marker. ENABLE cleared ends the run at the edge at which the write lands.
+Writing the value that ENABLE already has causes no event.
+
+PHASE gives the number of ``clk`` cycles from the captured marker to the first
+slice of bunch 0. A written value from 1536 to 2047 is stored less 1536. Every
+PHASE write ends a run in progress, even with the same value, and the new value
+takes effect at the next captured marker, which starts a new run while ENABLE
+is 1.
+
+COMMIT with bit 0 set copies the whole shadow set, coefficients and GAIN, into
+the active set and is acknowledged once the copy is made (commit window in the
+IBFB block specification). COMMIT with bit 0 clear makes no copy and is
+acknowledged at once. A COMMIT reads as zero.
+
+STATUS is read as one snapshot of one ``clk`` cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Meaning
+   * - 0
+     - RUNNING
+     - a run is in progress
+   * - 1
+     - MARKER_ERROR
+     - sticky: a marker arrived away from its expected edge and relocked the sequencer
+   * - 2
+     - MARKER_MISSING
+     - sticky: no marker arrived at an expected edge
+   * - 3
+     - LOCKED
+     - a marker has been captured since ``rst_n``
+   * - 6:4
+     - DEPTH
+     - history depth of the turn that the MAC is computing; 0 at the start of a run, one step at each turn boundary (edge 3 + MODES of bunch 31), at most 7; 0 outside a run
+
+Writing 1 to bit 1 or 2 clears that bit. Writing 0 leaves it. When a clear and
+a new event fall on the same edge, the bit stays set.
+
+INFO reads MODES.
+
+Outcomes where requests meet
+----------------------------
+
+The port serves one access at a time, so two host accesses never meet. The
+remaining cases are listed here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - COMMIT while no run is in progress, or before a run's first tap-0 operand
+     - copy at once, then acknowledge
+   * - COMMIT during a run
+     - copy at edge 3 + MODES of bunch 31, then acknowledge. Bunch 31 keeps the old coefficients and gain, bunch 0 of the next turn gets the new ones
+   * - COMMIT pending when the run ends or relocks
+     - copy at once after the end edge, then acknowledge
+   * - shadow write while a COMMIT waits
+     - cannot occur: the port serves one access at a time
+   * - CONTROL write setting ENABLE at the edge that captures a marker
+     - the marker starts a run
+   * - PHASE write at the edge that captures a marker
+     - the run in progress ends, and the marker starts a new run with the new PHASE if ENABLE is 1
+   * - ENABLE cleared, PHASE written or marker error during a run
+     - a kick window whose first slice was loaded at the end edge or earlier finishes; every later bunch of the run gives no kick
+   * - STATUS clear and a new marker event at the same edge
+     - the bit stays set
+   * - STATUS read across an event
+     - the value of one ``clk`` cycle, from before or after the event edge
+   * - ``rst_n`` asserted before a forwarded access is acknowledged
+     - no acknowledge while the core or the port's copy of its reset is in reset; the access is forwarded again after the reset while ``reg_req`` is high, and takes effect on the reset core
+   * - ``rst_n`` asserted after ``reg_ack`` rose
+     - ``reg_ack`` and ``reg_rdata`` stay until ``reg_req`` falls; the access is not repeated
+   * - shadow access while ``rst_n`` is asserted
+     - held without acknowledge until the port's copy of ``rst_n`` releases, then served
+   * - ``reg_rst_n`` asserted during any access
+     - ``reg_ack`` falls at once and the access is dropped; a forwarded write may or may not take effect in the core
+   * - access started in the first cycle after a reset ends
+     - held without acknowledge until the port is ready, then served as usual
+   * - access to an unmapped address
+     - read returns zero, write is ignored, acknowledged as a shadow access
+
+Kick and reset
+--------------
+
+``rst_n`` clears the kick register and ``kick_valid`` at once. After a core
+reset the sequencer is unlocked, ENABLE is 0 and the active set is zero, so
+the host must write CONTROL (and COMMIT the coefficients) again. A
+``reg_rst_n`` alone leaves the active set, the runs and the kick stream
+unchanged.

@@ -1,0 +1,417 @@
+IBFB block specification
+========================
+
+The ``ibfb`` block is the intra-bunch mode feedback processor of the transverse
+damper. It takes one 12-bit difference-signal slice in every 144 MHz cycle,
+measures the head-tail mode amplitudes of each bunch with a 32-point DFT,
+filters every mode over the last eight turns with a complex FIR, and rebuilds a
+14-bit kick for every slice of the bunch. One chip carries one block per
+transverse plane. The block is one flat level on IHP SG13G2 with four
+single-port SRAM banks, laid out as a 4:1 strip between the ADC capture block
+to the north and the kick DAC driver to the south.
+
+The ports and registers are specified in the IBFB interface document. This
+document defines the function, the timing of every unit, the clocks and resets,
+the floorplan and the sizes that follow from them.
+
+Beam timing
+-----------
+
+A turn is 1,536 cycles of ``clk``. It holds 32 bunch slots of 48 cycles, one
+slot per 3.0 MHz RF bucket. In each slot, slices 0 to 31 form the bunch window
+and slices 32 to 47 form the gap.
+
+The revolution marker ``rev_marker`` is a one-cycle pulse, synchronous to
+``clk``, once per turn. It is captured into the input stage at the same edge as
+the slice that arrives with it. The first slice of bunch 0 is the slice captured
+``PHASE`` cycles after the edge that captures the marker, so with ``PHASE`` = 0
+the slice captured together with the marker is slice 0 of bunch 0.
+
+We number every ``clk`` edge by the slice that the input register loads at it.
+Within a bunch, edge 0 is the edge that loads slice 31. All pipeline timing
+below counts from that edge.
+
+Sizing parameter
+----------------
+
+``MODES`` is the number of head-tail modes (3 to 5). It sets the number of
+forward and inverse multipliers, banks and partial sums. It does not change the
+throughput. The value built is given in the section on sizes below.
+
+Arithmetic
+----------
+
+Every narrowing adds half an LSB of the result, shifts right arithmetically and
+then saturates to the result width. We call this "round and saturate" below.
+Widths follow the bit-growth rule of the FIR tutorial (section "Optimization 5:
+Bitwidth Optimization"): a product is as wide as the sum of its operand widths,
+and a sum of N terms grows by ceil(log2 N) bits. Sums of more than two terms use
+the balanced adder tree of the same tutorial (section "Optimization 3: Loop
+Unrolling").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+     - Definition
+   * - slice x[n]
+     - s12
+     - input, n = 0 to 31 within the window
+   * - twiddles C[m][n], S[m][n]
+     - s11, 1.0 = 512
+     - C = floor(512 cos(2 pi m n / 32) + 0.5), S = floor(512 sin(2 pi m n / 32) + 0.5)
+   * - forward bin Xr[m], Xi[m]
+     - s28
+     - Xr = sum of x[n] C[m][n], Xi = minus the sum of x[n] S[m][n], over n = 0 to 31
+   * - stored amplitude A[m]
+     - s16 + s16
+     - each of Xr, Xi rounded and saturated after a shift of 10 bits
+   * - SRAM word
+     - 32 bits
+     - {Ai[15:0], Ar[15:0]}
+   * - coefficient h[m][k]
+     - s12 + s12, 1.0 = 1024
+     - tap k = 0 applies to the current turn, k = 1 to 7 to earlier turns
+   * - MAC sum Y[m]
+     - s32 + s32
+     - sum over the enabled taps of h[m][k] A[m] of turn t - k, as a complex product
+   * - filtered amplitude F[m]
+     - s16 + s16
+     - Yr and Yi each rounded and saturated after a shift of 10 bits
+   * - inverse sum z[n]
+     - s30 (s31 at 5 modes)
+     - sum over m of Fr[m] C[m][n] - Fi[m] S[m][n], n = 0 to 31
+   * - kick k[n]
+     - s14
+     - z[n] rounded and saturated after a shift of GAIN bits (0 to 31)
+
+The complex product of the MAC is Yr += hr Ar - hi Ai and Yi += hr Ai + hi Ar.
+Each partial product is s28, each real or imaginary term is s29, and eight
+terms fit in s32.
+
+The rounding add of the kick is 32 bits wide (34 at five modes), two bits wider
+than the inverse sum, because half an LSB at GAIN 30 or 31 does not fit in the
+sum's own width. At GAIN 0 no rounding is added. A zero sum therefore gives a
+zero kick at every gain.
+
+The forward sum can exceed the stored range. A full-scale slice train of
+-2048 in phase with mode 0 gives Xr = -2048 x 512 x 32 = -2^25, which narrows
+to -32768 exactly, while +2047 in every slice gives 33,521,664 and saturates
+to 32767. The reference model defines every value bit for bit, and the RTL
+matches it.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Contents
+   * - sequencer
+     - ``ibfb_sequencer``
+     - marker lock and check, slot and bunch counters, run state, history depth, turn index, the static schedule of the MAC and the banks, the commit window
+   * - forward transform
+     - ``ibfb_forward``
+     - input register, 2 x MODES multipliers (slice x twiddle), 2 x MODES 28-bit accumulators, narrowing to 16 bits
+   * - bank
+     - ``ibfb_bank``, one per mode
+     - one ``ibfb_sram``, its address and write registers and the read-data register at the SRAM pins
+   * - multiply-accumulate
+     - ``ibfb_mac``
+     - one complex MAC (four 16 x 12 multipliers), 32-bit complex accumulator, one partial sum per mode, narrowing of F
+   * - inverse transform
+     - ``ibfb_inverse``
+     - 2 x MODES multipliers (F x twiddle), balanced adder tree, gain shift, rounding, saturation, kick register
+   * - register port
+     - ``ibfb_regport``
+     - the host handshake on ``reg_clk``, the held request word, the core end of the handshake on ``clk``, CONTROL, PHASE, COMMIT, STATUS and INFO
+   * - coefficient sets
+     - ``ibfb_coeffs``
+     - the shadow set on ``reg_clk``, the active set on ``clk``, the copy between them
+
+Wrappers hold every cell that is not plain logic. ``ibfb_sram`` holds
+RM_IHPSG13_1P_256x32_c2_bm_bist with A_DLY tied to 1, the bit mask tied to all
+ones and the BIST port off. ``ibfb_clock_gate`` holds sg13g2_slgcp_1, whose test
+enable is ``scan_en``. ``ibfb_sync`` is a two-flop synchronizer.
+``ibfb_reset_sync`` asserts its output at once and releases it after two edges
+of its clock.
+
+Sequencer
+---------
+
+Lock and marker check
+~~~~~~~~~~~~~~~~~~~~~
+
+After ``rst_n`` the sequencer is unlocked. The first captured marker locks it.
+The sequencer then expects the next marker exactly 1,536 edges after the last
+captured or expected one.
+
+- A marker captured at the expected edge keeps the lock.
+- A marker captured at any other edge while locked sets MARKER_ERROR and relocks
+  the sequencer at that marker.
+- No marker at the expected edge sets MARKER_MISSING. The sequencer keeps its
+  own count and expects the next marker 1,536 edges later.
+
+Every captured marker, expected or not, loads the framing: the slice captured
+``PHASE`` edges later is slice 0 of bunch 0, with the ``PHASE`` value in force
+at the capture edge. A PHASE write therefore takes effect at the next marker.
+
+Markers are checked and counted whether or not a run is in progress. Each
+marker of a pair on consecutive edges is judged on its own. The second is
+always unexpected and relocks, and the first relocks too unless it was
+expected.
+
+Runs
+~~~~
+
+A run is the span in which the block writes history and drives kicks.
+
+- A run starts at a captured marker while ENABLE is 1 and no run is in
+  progress. Its first bunch is bunch 0 of that marker's framing.
+- A run ends at the edge at which ENABLE becomes 0, at the edge at which PHASE is
+  written, or at the edge that captures a marker that sets MARKER_ERROR. We
+  call that edge the end edge.
+- A marker that sets MARKER_ERROR while ENABLE is 1 starts a new run at once. So
+  does a marker captured at the end edge of a PHASE write, with the new PHASE.
+- A marker captured at the edge at which ENABLE becomes 1 starts a run.
+
+At a run's end, a bunch whose first kick slice was loaded into the kick
+register at the end edge or earlier finishes all 32 kick slices. Every other
+bunch of the ended run is dropped: it gives no kick slice. Its history writes
+may or may not be made, since no later run reads them.
+
+The run's turns are counted from its first bunch 0. The history depth of turn t
+of the run is min(t, 7). Tap k of a bunch contributes to Y only when k is at
+most the depth of the bunch's turn. Every SRAM row that a run reads was
+therefore written by that run, and no output depends on the SRAM contents from
+power-up or from an earlier run.
+
+The first bunch of every run, after a relock too, uses zero in place of the
+partial sums, so only its tap 0 enters Y. No MAC result of an earlier run
+reaches a kick.
+
+Bunch pipeline
+~~~~~~~~~~~~~~
+
+The table gives the stages of one bunch at MODES = 4, counted from edge 0, the
+edge that loads its slice 31. M stands for MODES.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - -31 to 0
+     - input register loads slices 0 to 31
+   * - -30 to 1
+     - forward products x C and x S registered
+   * - -29 to 2
+     - forward accumulators (cleared by slice 0); complete at edge 2
+   * - 3
+     - A[m] narrowed and registered at the forward transform
+   * - 4
+     - bank write registers loaded; GAIN sampled for this bunch
+   * - 4 to 3 + M
+     - MAC operands for tap 0 of modes 0 to M - 1 (A[m] and h[m][0])
+   * - 5
+     - SRAM write of A[m] at row {turn index, bunch} in every bank
+   * - 5 to 4 + M
+     - MAC products
+   * - 6 to 5 + M
+     - Y = partial sum (zero for a run's first bunch) plus tap 0
+   * - 7 to 6 + M
+     - F[m] narrowed into the inverse transform's amplitude register
+   * - 7 + M
+     - inverse products of kick slice 0 (edge 11)
+   * - 8 + M, 9 + M
+     - adder tree (edges 12, 13)
+   * - 10 + M
+     - kick register loads kick slice 0 (edge 14)
+   * - 10 + M to 41 + M
+     - kick slices 0 to 31, one per edge, ``kick_valid`` high
+
+The latency is 10 + M edges: 14 at four modes and 15 at five, within the
+limit of 16. The kick slices of successive bunches are 48 edges apart, so a
+turn in a run gives 32 x 32 = 1,024 kick slices.
+
+Outside kick windows ``kick_valid`` is low and ``kick_data`` is zero.
+
+MAC frame and bank schedule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Only tap 0 depends on the current turn. The MAC therefore computes taps 1 to 7
+of the next bunch ahead, right after the tap-0 operations of the current one,
+and keeps them as one partial sum per mode. A MAC frame runs from the tap-0
+operations of bunch b to those of bunch b + 1. After bunch 31 the frame
+precomputes bunch 0 of the next turn, with the next turn's index and depth.
+
+The precompute operands start at edge S = 4 + max(M, 4), which is edge 8 at
+three or four modes and edge 9 at five. Operation j = 7m + (k - 1), for mode
+m and tap k = 1 to 7, loads its operands at edge S + j. Its SRAM read is
+clocked at edge S + j - 2, from the address registered at edge S + j - 3. The
+read data is captured at the bank's pins at edge S + j - 1 and carried to the
+MAC operand register at edge S + j. A masked tap (k above the depth) is
+read but not accumulated. The accumulator starts each mode from zero at k = 1
+and hands its sum to that mode's partial sum after k = 7.
+
+.. list-table:: MAC and bank schedule of one frame at MODES = 4
+   :header-rows: 1
+
+   * - Edges
+     - MAC operands
+     - Bank activity (SRAM clock edge)
+   * - 4 to 7
+     - tap 0, modes 0 to 3
+     - every bank writes at edge 5
+   * - 8 to 14
+     - mode 0, taps 1 to 7
+     - bank 0 reads at edges 6 to 12
+   * - 15 to 21
+     - mode 1, taps 1 to 7
+     - bank 1 reads at edges 13 to 19
+   * - 22 to 28
+     - mode 2, taps 1 to 7
+     - bank 2 reads at edges 20 to 26
+   * - 29 to 35
+     - mode 3, taps 1 to 7
+     - bank 3 reads at edges 27 to 33
+   * - 36 to 51
+     - idle
+     - idle
+
+Each bank sees one write and seven reads a frame, at distinct edges, so no bank
+has two accesses in one cycle. The MAC runs 8 x M operations a frame, 1,024 a
+turn at four modes. At five modes the precompute ends at edge 43, ahead of the
+next tap 0 at edge 52.
+
+Bank m holds A[m] of 32 bunches over eight turns at row {turn index mod 8,
+bunch}. The turn index is a 3-bit count that advances between bunch 31 and
+bunch 0. The precompute of bunch b + 1 reads rows {index - k, b + 1}, and after
+bunch 31 rows {index + 1 - k, 0}.
+
+Commit window
+~~~~~~~~~~~~~
+
+COMMIT copies the whole shadow set into the active set in one edge. The copy is
+made at the first edge at which no bunch of a run has used part of the active
+set:
+
+- at once when no run is in progress, including after a run's end edge;
+- at once during a run whose first bunch has not yet loaded its first tap-0
+  operand, which covers every relock;
+- otherwise at the turn boundary, at edge 3 + M of bunch 31 (the edge that loads
+  its last tap-0 operand, which still reads the old set). The first precompute
+  operand of bunch 0 reads the new set.
+
+GAIN is sampled at edge 4 of each bunch, with its first tap-0 operand, and
+travels with the bunch's amplitudes to the inverse transform. Every bunch
+therefore takes its eight taps and its gain from one set. The host waits at
+most one turn (10.7 us) plus the handshake. Repeated relocks never hold a
+COMMIT back, since each starts a run whose first tap 0 is at least 35 edges
+later.
+
+Forward and inverse transforms
+------------------------------
+
+The forward transform multiplies the slice in the input register by C[m][n]
+and S[m][n] for every mode, with n the slice's number in its window, and adds
+the products into 2 x MODES accumulators, which slice 0 restarts. The twiddles
+come from a constant table indexed by (m n) mod 32. After slice 31 the bins
+are narrowed to A[m] and held for the banks and tap 0.
+
+The inverse transform holds the bunch's F[m] and its gain. For kick slice n it
+forms 2 x MODES products with C[m][n] and S[m][n], sums them in a balanced tree
+of two register stages, shifts by the gain with rounding, saturates to 14 bits
+and loads the kick register.
+
+Register port and commit
+------------------------
+
+The host side is a four-phase handshake on ``reg_clk``, specified in the IBFB
+interface document. Coefficients and GAIN live in the shadow set on
+``reg_clk``. CONTROL, PHASE, COMMIT, STATUS and INFO live on ``clk``. The port
+forwards an access to them as a held word (address, write flag, data) under a
+four-phase level handshake: the request level crosses to ``clk`` through
+``ibfb_sync``, and the acknowledge level crosses back the same way. The core
+returns read data as a held word that is stable while its acknowledge is high,
+so a STATUS read is one snapshot of one ``clk`` cycle. The port serves one
+access at a time, so the held word and the shadow set never change while the
+other domain may sample them.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional period
+     - Scan shift period
+     - Setup / hold uncertainty
+   * - ``clk``
+     - 6.944 ns (144 MHz, 48 x RF)
+     - 40 ns
+     - 0.21 / 0.05 ns
+   * - ``reg_clk``
+     - 20 ns, asynchronous to ``clk``
+     - 40 ns
+     - 0.6 / 0.05 ns
+
+The modes are ``func`` and ``shift``. In ``func``, ``scan_en`` and
+``scan_mode`` are 0.
+
+Resets
+~~~~~~
+
+Each domain has its own active-low reset. Both clocks must run while either
+reset is asserted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Seen in the other domain
+   * - ``rst_n``
+     - sequencer (unlocked, no run), CONTROL, PHASE, the sticky STATUS bits, the active set and gain (zero), MAC, transforms, kick outputs, the core end of the handshake
+     - through a second ``ibfb_reset_sync`` on ``reg_clk``, which asserts at once. The port gives no new acknowledge while it is asserted, and drops a forwarded access that it has not yet acknowledged. It forwards that access again once the core leaves reset, if ``reg_req`` is still high. An access already acknowledged keeps ``reg_ack`` high until ``reg_req`` falls, and is not forwarded again.
+   * - ``reg_rst_n``
+     - the port's state, ``reg_ack``, ``reg_rdata``; the shadow set and GAIN are cleared three ``reg_clk`` edges later
+     - only through the request level, which the reset lowers and which reaches ``clk`` through ``ibfb_sync``. No core register is reset asynchronously by it.
+
+The shadow set is cleared late on purpose. A COMMIT in flight may sample it at a
+``clk`` edge until the lowered request level has passed the synchronizer,
+which takes at most three ``clk`` edges (20.8 ns). The clear comes no earlier
+than the third ``reg_clk`` edge after the reset asserts (more than 40 ns), so
+the active set never samples a changing shadow set. An access forwarded when
+``reg_rst_n`` asserts may or may not take effect in the core, and is never
+acknowledged.
+
+The minimum length of each reset is 100 ns, which is five ``reg_clk`` cycles
+and fourteen ``clk`` cycles. It covers the two synchronizer stages of either
+clock, the three-edge delay of the shadow clear and the release of the
+handshake. After ``rst_n`` rises the core runs from the second ``clk`` edge,
+and the port accepts from the second ``reg_clk`` edge. After ``reg_rst_n``
+rises the port accepts from the fifth ``reg_clk`` edge. An access that the
+host starts earlier is held without acknowledge and then served.
+
+Scan
+~~~~
+
+Full scan has eight chains, each inside one clock domain, stitched by location
+after the first placement. ``scan_mode`` bypasses the reset synchronizers, so
+that the tester drives every reset directly, and holds the SRAM enables off.
+``scan_en`` drives the test enable of every clock gate. After scan both resets
+must be applied before functional use. In RTL the scan outputs are tied low
+and the scan inputs are unread, so that the RTL and the netlist have the same
+ports.
+
+Clock gating
+~~~~~~~~~~~~
+
+Clock gates sit on the shadow set (one a coefficient), the active set, the
+forward accumulators, the MAC and the inverse transform, which idle for at
+least a third of every slot.
