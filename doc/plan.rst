@@ -377,7 +377,7 @@ reset is asserted.
      - Seen in the other domain
    * - ``rst_n``
      - sequencer (unlocked, no run), CONTROL, PHASE, the sticky STATUS bits, the active set and gain (zero), MAC, transforms, kick outputs, the core end of the handshake
-     - through a second ``ibfb_reset_sync`` on ``reg_clk``, which asserts at once. The port gives no new acknowledge while it is asserted, and drops a forwarded access that it has not yet acknowledged. It forwards that access again once the core leaves reset, if ``reg_req`` is still high. An access already acknowledged keeps ``reg_ack`` high until ``reg_req`` falls, and is not forwarded again.
+     - through a second ``ibfb_reset_sync`` on ``reg_clk``, which asserts at once. The port gives no new acknowledge while it is asserted. A forwarded access that it has not yet acknowledged is carried out again by the core once the core leaves reset, since the request level stays high and the core's end of the handshake was reset. An access already acknowledged keeps ``reg_ack`` high until ``reg_req`` falls, and is not forwarded again.
    * - ``reg_rst_n``
      - the port's state, ``reg_ack``, ``reg_rdata``; the shadow set and GAIN are cleared three ``reg_clk`` edges later
      - only through the request level, which the reset lowers and which reaches ``clk`` through ``ibfb_sync``. No core register is reset asynchronously by it.
@@ -412,6 +412,6 @@ ports.
 Clock gating
 ~~~~~~~~~~~~
 
-Clock gates sit on the shadow set (one a coefficient), the active set, the
-forward accumulators, the MAC and the inverse transform, which idle for at
-least a third of every slot.
+Clock gates sit on the shadow set (one a coefficient), the held request
+word, the active set, the forward accumulators, the MAC and the inverse
+transform, which idle for at least a third of every slot.
