@@ -90,16 +90,17 @@ The complex product of the MAC is Yr += hr Ar - hi Ai and Yi += hr Ai + hi Ar.
 Each partial product is s28, each real or imaginary term is s29, and eight
 terms fit in s32.
 
-The rounding add of the kick is 32 bits wide (34 at five modes), two bits wider
+The rounding add of the kick is 32 bits wide (33 at five modes), two bits wider
 than the inverse sum, because half an LSB at GAIN 30 or 31 does not fit in the
 sum's own width. At GAIN 0 no rounding is added. A zero sum therefore gives a
 zero kick at every gain.
 
-The forward sum can exceed the stored range. A full-scale slice train of
+The forward bins stay within the stored range. A full-scale slice train of
 -2048 in phase with mode 0 gives Xr = -2048 x 512 x 32 = -2^25, which narrows
-to -32768 exactly, while +2047 in every slice gives 33,521,664 and saturates
-to 32767. The reference model defines every value bit for bit, and the RTL
-matches it.
+to -32768 exactly, and +2047 in every slice gives 33,538,048, which narrows to
+32752. The forward narrowing saturates like every other, but no input reaches
+its limits. The MAC and kick narrowings do saturate. The reference model
+defines every value bit for bit, and the RTL matches it.
 
 Units
 -----

@@ -89,13 +89,40 @@ module ibfb_coeffs #(
     .gated_clk   (active_clk)
   );
 
+  // Mode 0 has no sine twiddle and no imaginary amplitude, so the imaginary
+  // parts of its coefficients never reach a kick and are not held here. They
+  // stay readable in the shadow set.
+  logic [ENTRIES*24-1:0] active_used;
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : gen_active
+    if (e < 8) begin : gen_real_only
+      always_ff @(posedge active_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+          active_used[e*24 +: 12] <= '0;
+        end else begin
+          active_used[e*24 +: 12] <= shadow_coefficients[e*24 +: 12];
+        end
+      end
+
+      assign active_used[e*24+12 +: 12] = '0;
+    end else begin : gen_complex
+      always_ff @(posedge active_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+          active_used[e*24 +: 24] <= '0;
+        end else begin
+          active_used[e*24 +: 24] <= shadow_coefficients[e*24 +: 24];
+        end
+      end
+    end
+  end
+
+  assign active_coefficients = active_used;
+
   always_ff @(posedge active_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      active_coefficients <= '0;
-      active_gain         <= '0;
+      active_gain <= '0;
     end else begin
-      active_coefficients <= shadow_coefficients;
-      active_gain         <= shadow_gain;
+      active_gain <= shadow_gain;
     end
   end
 
