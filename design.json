@@ -1,0 +1,77 @@
+{
+  "top": "ibfb",
+  "files": [
+    "rtl/ibfb_pkg.sv",
+    "rtl/ibfb_sync.sv",
+    "rtl/ibfb_reset_sync.sv",
+    "rtl/ibfb_clock_gate.sv",
+    "rtl/ibfb_sram.sv",
+    "rtl/ibfb_regport.sv",
+    "rtl/ibfb_coeffs.sv",
+    "rtl/ibfb_sequencer.sv",
+    "rtl/ibfb_forward.sv",
+    "rtl/ibfb_bank.sv",
+    "rtl/ibfb_mac.sv",
+    "rtl/ibfb_inverse.sv",
+    "rtl/ibfb.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 6.944,
+      "target_ns": 6.944
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "ibfb_tb",
+    "files": [
+      "model/ibfb_model.sv",
+      "tb/ibfb_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/ibfb_model.sv",
+  "macros": [
+    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/ibfb_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_kick_latency_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

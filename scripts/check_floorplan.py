@@ -1,0 +1,366 @@
+#!/usr/bin/env python3
+
+import argparse
+import fnmatch
+import os
+import re
+import sys
+
+
+# READERS
+
+def read_settings(path):
+    with open(path) as handle:
+        text = handle.read()
+    return {name: value.strip("{}") for name, value in re.findall(r"^set (\w+) (\{[^}]*\}|\S+)", text, re.M)}
+
+
+def read_lef_pins(paths):
+    """Signal pin directions and sizes of each LEF macro."""
+    masters = {}
+    for path in paths:
+        name = pin = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    name = words[1]
+                    masters[name] = {"pins": {}, "size": (0.0, 0.0), "block": False}
+                elif name and words[0] == "SIZE":
+                    masters[name]["size"] = (float(words[1]), float(words[3]))
+                elif name and words[:2] == ["CLASS", "BLOCK"]:
+                    masters[name]["block"] = True
+                elif name and words[0] == "PIN":
+                    pin = words[1]
+                elif name and pin and words[0] == "DIRECTION":
+                    masters[name]["pins"][pin] = words[1]
+                elif name and pin and words[0] == "USE" and words[1] in ("POWER", "GROUND"):
+                    masters[name]["pins"].pop(pin, None)
+                elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                    pin = None
+    return masters
+
+
+def statements(path, section):
+    """The statements of one DEF section, each as a list of words."""
+    inside = False
+    text = []
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if not inside:
+                inside = words[0] == section
+                continue
+            if words[:2] == ["END", section]:
+                return
+            text.extend(words)
+            if words[-1] == ";":
+                yield [word.replace("\\", "") for word in text]
+                text = []
+
+
+def read_def(path):
+    design = {"components": {}, "pins": {}, "nets": {}, "rows": [], "supply_layers": set()}
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if words[:1] == ["UNITS"]:
+                design["dbu"] = float(words[3])
+            elif words[:1] == ["DIEAREA"]:
+                numbers = [float(word) for word in words if re.match(r"^-?\d+$", word)]
+                design["die"] = (numbers[0], numbers[1], numbers[2], numbers[3])
+            elif words[:1] == ["ROW"]:
+                x, y = float(words[3]), float(words[4])
+                count, step = int(words[7]), float(words[11])
+                design["rows"].append((x, y, x + count * step, words[2]))
+    dbu = design["dbu"]
+    design["die"] = tuple(value / dbu for value in design["die"])
+    design["rows"] = [(x / dbu, y / dbu, end / dbu, orient) for x, y, end, orient in design["rows"]]
+    heights = sorted({row[1] for row in design["rows"]})
+    design["row_height"] = min(b - a for a, b in zip(heights, heights[1:]))
+    for words in statements(path, "COMPONENTS"):
+        name, master = words[1], words[2]
+        place = None
+        for status in ("PLACED", "FIXED"):
+            if status in words:
+                at = words.index(status)
+                place = (float(words[at + 2]) / dbu, float(words[at + 3]) / dbu, words[at + 5], status)
+        design["components"][name] = (master, place)
+    for words in statements(path, "PINS"):
+        name = words[1]
+        layer = words[words.index("LAYER") + 1] if "LAYER" in words else None
+        place = None
+        for status in ("PLACED", "FIXED"):
+            if status in words:
+                at = words.index(status)
+                place = (float(words[at + 2]) / dbu, float(words[at + 3]) / dbu)
+        design["pins"][name] = (layer, place)
+    for words in statements(path, "NETS"):
+        name = words[1]
+        terms = []
+        index = 2
+        while index + 3 < len(words) and words[index] == "(":
+            terms.append((words[index + 1], words[index + 2]))
+            index += 4
+        design["nets"][name] = terms
+    # Wires of the grid: segments with two points. A segment with one point
+    # and a via name is a via, whose pads lie on the layers between.
+    for words in statements(path, "SPECIALNETS"):
+        starts = [at for at, word in enumerate(words) if word in ("ROUTED", "NEW", "FIXED")] + [len(words)]
+        for first, last in zip(starts, starts[1:]):
+            segment = words[first:last]
+            if segment.count("(") >= 2 and len(segment) > 1:
+                design["supply_layers"].add(segment[1])
+    return design
+
+
+# CHECKS
+
+class Checks:
+    def __init__(self):
+        self.passed = 0
+        self.failed = 0
+
+    def expect(self, name, ok, detail):
+        print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
+        if ok:
+            self.passed += 1
+        else:
+            self.failed += 1
+
+
+def core_box(design):
+    rows = design["rows"]
+    return (min(row[0] for row in rows), min(row[1] for row in rows),
+            max(row[2] for row in rows), max(row[1] for row in rows) + design["row_height"])
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Checks the placed design against the floorplan and scan targets.")
+    parser.add_argument("--flow", default="build/flow")
+    parser.add_argument("--def", dest="placed", help="placed DEF (default: FLOW/detail_place.def)")
+    parser.add_argument("--settings", default="flow/settings.tcl")
+    args = parser.parse_args()
+
+    placed_path = args.placed or os.path.join(args.flow, "detail_place.def")
+    start_path = os.path.join(args.flow, "scan_swap.def")
+    sites_path = os.path.join(args.flow, "place_sites.tsv")
+    kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
+    platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2")
+    settings = read_settings(args.settings) if os.path.exists(args.settings) else {}
+    sram = settings.get("sram_master", "")
+    lefs = [os.path.join(platform, "lef", "sg13g2_stdcell.lef"),
+            os.path.join(kit, "sg13g2_sram", "lef", sram + ".lef")]
+    missing = [path for path in [placed_path, start_path, sites_path, args.settings] + lefs
+               if not os.path.isfile(path)]
+    if missing:
+        print("FAIL inputs: missing " + ", ".join(missing))
+        print("0 passed, 1 failed")
+        return 1
+
+    masters = read_lef_pins(lefs)
+    placed = read_def(placed_path)
+    start = read_def(start_path)
+    checks = Checks()
+    area = lambda master: masters[master]["size"][0] * masters[master]["size"][1]
+
+    # OUTLINE AND UTILIZATION
+    x0, y0, x1, y1 = placed["die"]
+    aspect = (x1 - x0) / (y1 - y0)
+    target_aspect = float(settings["die_aspect"])
+    checks.expect("outline", abs(aspect / target_aspect - 1) < 0.005,
+                  f"die {x1 - x0:.2f} x {y1 - y0:.2f} um, {aspect:.3f}:1 against {target_aspect}:1")
+    left, bottom, right, top = core_box(start)
+    used = sum(area(master) for master, place in start["components"].values() if master in masters)
+    utilization = used / ((right - left) * (top - bottom))
+    target = float(settings["start_utilization"])
+    checks.expect("start utilization", abs(utilization - target) <= 0.01,
+                  f"{100 * utilization:.1f}% of the core after the scan swap, target {100 * target:.0f}%")
+
+    # MACROS
+    banks = sorted((name, place) for name, (master, place) in placed["components"].items() if master == sram)
+    bank_width, bank_height = masters[sram]["size"] if sram in masters else (0.0, 0.0)
+    checks.expect("macro count", 3 <= len(banks) <= 5, f"{len(banks)} banks of {sram}")
+    centre = (left + right) / 2
+    for name, place in banks:
+        ok = place is not None and place[2] == "N" and place[3] == "FIXED"
+        checks.expect(f"macro {name} orientation", ok, f"{place[2] if place else 'unplaced'}, {place[3] if place else ''}")
+        flush = place is not None and abs(place[1] + bank_height - top) < 0.01
+        checks.expect(f"macro {name} north edge", flush,
+                      f"top at {place[1] + bank_height:.2f} um, core top {top:.2f} um" if place else "unplaced")
+    west_count = (len(banks) + 1) // 2
+    if len(banks) > 1:
+        sides = [place[0] + bank_width / 2 < centre for name, place in banks]
+        checks.expect("bank sides", sides == [True] * west_count + [False] * (len(banks) - west_count),
+                      f"the first {west_count} banks west of the centre, the rest east")
+        gap = banks[west_count][1][0] - (banks[west_count - 1][1][0] + bank_width)
+        wanted = float(settings["bank_centre_gap"])
+        checks.expect("centre gap", abs(gap - wanted) <= 0.1 * wanted, f"{gap:.1f} um, planned {wanted:.0f} um")
+
+    # KEEP-OUTS
+    halo = float(settings["macro_halo"])
+    row_height = placed["row_height"]
+    for name, place in banks:
+        box = (place[0] - halo, place[1] - halo, place[0] + bank_width + halo, place[1] + bank_height + halo)
+        rows_inside = [row for row in placed["rows"]
+                       if row[0] < box[2] and row[2] > box[0] and box[1] < row[1] + row_height and row[1] < box[3]]
+        cells_inside = [cell for cell, (master, at) in placed["components"].items()
+                        if at and master in masters and not masters[master]["block"]
+                        and at[0] < box[2] and at[0] + masters[master]["size"][0] > box[0]
+                        and at[1] < box[3] and at[1] + masters[master]["size"][1] > box[1]]
+        checks.expect(f"keep-out {name}", not rows_inside and not cells_inside,
+                      f"{len(rows_inside)} rows and {len(cells_inside)} cells within {halo:.0f} um")
+
+    # PIN SIDES
+    def side(point):
+        x, y = point
+        distances = {"west": x - x0, "east": x1 - x, "south": y - y0, "north": y1 - y}
+        return min(distances, key=distances.get)
+
+    gap_west = banks[west_count - 1][1][0] + bank_width if len(banks) > 1 else centre
+    gap_east = banks[west_count][1][0] if len(banks) > 1 else centre
+    kick_span = float(settings["kick_pin_span"])
+    wrong = []
+    for name, (layer, point) in placed["pins"].items():
+        if name in ("VDD", "VSS"):
+            continue
+        if point is None:
+            wrong.append(f"{name} unplaced")
+        elif name == "clk" or name.startswith("slice_data"):
+            if side(point) != "north" or not gap_west < point[0] < gap_east:
+                wrong.append(f"{name} at {point[0]:.1f} {point[1]:.1f}")
+        elif name.startswith("kick_"):
+            if side(point) != "south" or abs(point[0] - centre) > kick_span / 2:
+                wrong.append(f"{name} at {point[0]:.1f} {point[1]:.1f}")
+        elif side(point) != "west":
+            wrong.append(f"{name} at {point[0]:.1f} {point[1]:.1f}")
+    checks.expect("pin sides", not wrong, "; ".join(wrong[:5]) or "slices and clk north in the centre gap, "
+                  "kicks south under the centre, the rest west")
+
+    # LAYERS
+    low, high = settings["signal_layers"].split("-")
+    checks.expect("signal layers", high == "Metal5" and low in ("Metal1", "Metal2"), settings["signal_layers"])
+    pin_layers = {layer for layer, point in placed["pins"].values() if layer}
+    grid_metals = {layer for layer in placed["supply_layers"] if layer.startswith(("Metal", "TopMetal"))}
+    checks.expect("pin layers", pin_layers <= {"Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"},
+                  ", ".join(sorted(pin_layers)))
+    checks.expect("grid layers", grid_metals <= {"Metal1", "Metal5", "TopMetal1"}, ", ".join(sorted(grid_metals)))
+
+    # SCAN CHAINS
+    scan_twins = settings["scan_twins"].split()
+    scan_masters = set(scan_twins[1::2])
+    flops = {name for name, (master, place) in placed["components"].items() if master in scan_masters}
+    pins_of = {}
+    for net, terms in placed["nets"].items():
+        for component, pin in terms:
+            pins_of.setdefault(component, {})[pin] = net
+
+    def driver(net):
+        for component, pin in placed["nets"].get(net, []):
+            if component == "PIN":
+                return ("PIN", pin)
+            master = placed["components"].get(component, ("", None))[0]
+            if masters.get(master, {}).get("pins", {}).get(pin) == "OUTPUT":
+                return (component, pin)
+        return None
+
+    def repeater(component):
+        pins = set(masters.get(placed["components"][component][0], {}).get("pins", {}))
+        return pins in ({"A", "X"}, {"A", "Y"})
+
+    def clock_of(component):
+        net = pins_of.get(component, {}).get("CLK")
+        for _ in range(100):
+            source = driver(net) if net else None
+            if source is None:
+                return None
+            if source[0] == "PIN":
+                return source[1]
+            inputs = pins_of.get(source[0], {})
+            net = inputs.get("CLK") or (inputs.get("A") if repeater(source[0]) else None)
+        return None
+
+    def next_in_chain(net, port):
+        """The flop whose scan input this net reaches, or the port, through repeaters."""
+        found = []
+        queue = [net]
+        seen = set()
+        while queue:
+            current = queue.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for component, pin in placed["nets"].get(current, []):
+                if component == "PIN" and pin == port:
+                    found.append(port)
+                elif pin == "SCD":
+                    found.append(component)
+                elif component != "PIN" and pin == "A" and repeater(component):
+                    output = pins_of[component].get("X") or pins_of[component].get("Y")
+                    if output:
+                        queue.append(output)
+        return found
+
+    clocks = settings["scan_chain_clocks"].split()
+    sync_pattern = settings["sync_first_stage"]
+    chained = set()
+    chains = 0
+    for index, clock in enumerate(clocks):
+        port_in, port_out = f"scan_in[{index}]", f"scan_out[{index}]"
+        net = pins_of.get("PIN", {}).get(port_in)
+        members = []
+        problem = ""
+        while net is not None and not problem:
+            found = next_in_chain(net, port_out)
+            if found == [port_out]:
+                break
+            if len(found) != 1 or found[0] in members:
+                problem = f"after {len(members)} flops the chain splits or ends ({len(found)} loads)"
+                break
+            members.append(found[0])
+            net = pins_of[found[0]].get("Q") or pins_of[found[0]].get("Q_N")
+        if net is None and not problem:
+            problem = "the chain is open"
+        domains = {clock_of(member) for member in members}
+        if not problem and domains != {clock}:
+            problem = f"clocked by {sorted(str(domain) for domain in domains)}"
+        if not problem and members and fnmatch.fnmatchcase(members[-1], sync_pattern):
+            problem = f"ends on synchronizer stage {members[-1]}"
+        checks.expect(f"chain {index}", not problem and members, problem or f"{len(members)} flops on {clock}")
+        if not problem:
+            chains += 1
+        chained.update(members)
+    checks.expect("chain count", chains == 8 and len(clocks) == 8, f"{chains} of {len(clocks)} chains whole")
+    unchained = flops - chained
+    checks.expect("full scan", not unchained and flops,
+                  f"{len(flops)} scan flops, {len(unchained)} outside the chains {sorted(unchained)[:3]}")
+
+    # ASSIGNED SITES
+    tolerance = float(settings["site_tolerance"])
+    worst = 0.0
+    far = []
+    with open(sites_path) as handle:
+        next(handle)
+        for line in handle:
+            name, x, y, orient = line.split("\t")
+            name = name.replace("\\", "")
+            place = placed["components"].get(name, ("", None))[1]
+            if place is None:
+                far.append(f"{name} missing")
+                continue
+            distance = abs(place[0] - float(x)) + abs(place[1] - float(y))
+            worst = max(worst, distance)
+            if distance > tolerance:
+                far.append(f"{name} {distance:.1f} um")
+    checks.expect("datapath sites", not far, f"worst {worst:.2f} um, limit {tolerance:.0f} um; " + "; ".join(far[:3]))
+
+    print(f"{checks.passed} passed, {checks.failed} failed")
+    return 1 if checks.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
