@@ -1,6 +1,6 @@
 // Intra-bunch mode feedback processor of one transverse plane.
 module ibfb #(
-  parameter int MODES = 4
+  parameter int MODES = 5
 ) (
   input  logic        clk,
   input  logic        rst_n,
