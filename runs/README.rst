@@ -26,7 +26,7 @@ without the macros, in um2.
      - 
      - 
      - 
-     - 205,443
+     - 254,932
      - Trial synthesis and the mode count
    * - trial synthesis, MODES 4
      - fc52070
@@ -56,5 +56,5 @@ without the macros, in um2.
      - 
      - 
      - 
-     - 398,428
+     - 398,417
      - Trial synthesis and the mode count
