@@ -44,13 +44,25 @@
     "top": "ibfb_tb",
     "files": [
       "model/ibfb_model.sv",
+      "tb/ibfb_tb_pkg.sv",
       "tb/ibfb_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=registers",
+      "+test=core_reset",
+      "+test=port_reset",
+      "+test=both_resets",
+      "+test=markers",
+      "+test=enable_phase",
+      "+test=commit",
+      "+test=saturation",
+      "+test=status",
+      "+test=markers +seed=2",
+      "+test=enable_phase +seed=3"
     ],
     "timescale": "1ns/1ps"
   },
