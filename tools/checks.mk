@@ -1,0 +1,95 @@
+# OWN CHECKS
+# These checks read what synthesis and the layout flow left in build/ and
+# rebuild none of it, so that a missing input fails the check.
+CHECKS_DIR := build/checks
+CHECK_THREADS := 4
+FINAL_NETLIST = $(basename $(ROUTED_DEF)).v
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+ACTIVITY := $(CHECKS_DIR)/activity/workload.saif
+
+# The first 20 us of the workload are bring-up, ahead of the run.
+ACTIVITY_FROM_PS := 20000000
+
+OWN_CHECKS := eqcheck xcheck scan-sim check-sites ir-corners
+SIGNOFF_CHECKS += own-checks
+
+.PHONY: eqcheck xcheck scan-sim check-sites ir-corners activity own-checks test
+
+$(CHECKS_DIR) $(CHECKS_DIR)/netlist:
+	mkdir -p $@
+
+# NETLISTS
+# A stage's database opens only in the layout tool, which writes its netlist.
+$(CHECKS_DIR)/netlist/%.v: FORCE | $(CHECKS_DIR)/netlist
+	DATABASE=$(FLOW_DIR)/$*.odb NETLIST=$@ $(LAYOUT) -no_splash -threads $(CHECK_THREADS) \
+		-exit tools/write_netlist.tcl > $(CHECKS_DIR)/netlist/$*.log 2>&1 \
+		|| (tail -5 $(CHECKS_DIR)/netlist/$*.log; rm -f $@; exit 1)
+
+# EQUIVALENCE
+# The last netlist of the CI flow, with its scan chains stitched, against
+# the RTL.
+eqcheck: $(CHECKS_DIR)/netlist/scan_stitch.v
+	tools/eqcheck.sh $(CHECKS_DIR)/eqcheck $< $(SYNTH_DIR)/stages
+
+# FOUR-STATE CHECK
+# The routed netlist is checked once the flow has written it.
+xcheck:
+	tools/simulate.sh $(CHECKS_DIR)/xcheck/rtl rtl ibfb_xcheck_tb "XCHECK PASS" tb/ibfb_xcheck_tb.sv
+	tools/simulate.sh $(CHECKS_DIR)/xcheck/synth $(NETLIST) ibfb_xcheck_tb "XCHECK PASS" tb/ibfb_xcheck_tb.sv
+	@if [ -f $(FINAL_NETLIST) ]; then \
+		tools/simulate.sh $(CHECKS_DIR)/xcheck/final $(FINAL_NETLIST) ibfb_xcheck_tb "XCHECK PASS" tb/ibfb_xcheck_tb.sv; \
+	else \
+		echo "xcheck: $(FINAL_NETLIST) is not written yet, so only the RTL and the synthesized netlist were checked"; \
+	fi
+
+# SCAN SHIFT
+scan-sim: $(CHECKS_DIR)/netlist/scan_stitch.v
+	tools/scan_sim.sh $(CHECKS_DIR)/scan/stitched $< $(FLOW_DIR)/scan_stitch.log
+	@if [ -f $(FINAL_NETLIST) ]; then \
+		tools/scan_sim.sh $(CHECKS_DIR)/scan/final $(FINAL_NETLIST) $(FLOW_DIR)/scan_stitch.log; \
+	else \
+		echo "scan-sim: $(FINAL_NETLIST) is not written yet, so only the stitched netlist was checked"; \
+	fi
+
+# DATAPATH SITES
+# The sites are held after detailed placement, and again on the routed
+# layout once it exists, since the clock tree and the ECO legalize the
+# placement once more.
+check-sites: | $(CHECKS_DIR)
+	@status=0; \
+	for def in $(FLOW_DIR)/detail_place.def $(wildcard $(ROUTED_DEF)); do \
+		log=$(CHECKS_DIR)/check_sites_$$(basename $$def .def).log; \
+		echo "SITES=$(FLOW_DIR)/place_sites.tsv DEF=$$def openroad -exit scripts/check_sites.tcl"; \
+		SITES=$(FLOW_DIR)/place_sites.tsv DEF=$$def \
+			timeout 600 openroad -no_splash -threads $(CHECK_THREADS) -exit scripts/check_sites.tcl > $$log 2>&1 \
+			&& grep -q "^check_sites: PASS" $$log || status=1; \
+		grep "^check_sites:" $$log || tail -5 $$log; \
+	done; \
+	exit $$status
+
+# IR DROP AT BOTH CORNERS
+# The activity comes from the workload run of the testbench on the RTL.
+activity:
+	tools/simulate.sh $(CHECKS_DIR)/activity rtl ibfb_tb "BENCH PASS" $(BENCH_FILES) +test=workload \
+		--activity $(ACTIVITY) --activity-scope ibfb_tb.dut --activity-from $(ACTIVITY_FROM_PS)
+
+ir-corners: activity
+	DEF=$(ROUTED_DEF) ACTIVITY=$(ACTIVITY) REPORT_DIR=$(CHECKS_DIR)/ir \
+		timeout 1800 openroad -no_splash -threads $(CHECK_THREADS) -exit scripts/ir_corners.tcl \
+		> $(CHECKS_DIR)/ir_corners.log 2>&1; status=$$?; \
+	grep "^ir_corners:" $(CHECKS_DIR)/ir_corners.log || tail -5 $(CHECKS_DIR)/ir_corners.log; \
+	test $$status -eq 0 && grep -q "^ir_corners: PASS" $(CHECKS_DIR)/ir_corners.log
+
+# ALL OWN CHECKS
+# Every check runs to its end, and any failure fails the whole.
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks: FAIL$$failed"; exit 1; fi; \
+	echo "own-checks: PASS $(OWN_CHECKS)"
+
+# TESTBENCH
+test:
+	signoff run signoff/ibfb.toml --only lock,design,bench --out build/signoff-bench
