@@ -26,10 +26,14 @@ set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
 set_design_rules -same_polarity
 set_register_policy keep
 
+# Equal registers stay apart: each bank's address and write registers sit at
+# its own pins.
+set_keep_registers
+
 read_rtl -top ibfb $sources
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize
+synthesize -stages $out_dir/stages
 report_results
 report_cell_usage > $out_dir/cell_usage.rpt
 report_checks -path_delay max -group_path_count 20 > $out_dir/timing.rpt
