@@ -18,13 +18,7 @@ check_placement -verbose
 
 # REPORTS
 estimate_parasitics -placement
-file mkdir $report_dir
-report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 3 > $report_dir/detail_place_setup.rpt
-report_checks -path_delay min -group_path_count 5 -digits 3 > $report_dir/detail_place_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/detail_place_limits.rpt
+report_stage detail_place
 check_setup -verbose > $report_dir/detail_place_check_setup.rpt
-report_design_area
-report_worst_slack -max -digits 3
-report_tns -digits 3
 
 save_stage detail_place

@@ -70,34 +70,45 @@ make_tracks TopMetal1
 make_tracks TopMetal2
 
 # BANKS
-# One row along the north edge, unrotated so that the pins on the lower edge
-# face the logic. The banks in name order fill the west side of the centre
-# gap first (banks 0 and 1 of four) and then the east side, each side packed
-# outward from the gap.
-set centre [expr {($margin_x + $core_right) / 2.0}]
+# One row flush with the north edge, unrotated so that the pins on the lower
+# edge face the logic. The banks in name order fill the west side from the
+# west core edge (three of five) and the rest the east side, packed against
+# the east core edge. Five banks leave too little width for a gap at the
+# centre, so the gap between the two sides lies as near it as they allow.
 set bank_names [lsort -dictionary [dict keys $banks]]
 set bank_master [[dict get $banks [lindex $bank_names 0]] getMaster]
 set bank_width [expr {double([$bank_master getWidth]) / $dbu}]
 set bank_height [expr {double([$bank_master getHeight]) / $dbu}]
 set bank_y [expr {$core_top - $bank_height}]
 set west_count [expr {([llength $bank_names] + 1) / 2}]
+set east_count [expr {[llength $bank_names] - $west_count}]
 set index 0
 foreach name $bank_names {
     if {$index < $west_count} {
-        set step [expr {$west_count - 1 - $index}]
-        set x [expr {$centre - $bank_centre_gap / 2.0 - $bank_width - $step * ($bank_width + $bank_pair_gap)}]
+        set x [expr {$margin_x + $index * ($bank_width + $bank_pair_gap)}]
+        set x [expr {ceil($x / $track_pitch_x) * $track_pitch_x}]
     } else {
-        set step [expr {$index - $west_count}]
-        set x [expr {$centre + $bank_centre_gap / 2.0 + $step * ($bank_width + $bank_pair_gap)}]
+        set step [expr {$east_count - ($index - $west_count)}]
+        set x [expr {$core_right - $step * $bank_width - ($step - 1) * $bank_pair_gap}]
+        set x [expr {floor($x / $track_pitch_x) * $track_pitch_x}]
     }
-    set x [expr {round($x / $track_pitch_x) * $track_pitch_x}]
     set inst [dict get $banks $name]
     $inst setOrient R0
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($bank_y * $dbu)}]
     $inst setPlacementStatus FIRM
+    lappend bank_x $x
     puts [format "floorplan: %s at %.2f %.2f" $name $x $bank_y]
     incr index
 }
+set gap_west [expr {[lindex $bank_x [expr {$west_count - 1}]] + $bank_width}]
+set gap_east [lindex $bank_x $west_count]
+set gap_centre [expr {($gap_west + $gap_east) / 2.0}]
+set centre [expr {($margin_x + $core_right) / 2.0}]
+if {$gap_east - $gap_west < $bank_gap_least} {
+    error [format "the gap between the banks is %.1f um, less than %.1f um" [expr {$gap_east - $gap_west}] $bank_gap_least]
+}
+puts [format "floorplan: bank gap %.2f to %.2f um, %.2f um wide, its centre %.2f um from the core centre" \
+    $gap_west $gap_east [expr {$gap_east - $gap_west}] [expr {$gap_centre - $centre}]]
 
 # KEEP-OUTS
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
@@ -115,8 +126,10 @@ set west_pins {}
 foreach port [lsort -dictionary [get_ports {rev_marker rst_n reg_* scan_*}]] {
     lappend west_pins [get_name $port]
 }
+# The slices and clk enter in the middle of the bank gap, clear of the halos.
+set slice_pin_span [expr {$gap_east - $gap_west - 2.0 * $macro_halo - 2.0 * $slice_pin_inset}]
 set_io_pin_constraint -pin_names $slice_pins -region \
-    top:[expr {$centre - $slice_pin_span / 2.0}]-[expr {$centre + $slice_pin_span / 2.0}]
+    top:[expr {$gap_centre - $slice_pin_span / 2.0}]-[expr {$gap_centre + $slice_pin_span / 2.0}]
 set_io_pin_constraint -pin_names $kick_pins -region \
     bottom:[expr {$centre - $kick_pin_span / 2.0}]-[expr {$centre + $kick_pin_span / 2.0}]
 set_io_pin_constraint -pin_names $west_pins -region left:*

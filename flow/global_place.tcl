@@ -45,7 +45,7 @@ global_connect
 # its own tree when the chains are stitched, so only scan_mode is done here.
 estimate_parasitics -placement
 buffer_ports
-insert_buffer -buffer_cell $scan_buffer -net scan_mode -buffer_name scan_mode_port -net_name scan_mode_port
+insert_buffer -buffer_cell $scan_buffer -net scan_mode -buffer_name scan_mode_port -net_name scan_mode_port_net
 repair_design
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI

@@ -4,6 +4,7 @@ load_stage global_place
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set scan_flops [dict values $scan_twins]
+set buffer_master [[ord::get_db] findMaster $scan_buffer]
 
 proc centre {inst} {
     set box [$inst getBBox]
@@ -40,6 +41,15 @@ proc clock_source {net} {
     return $source
 }
 
+# A port buffer goes on the west core edge, level with its pin.
+proc place_at_edge {buffer bterm} {
+    set pin_box [$bterm getBBox]
+    set core_box [[ord::get_db_block] getCoreArea]
+    set height [[$buffer getMaster] getHeight]
+    $buffer setLocation [$core_box xMin] [expr {min(max([$pin_box yMin], [$core_box yMin]), [$core_box yMax] - $height)}]
+    $buffer setPlacementStatus PLACED
+}
+
 proc scan_net {iterm name} {
     global block
     set net [$iterm getNet]
@@ -64,6 +74,16 @@ foreach inst [$block getInsts] {
     }
     lassign [centre $inst] x y
     lappend domain($clock) [list $inst $x $y]
+}
+
+# SCAN OUTPUT GATES
+# The gates take scan_mode from behind its port buffer.
+set scan_gate_master [[ord::get_db] findMaster $scan_gate]
+set scan_mode_net [$block findNet scan_mode]
+foreach iterm [$scan_mode_net getITerms] {
+    if {[repeater_output [$iterm getInst]] ne "NULL"} {
+        set scan_mode_net [[repeater_output [$iterm getInst]] getNet]
+    }
 }
 
 # CHAINS
@@ -116,6 +136,8 @@ foreach clock [array names domain] {
             incr last -1
         }
 
+        # The scan inputs are unread in the netlist, so they got no port
+        # buffer with the others. Each gets one at the core edge by its pin.
         set index [lindex $ports $band 0]
         set scan_input [$block findBTerm "scan_in\[$index\]"]
         set net [$scan_input getNet]
@@ -123,6 +145,11 @@ foreach clock [array names domain] {
             set net [odb::dbNet_create $block "scan_in\[$index\]"]
             $scan_input connect $net
         }
+        set buffer [odb::dbInst_create $block $buffer_master scan_in_port_$index]
+        [$buffer findITerm A] connect $net
+        set net [odb::dbNet_create $block scan_in_port_${index}_net]
+        [$buffer findITerm X] connect $net
+        place_at_edge $buffer $scan_input
         set position 0
         foreach inst $order {
             [$inst findITerm SCD] connect $net
@@ -131,8 +158,17 @@ foreach clock [array names domain] {
         }
 
         # The scan output is tied low in the netlist. Its port buffer, or
-        # the port itself, moves from the tie cell to the last flop.
+        # the port itself, moves from the tie cell to the last flop through
+        # a gate that holds it low unless scan_mode is set, so that the
+        # port stays as the RTL has it in functional use. The last flop may
+        # hold an unknown value there, such as unwritten SRAM data.
+        set gate [odb::dbInst_create $block $scan_gate_master scan_out_gate_$index]
+        [$gate findITerm A] connect $net
+        [$gate findITerm B] connect $scan_mode_net
+        set net [odb::dbNet_create $block scan_out_gate_${index}_net]
+        [$gate findITerm X] connect $net
         set scan_output [$block findBTerm "scan_out\[$index\]"]
+        place_at_edge $gate $scan_output
         set tie_net [$scan_output getNet]
         set driver "NULL"
         foreach iterm [$tie_net getITerms] {
@@ -160,22 +196,18 @@ foreach clock [array names domain] {
 
 # SCAN ENABLE TREE
 set scan_enable [$block findNet scan_en]
-set buffer_master [[ord::get_db] findMaster $scan_buffer]
 set loads [buffer_tree $scan_enable scan_en_tree]
 
 # The port itself drives one buffer at the core edge beside the pin.
-set pin_box [[$block findBTerm scan_en] getBBox]
-set core_box [$block getCoreArea]
 set buffer [odb::dbInst_create $block $buffer_master scan_en_port]
-set net [odb::dbNet_create $block scan_en_port]
+set net [odb::dbNet_create $block scan_en_port_net]
 foreach iterm $loads {
     $iterm disconnect
     $iterm connect $net
 }
 [$buffer findITerm X] connect $net
 [$buffer findITerm A] connect $scan_enable
-$buffer setLocation [$core_box xMin] [expr {min(max([$pin_box yMin], [$core_box yMin]), [$core_box yMax] - [$buffer_master getHeight])}]
-$buffer setPlacementStatus PLACED
+place_at_edge $buffer [$block findBTerm scan_en]
 puts "scan_stitch: scan_en drives [llength $loads] tree buffers through its port buffer"
 global_connect
 

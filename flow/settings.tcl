@@ -12,10 +12,17 @@ set lef_files [list \
 set slow_libs [list \
     $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $kit/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib]
+set fast_libs [list \
+    $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $kit/sg13g2_sram/lib/${sram_master}_fast_1p32V_m55C.lib]
+set corner_names {slow slow_1p08V_125C fast fast_1p32V_m40C}
 set rc_settings $platform/setRC.tcl
+set rcx_rules $platform/IHP_rcx_patterns.rules
+set rc_spread {slow 1.12 fast 0.88}  ;# extraction at each corner over nominal
 set netlist build/synth/ibfb.v
 set func_sdc constraints/ibfb_func.sdc
 set shift_sdc constraints/ibfb_shift.sdc
+set flow_sdc constraints/ibfb_flow.sdc
 set flow_dir build/flow
 set report_dir build/flow/reports
 
@@ -30,12 +37,12 @@ set margin_y 22.68                 ;# whole rows from the die origin
 set track_pitch_x 0.48             ;# site width, vertical layers
 set track_pitch_y 0.42             ;# a ninth of the row, horizontal layers
 set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
-set bank_centre_gap 250.0
-set bank_pair_gap 20.0
+set bank_pair_gap 20.0             ;# between banks on one side
+set bank_gap_least 100.0           ;# gap for the slice pins, clk and their buffers
 set macro_halo 10.0
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal4
-set slice_pin_span 200.0           ;# north edge, inside the centre gap
+set slice_pin_inset 10.0           ;# slice pins from the halos in the bank gap
 set kick_pin_span 300.0            ;# south edge, under the centre
 
 # POWER GRID
@@ -56,24 +63,57 @@ set scan_twins {
 set sync_first_stage {*.stage1$*}  ;# first flop of ibfb_sync and ibfb_reset_sync
 set scan_column_width 20.0         ;# serpentine step of a chain
 set scan_buffer sg13g2_buf_4
+set scan_gate sg13g2_and2_1        ;# scan output, low outside scan_mode
 set scan_fanout 8                  ;# the library's fanout limit
 
 # PLACEMENT
 set datapath_units {u_forward u_mac u_inverse}
-set column_gap 10.0                ;# least room for logic between datapath columns
+set column_gap 12.0                ;# least room for logic between datapath columns
 set site_tolerance 5.0
 set place_density 0.65
+
+# CLOCK TREE
+set clock_fanout 8                 ;# the library's fanout limit binds the tree too
+set clock_skew_limit 0.15
+
+# Options that only the layout tool in use takes stand with the tools.
+set clock_tree_options {}
+if {[info exists ::env(LAYOUT_OPTIONS)]} {
+    source $::env(LAYOUT_OPTIONS)
+}
+
+# REPAIR
+# The SRAM inputs need up to 1.4 ns of hold at the slow corner, and sign-off
+# extracts the fast corner 12% lighter than the flow estimates it, so hold
+# is padded by 0.1 ns before the route.
+set hold_margin 0.1
+set setup_margin 0.05
+set eco_hold_margin 0.03           ;# on sign-off's own parasitics
 
 # ROUTING
 # Metal1 carries the rails and the cell pins, so routes start on Metal2.
 set signal_layers Metal2-Metal5
-set route_adjustment 0.3
+set route_adjustment 0.3           ;# placement, all layers
+set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10              ;# percent below the antenna ratio
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
 
 # STAGES
-proc load_stage {stage {sdc ""}} {
-    global slow_libs flow_dir func_sdc rc_settings
-    foreach lib $slow_libs {
-        read_liberty $lib
+# A stage after the clock tree loads both corners, as "slow fast".
+proc load_stage {stage {sdc ""} {corners slow}} {
+    global slow_libs fast_libs flow_dir func_sdc rc_settings
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
+        foreach corner $corners {
+            foreach lib [set ${corner}_libs] {
+                read_liberty -corner $corner $lib
+            }
+        }
+    } else {
+        foreach lib $slow_libs {
+            read_liberty $lib
+        }
     }
     read_db $flow_dir/$stage.odb
     read_sdc [expr {$sdc eq "" ? $func_sdc : $sdc}]
@@ -156,7 +196,7 @@ proc buffer_tree {net prefix {loads ""}} {
         lassign [tree_loads $net] loads turned
         if {[llength $turned]} {
             set inverter [odb::dbInst_create $block [$db findMaster [string map {buf inv} $scan_buffer]] ${prefix}_invert]
-            set branch [odb::dbNet_create $block ${prefix}_invert]
+            set branch [odb::dbNet_create $block ${prefix}_invert_net]
             [$inverter findITerm A] connect $net
             [$inverter findITerm Y] connect $branch
             set box [[[lindex $turned 0] getInst] getBBox]
@@ -185,7 +225,7 @@ proc buffer_tree {net prefix {loads ""}} {
             set group [lrange $ordered $first [expr {$first + $scan_fanout - 1}]]
             set name "${prefix}_${level}_[llength $next]"
             set buffer [odb::dbInst_create $block $master $name]
-            set branch [odb::dbNet_create $block $name]
+            set branch [odb::dbNet_create $block ${name}_net]
             set sum_x 0
             set sum_y 0
             foreach entry $group {
@@ -205,4 +245,51 @@ proc buffer_tree {net prefix {loads ""}} {
         incr level
     }
     return $loads
+}
+
+# Setup at the slow corner and hold at the fast one, as reports and as
+# figures in the log. With one corner loaded, both come from it.
+proc report_stage {stage} {
+    global report_dir
+    file mkdir $report_dir
+    set slow {}
+    set fast {}
+    if {[llength [sta::corners]] > 1} {
+        set slow {-corner slow}
+        set fast {-corner fast}
+    }
+    report_checks -path_delay max {*}$slow -group_path_count 20 -fields {slew cap fanout} -digits 3 \
+        > $report_dir/${stage}_setup.rpt
+    report_checks -path_delay min {*}$fast -group_path_count 20 -fields {slew cap fanout} -digits 3 \
+        > $report_dir/${stage}_hold.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${stage}_limits.rpt
+    puts [format "%s: setup WNS %.3f ns, TNS %.3f ns; hold WNS %.3f ns, TNS %.3f ns" $stage \
+        [sta::worst_slack -max {*}$slow] [sta::total_negative_slack -max {*}$slow] \
+        [sta::worst_slack -min {*}$fast] [sta::total_negative_slack -min {*}$fast]]
+    set cells 0
+    set area 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] ni {CORE_SPACER} && ![$master isBlock]} {
+            incr cells
+            set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+        }
+    }
+    puts [format "%s: %d cells of %.0f um2 besides the banks" $stage $cells $area]
+    report_design_area
+}
+
+# A net named like an instance makes the netlist and the parasitics
+# ambiguous to the readers downstream, so a stage that writes them stops.
+proc check_names {} {
+    set block [ord::get_db_block]
+    set clashes {}
+    foreach net [$block getNets] {
+        if {[$block findInst [$net getName]] ne "NULL"} {
+            lappend clashes [$net getName]
+        }
+    }
+    if {[llength $clashes]} {
+        error "[llength $clashes] nets are named like instances, such as [lrange $clashes 0 4]"
+    }
 }
