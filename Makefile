@@ -3,8 +3,11 @@ FLOW_DIR := build/flow
 NETLIST := $(SYNTH_DIR)/ibfb.v
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FUNC_SDC := constraints/ibfb_func.sdc
-CONSTRAINTS := $(FUNC_SDC) constraints/ibfb_shift.sdc constraints/ibfb_common.sdc
-FLOW_SETTINGS := flow/settings.tcl $(CONSTRAINTS)
+CONSTRAINTS := $(FUNC_SDC) constraints/ibfb_shift.sdc constraints/ibfb_common.sdc constraints/ibfb_flow.sdc
+FLOW_SETTINGS := flow/settings.tcl $(CONSTRAINTS) tools/layout_options.tcl
+SIGNOFF_CONFIG := signoff/ibfb.toml
+ECO_SIGNOFF := build/signoff-final
+export ECO_PARASITICS := $(ECO_SIGNOFF)/parasitics
 
 # STAGE INPUTS
 SYNTH_INPUTS := tools/synth.tcl $(RTL_FILES) $(CONSTRAINTS)
@@ -15,6 +18,12 @@ INPUTS_place_sites := flow/place_sites.tcl $(FLOW_SETTINGS) $(FLOW_DIR)/pdn.odb
 INPUTS_global_place := flow/global_place.tcl $(FLOW_SETTINGS) $(FLOW_DIR)/place_sites.odb
 INPUTS_scan_stitch := flow/scan_stitch.tcl $(FLOW_SETTINGS) $(FLOW_DIR)/global_place.odb
 INPUTS_detail_place := flow/detail_place.tcl $(FLOW_SETTINGS) $(FLOW_DIR)/scan_stitch.odb
+INPUTS_clock_tree := flow/clock_tree.tcl $(FLOW_SETTINGS) $(FLOW_DIR)/detail_place.odb
+INPUTS_global_route := flow/global_route.tcl $(FLOW_SETTINGS) $(FLOW_DIR)/clock_tree.odb
+INPUTS_detail_route := flow/detail_route.tcl $(FLOW_SETTINGS) $(FLOW_DIR)/global_route.odb
+INPUTS_final := flow/final.tcl $(FLOW_SETTINGS) $(FLOW_DIR)/detail_route.odb
+INPUTS_eco := flow/eco.tcl $(FLOW_SETTINGS) $(FLOW_DIR)/final.odb \
+	$(ECO_PARASITICS)/slow_1p08V_125C.spef $(ECO_PARASITICS)/fast_1p32V_m40C.spef
 INPUTS_checks := flow/checks.tcl tools/checks_hook.tcl $(FLOW_SETTINGS) $(FLOW_DIR)/scan_stitch.odb
 
 include tools/tools.mk
@@ -27,9 +36,14 @@ $(FLOW_DIR)/place_sites.inputs: $(FLOW_DIR)/pdn.odb
 $(FLOW_DIR)/global_place.inputs: $(FLOW_DIR)/place_sites.odb
 $(FLOW_DIR)/scan_stitch.inputs: $(FLOW_DIR)/global_place.odb
 $(FLOW_DIR)/detail_place.inputs: $(FLOW_DIR)/scan_stitch.odb
+$(FLOW_DIR)/clock_tree.inputs: $(FLOW_DIR)/detail_place.odb
+$(FLOW_DIR)/global_route.inputs: $(FLOW_DIR)/clock_tree.odb
+$(FLOW_DIR)/detail_route.inputs: $(FLOW_DIR)/global_route.odb
+$(FLOW_DIR)/final.inputs: $(FLOW_DIR)/detail_route.odb
+$(FLOW_DIR)/eco.inputs: $(FLOW_DIR)/final.odb $(ECO_SIGNOFF)/report.json
 $(FLOW_DIR)/checks.inputs: $(FLOW_DIR)/scan_stitch.odb
 
-.PHONY: synth floorplan place ci-flow check-floorplan
+.PHONY: synth floorplan place ci-flow check-floorplan clock-tree route gds eco picture handoff signoff
 
 synth: $(NETLIST)
 
@@ -42,3 +56,107 @@ ci-flow:
 
 check-floorplan: $(FLOW_DIR)/detail_place.odb
 	python3 scripts/check_floorplan.py --flow $(FLOW_DIR)
+
+clock-tree: $(FLOW_DIR)/clock_tree.odb
+
+route: $(FLOW_DIR)/final.odb
+
+gds: $(FLOW_DIR)/ibfb.gds
+
+eco: $(FLOW_DIR)/eco.odb
+
+# A stage writes its DEF with its database.
+$(FLOW_DIR)/final.def: $(FLOW_DIR)/final.odb
+$(FLOW_DIR)/eco.def: $(FLOW_DIR)/eco.odb
+
+# ECO TIMING
+# The ECO repairs what sign-off's timing finds on the routed layout, from
+# sign-off's own parasitics. A failing verdict is expected there, a
+# configuration or tool error is not.
+$(ECO_SIGNOFF)/report.json: $(FLOW_DIR)/final.odb
+	signoff run $(SIGNOFF_CONFIG) --only slack,electrical -D layout=final --out $(ECO_SIGNOFF) \
+		> $(ECO_SIGNOFF).log 2>&1; test $$? -le 1 || (tail -20 $(ECO_SIGNOFF).log; exit 1)
+	@tail -4 $(ECO_SIGNOFF).log
+
+# GDS
+# The cells and the SRAM are merged from the kit in place.
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM := RM_IHPSG13_1P_256x32_c2_bm_bist
+ROUTED_DEF := $(FLOW_DIR)/eco.def
+GDS_INPUTS := flow/gds.py $(ROUTED_DEF)
+
+$(FLOW_DIR)/gds.inputs: FORCE | $(FLOW_DIR)
+	@sha256sum $(GDS_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FLOW_DIR)/gds.inputs: $(ROUTED_DEF)
+
+$(FLOW_DIR)/ibfb.gds: $(FLOW_DIR)/gds.inputs
+	klayout -zz -r flow/gds.py -rd routed=$(ROUTED_DEF) -rd out=$@ \
+		-rd lefs="$(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(KIT)/sg13g2_sram/lef/$(SRAM).lef" \
+		-rd layers=$(PLATFORM)/sg13g2.map \
+		-rd gds="$(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/$(SRAM).gds" \
+		> $(FLOW_DIR)/gds.log 2>&1 || (tail -20 $(FLOW_DIR)/gds.log; exit 1)
+
+# PICTURE
+doc/layout.png: $(ROUTED_DEF) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE=$@ openroad -no_splash -threads 8 -exit flow/picture.tcl \
+		> $(FLOW_DIR)/picture.log 2>&1 || (tail -20 $(FLOW_DIR)/picture.log; exit 1)
+
+picture: doc/layout.png
+
+# HAND-OFF VIEWS
+# Each corner's Liberty is written in a session of its own, from
+# constraints without the driving cells of the slow library.
+HANDOFF_DIR := build/handoff
+VIEWS := $(addprefix $(HANDOFF_DIR)/ibfb,.gds .lef _slow.lib _fast.lib .v _slow.spef _fast.spef .sdc _pins.txt)
+
+handoff: $(VIEWS)
+
+$(HANDOFF_DIR):
+	mkdir -p $@
+
+$(HANDOFF_DIR)/ibfb.gds: $(FLOW_DIR)/ibfb.gds | $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/ibfb.v: $(FLOW_DIR)/eco.odb | $(HANDOFF_DIR)
+	cp $(FLOW_DIR)/eco.v $@
+
+$(HANDOFF_DIR)/ibfb.sdc: $(CONSTRAINTS) scripts/view_sdc.py | $(HANDOFF_DIR)
+	python3 scripts/view_sdc.py $(FUNC_SDC) $@
+
+$(HANDOFF_DIR)/ibfb_views.sdc: $(CONSTRAINTS) scripts/view_sdc.py | $(HANDOFF_DIR)
+	python3 scripts/view_sdc.py --no-driving-cells $(FUNC_SDC) $@
+
+$(HANDOFF_DIR)/ibfb_pins.txt: $(ROUTED_DEF) scripts/pin_order.py | $(HANDOFF_DIR)
+	python3 scripts/pin_order.py $< $@
+
+$(HANDOFF_DIR)/ibfb_%.spef: $(ROUTED_DEF) flow/views_spef.tcl flow/settings.tcl | $(HANDOFF_DIR)
+	CORNER=$* VIEWS_DEF=$< VIEWS_SPEF=$@ openroad -no_splash -threads 8 -exit flow/views_spef.tcl \
+		> $(HANDOFF_DIR)/spef_$*.log 2>&1 || (tail -20 $(HANDOFF_DIR)/spef_$*.log; exit 1)
+
+$(HANDOFF_DIR)/ibfb_%.lib: $(HANDOFF_DIR)/ibfb_%.spef $(HANDOFF_DIR)/ibfb_views.sdc flow/views.tcl $(FLOW_DIR)/eco.odb
+	CORNER=$* VIEWS_STAGE=eco VIEWS_SDC=$(HANDOFF_DIR)/ibfb_views.sdc VIEWS_SPEF=$< VIEWS_LIB=$@ \
+		VIEWS_LEF=$(HANDOFF_DIR)/ibfb.lef $(LAYOUT) $(LAYOUT_FLAGS) -exit flow/views.tcl \
+		> $(HANDOFF_DIR)/views_$*.log 2>&1 || (tail -20 $(HANDOFF_DIR)/views_$*.log; exit 1)
+
+$(HANDOFF_DIR)/ibfb.lef: $(HANDOFF_DIR)/ibfb_slow.lib
+
+# SIGN-OFF
+# Every stage is rebuilt as its inputs require, then the sign-off command
+# and the project's own checks run, each to its end. Further checks join
+# SIGNOFF_CHECKS as make targets.
+SIGNOFF_OUT := build/signoff/full
+SIGNOFF_CHECKS += check-floorplan
+
+signoff: $(FLOW_DIR)/ibfb.gds | build/signoff
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1; echo $$? > $(SIGNOFF_OUT).status
+	@tail -3 $(SIGNOFF_OUT).log
+	@status=0; for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	test $$status -eq 0 && test "$$(cat $(SIGNOFF_OUT).status)" -eq 0
+
+build/signoff:
+	mkdir -p $@
+
+include tools/checks.mk

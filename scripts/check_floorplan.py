@@ -197,9 +197,14 @@ def main():
         sides = [place[0] + bank_width / 2 < centre for name, place in banks]
         checks.expect("bank sides", sides == [True] * west_count + [False] * (len(banks) - west_count),
                       f"the first {west_count} banks west of the centre, the rest east")
+        # The sides are packed against the core edges, which puts the gap
+        # as near the centre as the banks allow.
         gap = banks[west_count][1][0] - (banks[west_count - 1][1][0] + bank_width)
-        wanted = float(settings["bank_centre_gap"])
-        checks.expect("centre gap", abs(gap - wanted) <= 0.1 * wanted, f"{gap:.1f} um, planned {wanted:.0f} um")
+        least = float(settings["bank_gap_least"])
+        checks.expect("bank gap", gap >= least, f"{gap:.1f} um, at least {least:.0f} um")
+        outer = (banks[0][1][0] - left, right - (banks[-1][1][0] + bank_width))
+        checks.expect("bank row ends", max(outer) < 0.5,
+                      f"{outer[0]:.2f} um from the west core edge, {outer[1]:.2f} um from the east")
 
     # KEEP-OUTS
     halo = float(settings["macro_halo"])
@@ -238,7 +243,7 @@ def main():
                 wrong.append(f"{name} at {point[0]:.1f} {point[1]:.1f}")
         elif side(point) != "west":
             wrong.append(f"{name} at {point[0]:.1f} {point[1]:.1f}")
-    checks.expect("pin sides", not wrong, "; ".join(wrong[:5]) or "slices and clk north in the centre gap, "
+    checks.expect("pin sides", not wrong, "; ".join(wrong[:5]) or "slices and clk north in the bank gap, "
                   "kicks south under the centre, the rest west")
 
     # LAYERS
@@ -284,6 +289,22 @@ def main():
             net = inputs.get("CLK") or (inputs.get("A") if repeater(source[0]) else None)
         return None
 
+    def traces_to(net, port):
+        """Whether the net is driven from the port through repeaters."""
+        for _ in range(100):
+            source = driver(net) if net else None
+            if source is None:
+                return False
+            if source[0] == "PIN":
+                return source[1] == port
+            net = pins_of.get(source[0], {}).get("A") if repeater(source[0]) else None
+        return False
+
+    def scan_gate(component):
+        """The gate that holds a scan output low outside scan_mode."""
+        master = placed["components"][component][0]
+        return master == settings["scan_gate"] and traces_to(pins_of[component].get("B"), "scan_mode")
+
     def next_in_chain(net, port):
         """The flop whose scan input this net reaches, or the port, through repeaters."""
         found = []
@@ -299,7 +320,7 @@ def main():
                     found.append(port)
                 elif pin == "SCD":
                     found.append(component)
-                elif component != "PIN" and pin == "A" and repeater(component):
+                elif component != "PIN" and pin == "A" and (repeater(component) or scan_gate(component)):
                     output = pins_of[component].get("X") or pins_of[component].get("Y")
                     if output:
                         queue.append(output)
