@@ -159,4 +159,28 @@ signoff: $(FLOW_DIR)/ibfb.gds | build/signoff
 build/signoff:
 	mkdir -p $@
 
+# CONTINUOUS INTEGRATION
+# Each step runs to its end, and the closing line counts the steps that
+# passed and failed.
+CI_STEPS := ci-bench ci-flow eqcheck ci-early ci-floorplan
+
+.PHONY: ci ci-bench ci-early ci-floorplan
+
+ci:
+	@passed=0; failed=0; for step in $(CI_STEPS); do \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "ci: $$step passed"; \
+		else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
+	done; echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+ci-bench: | build/signoff
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci \
+		> build/signoff/ci.log 2>&1; status=$$?; tail -4 build/signoff/ci.log; exit $$status
+
+ci-early: | build/signoff
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/scan_stitch.def --out build/signoff/ci-early \
+		> build/signoff/ci-early.log 2>&1; status=$$?; tail -4 build/signoff/ci-early.log; exit $$status
+
+ci-floorplan:
+	$(MAKE) --no-print-directory STRICT=1 check-floorplan
+
 include tools/checks.mk
