@@ -323,6 +323,7 @@ module ibfb_tb;
   int host_r0 = 0;
   realtime host_r0_time = 0;
   int last_ack_cycles = 0;
+  int last_ack_edge = 0;
   int reg_edge = 0;
   realtime reg_edge_time = 0;
   bit req_at_edge = 0;
@@ -368,8 +369,14 @@ module ibfb_tb;
       fail($sformatf("reg_ack %b and reg_rdata 0x%h did not clear at once with reg_rst_n", reg_ack, reg_rdata));
   end
 
+  // Scan mode bypasses both reset synchronizers on reg_clk, which takes two
+  // edges off each release.
   function automatic bit port_ready();
-    return rst_n === 1'b1 && reg_rst_n === 1'b1 && core_port_edges >= 2 && regport_edges >= 5;
+    int core_release;
+    int port_release;
+    core_release = scan_mode === 1'b1 ? 1 : 2;
+    port_release = scan_mode === 1'b1 ? 3 : 5;
+    return rst_n === 1'b1 && reg_rst_n === 1'b1 && core_port_edges >= core_release && regport_edges >= port_release;
   endfunction
 
   always @(posedge reg_clk) begin
@@ -420,6 +427,7 @@ module ibfb_tb;
       if (host_we && rdata_now != 0)
         fail($sformatf("reg_rdata 0x%0h during a write acknowledge", rdata_now));
       last_ack_cycles = reg_edge - host_r0;
+      last_ack_edge = reg_edge;
       if (!host_forwarded && last_ack_cycles > slowest_shadow_ack)
         slowest_shadow_ack = last_ack_cycles;
       if (host_forwarded && host_addr != ADDR_COMMIT && last_ack_cycles > slowest_core_ack)
@@ -951,6 +959,27 @@ module ibfb_tb;
 
   // CORE RESET
 
+  // Reads GAIN with the request raised while rst_n is asserted, and returns
+  // the reg_clk edge of its acknowledge counted from the rise of rst_n.
+  task automatic shadow_read_across_core_reset(output int edges);
+    int data;
+    bit completed;
+    int rise_edge;
+    @(negedge reg_clk);
+    #2;
+    fork
+      begin
+        pulse_core_reset();
+        rise_edge = reg_edge;
+      end
+      begin
+        #40;
+        access(0, ADDR_GAIN, 0, data, completed, 0, 1);
+      end
+    join
+    edges = last_ack_edge - rise_edge;
+  endtask
+
   task automatic test_core_reset();
     coef_set_t first_set;
     coef_set_t second_set;
@@ -960,9 +989,15 @@ module ibfb_tb;
     int span;
     int repeated;
     int dropped;
+    int value;
+    int expected;
+    bit acknowledged;
+    int functional_edges;
+    int scan_edges;
     longint marker_edge;
     required = '{"rst_n mid-traffic", "DR-6", "access after rst_n", "rst_n across a CONTROL write",
-                 "rst_n across a COMMIT", "RC-6", "DR-4 core"};
+                 "rst_n across a COMMIT", "RC-6", "DR-4 core", "run at once after rst_n",
+                 "rst_n across a PHASE write", "scan bypass of the core reset copy", "access after scan"};
     bring_up();
     first_set = random_set(600, 12);
     slice_mode = SLICES_BEAM;
@@ -982,6 +1017,33 @@ module ibfb_tb;
     note("rst_n mid-traffic");
     note("DR-6");
     expect_reg(3, 'h0155_0AAA, "shadow write held across rst_n");
+
+    // Run restarted at once after a reset in mid-traffic. The reset falls in
+    // a kick window while the MAC precomputes the next bunch. A CONTROL write
+    // held across it lands as soon as the core runs, and a marker follows.
+    stop_markers();
+    commit();
+    write_reg(ADDR_CONTROL, 1);
+    marker_edge = edge_count + 20;
+    marker_extra[marker_edge] = 1;
+    frame_first = marker_edge;
+    wait_edge(edge0_of(1, 9) + 10 + modes + 12);
+    fork
+      access_at($realtime, 1, ADDR_CONTROL, 1, data, completed);
+      begin
+        #25;
+        pulse_core_reset();
+        marker_edge = edge_count + 8;
+        marker_extra[marker_edge] = 1;
+        frame_first = marker_edge;
+      end
+    join
+    wait_edge(edge0_of(0, 1) + 10 + modes + 34);
+    expect_true(kicked(lead_run(), 0, 0) && kicked(lead_run(), 0, 1),
+                "no kicks from the run started right after rst_n");
+    note("run at once after rst_n");
+    marker_auto = 1;
+    marker_next = frame_first + TURN;
 
     pulse_core_reset();
     access_after_reset(ADDR_CONTROL, "access after rst_n");
@@ -1017,6 +1079,45 @@ module ibfb_tb;
     expect_true(repeated > 0 && dropped > 0, "CONTROL sweep did not reach both outcomes");
     note("rst_n across a CONTROL write");
     note("DR-4 core");
+
+    // rst_n swept in quarter clk cycles over a forwarded PHASE write, from its
+    // request to past its acknowledge. A write acknowledged before the reset
+    // is undone by it, and any other is carried out on the reset core.
+    start = $realtime;
+    write_reg(ADDR_PHASE, 0);
+    span = $rtoi(($realtime - start) / (2 * clk_half)) + 2;
+    repeated = 0;
+    dropped = 0;
+    for (int i = 0; i <= 4 * span; i++) begin
+      value = 1 + (i * 13) % 1500;
+      @(negedge reg_clk);
+      #2;
+      start = $realtime;
+      acknowledged = 0;
+      fork
+        access(1, ADDR_PHASE, value, data, completed, 0, 1);
+        begin
+          wait_until(safe_time(start + i * clk_half / 2));
+          acknowledged = host_acked;
+          rst_n = 0;
+          #100;
+          rst_n = 1;
+        end
+      join
+      expected = acknowledged ? 0 : value;
+      read_reg(ADDR_PHASE, data);
+      if (data != expected)
+        fail($sformatf("PHASE reads %0d after rst_n at %0.3f ns into a write of %0d, expected %0d",
+             data, i * clk_half / 2, value, expected));
+      if (acknowledged)
+        dropped++;
+      else
+        repeated++;
+    end
+    $display("INFO: rst_n across PHASE writes: %0d carried out after the reset, %0d acknowledged before it",
+             repeated, dropped);
+    expect_true(repeated > 0 && dropped > 0, "PHASE sweep did not reach both outcomes");
+    note("rst_n across a PHASE write");
 
     // rst_n swept over every clk cycle of a COMMIT, checked through the first
     // bunch of a fresh run.
@@ -1075,6 +1176,28 @@ module ibfb_tb;
     expect_true(data == 77, "PHASE read across rst_n returned a wrong value");
     expect_reg(ADDR_PHASE, 0, "PHASE after rst_n");
     note("RC-6");
+
+    // Scan mode with scan_en low. The bypassed synchronizer releases the port
+    // two reg_clk edges sooner, at the same phase of rst_n.
+    shadow_read_across_core_reset(functional_edges);
+    scan_mode = 1;
+    shadow_read_across_core_reset(scan_edges);
+    scan_mode = 0;
+    $display("INFO: shadow read held across rst_n acknowledged at reg_clk edge %0d after the release, %0d in scan mode",
+             functional_edges, scan_edges);
+    expect_true(functional_edges - scan_edges == 2, "scan_mode did not bypass the port's copy of rst_n");
+    note("scan bypass of the core reset copy");
+
+    // Both resets before functional use again.
+    #(safe_time($realtime) - $realtime);
+    rst_n = 0;
+    reg_rst_n = 0;
+    #100;
+    rst_n = 1;
+    reg_rst_n = 1;
+    access_after_reset(ADDR_INFO, "access after scan");
+    expect_reg(ADDR_GAIN, 0, "GAIN after scan and both resets");
+    expect_reg(ADDR_CONTROL, 0, "CONTROL after scan and both resets");
   endtask
 
   // PORT RESET
