@@ -36,7 +36,9 @@ Sizing parameter
 
 ``MODES`` is the number of head-tail modes (3 to 5). It sets the number of
 forward and inverse multipliers, banks and partial sums. It does not change the
-throughput. The value built is given in the section on sizes below.
+throughput. The block is built with MODES = 5, the count that came nearest
+the planned 31,000 cells in trial synthesis, so it has five banks and a
+latency of 15 cycles. Tables below that give edges for four modes say so.
 
 Arithmetic
 ----------
@@ -416,3 +418,77 @@ Clock gating
 Clock gates sit on the shadow set (one a coefficient), the held request
 word, the active set, the forward accumulators, the MAC and the inverse
 transform, which idle for at least a third of every slot.
+
+Floorplan
+---------
+
+The block is a 4:1 strip with its long axis east-west, between the ADC
+capture block to the north and the kick DAC driver to the south. The data
+flow sets the floorplan:
+
+- The five banks (416.64 x 118.78 um each) stand in one row flush with the
+  north core edge, unrotated, so that their pins on the lower edge face the
+  logic. Banks 0 to 2 are packed from the west edge and banks 3 and 4 from
+  the east edge. Three banks take more than half the core width, so the gap
+  between the two groups cannot sit at the centre: it is 235 um wide and its
+  centre lies 218 um east of the core centre.
+- ``clk`` and ``slice_data`` enter the north edge in that gap. The forward
+  transform sits under them, the MAC and the coefficient sets below it, and
+  the inverse transform towards the south edge under the kick pins.
+- Each bank's address, write and read-data registers sit along its pin row.
+  Only the 32-bit write and read buses of each bank run east and west to the
+  MAC, one register stage each way.
+- The register port, the reset synchronizers and the control logic sit at the
+  west end, by their pins, with the shadow set beside the active set.
+- The registers of the forward accumulators, the MAC and the inverse adder
+  tree are placed by script on bit-ordered sites before global placement, and
+  stay within 5 um of them.
+- Signals use Metal1 to Metal5. The banks block Metal1 to Metal4 over 119 um of
+  the height, so the buses pass below them.
+
+Power grid
+~~~~~~~~~~
+
+The grid uses Metal5 and TopMetal1 only. Metal1 follow-pin rails join
+TopMetal1 straps that run north-south across the core at a pitch of 100 um,
+and these straps are the block's supply pins. Metal5 stripes run east-west
+over the banks to cross their Metal4 supply pins (VDD!, VDDARRAY! and VSS!).
+The static drop limit is 3% of the supply per rail at every corner: 32.4 mV at
+the slow corner, 36 mV at the typical one and 39.6 mV at the fast one.
+Sign-off judges the typical corner, and a project script repeats the analysis
+at the slow and fast corners with the workload's activity.
+
+Sizes and margins
+-----------------
+
+The figures below come from the synthesis and layout runs named in the
+README.
+
+- Area. Synthesis gives 25,519 cells and 4,139 registers. With every flop at
+  its scan-flop area the cells need 467,388 um2, and the five banks
+  247,442 um2. At 54% these need 1,323,800 um2 of core. The flow rounds the
+  core to whole rows and tracks: 2,378.40 x 559.44 um (53.7%) inside a die of
+  2,419.20 x 604.80 um, exactly 4:1.
+- Latency. The cycle table gives 10 + MODES = 15 edges from slice 31 at the
+  input register to kick slice 0 at the kick register, one below the limit
+  of 16. No pipeline stage can be added without breaking it, so every stage
+  must close at 6.944 ns.
+- SRAM read slack. The SRAM's clock to output is 5.13 to 5.30 ns at the slow
+  corner, 5.57 ns with the 5% derate. With 0.21 ns of uncertainty and about
+  0.1 ns of setup at the pin register, about 1.0 ns remains. The tree clocks
+  every bank 53 to 78 ps ahead of its read-data registers, which adds to that.
+- Hold on SRAM inputs. The SRAM asks for up to 1.38 ns of hold on its address
+  and 1.08 ns on its data at the slow corner (0.64 and 0.43 ns at the fast
+  one), against about 0.3 ns of clock to output of the register at its pins.
+  The repair after the clock tree adds hold buffers on these inputs, 355 of
+  them in the final layout, with a hold margin of 0.1 ns in the flow.
+- Scan. 4,139 flops in eight chains: six on ``clk`` and two on ``reg_clk``, of
+  517 or 518 flops each.
+
+RTL freeze
+----------
+
+The RTL is frozen at the MODES = 5 design of this document, with the die of
+2,419.20 x 604.80 um and the core of 2,378.40 x 559.44 um that 54% starting
+utilization gives. A later RTL change needs a reason from a report, a review
+or a failing test.

@@ -58,3 +58,43 @@ without the macros, in um2.
      - 
      - 398,417
      - Trial synthesis and the mode count
+   * - first layout, five modes
+     - before 72bb1a1
+     - final (routed)
+     - +0.273
+     - 0
+     - +0.041
+     - 0
+     - 0
+     - 
+     - First complete layout at five modes
+   * - column gap 12 um
+     - before 72bb1a1
+     - final (routed)
+     - +0.435 (flow)
+     - 0
+     - +0.083 (flow)
+     - 1 edge over by 1 track, free tracks
+     - 0
+     - 513,842
+     - Congestion over the forward columns
+   * - final layout and ECO
+     - 72bb1a1
+     - ECO, GDS, full sign-off
+     - +0.280
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 513,880
+     - Full sign-off of the routed layout
+   * - sign-off of the frozen RTL
+     - 03ff5c2
+     - full sign-off, SIGNOFF PASS
+     - +0.280
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 513,878
+     - Full sign-off of the routed layout

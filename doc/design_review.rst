@@ -1,0 +1,123 @@
+Design review
+=============
+
+The plan was reviewed twice before and during the RTL work, by reading alone:
+the reviewers had the requirements and the plan, worked concrete cases through
+it and recomputed its budgets. Each case below is one they could show, with
+the fix that went into the specification and the bench run or flow step that
+covers it. Bench runs are named by their ``+test`` argument. Every run named
+here passed on the RTL and, as gate-level simulation, on the synthesized and
+final netlists in the full sign-off run of commit 03ff5c2. The IR-drop script
+passed on the same layout.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A COMMIT written before the first marker, or with ENABLE low, waited for a turn boundary that never came, so the port held every later access and the host could not reach CONTROL.
+     - serious
+     - The copy is made at once when no run is in progress, and at the next turn boundary during a run.
+     - ``commit``
+   * - DR-2
+     - A commit at the turn boundary changed GAIN while bunch 31's kicks were still passing the gain shift, so they came out four times too small.
+     - serious
+     - The gain is sampled with each bunch's first tap-0 operand and travels with its amplitudes.
+     - ``commit``
+   * - DR-3
+     - History counted turns since lock, so after ENABLE was toggled or PHASE written the taps read rows from power-up or from an earlier run.
+     - serious
+     - Runs start at a marker and end on ENABLE cleared, a PHASE write or a relock; the history depth counts complete turns of the current run only.
+     - ``enable_phase``, gate-level runs from random SRAM contents
+   * - DR-4
+     - Toggle crossings turned a reset of one domain into a false COMMIT or a replayed CONTROL write, depending on the parity of earlier writes.
+     - serious
+     - One four-phase level handshake carries every core access, and a reset only lowers levels.
+     - ``port_reset``, ``core_reset``
+   * - DR-5
+     - STATUS crossed bit by bit, so a depth step from 3 to 4 could read as 7 or 0.
+     - serious
+     - STATUS is read on ``clk`` and returned as a held word.
+     - ``status``
+   * - DR-6
+     - A plain synchronizer let the port acknowledge a PHASE write 19 ns after the core had entered reset.
+     - serious
+     - The port's copy of the core reset asserts at once and blocks every new acknowledge.
+     - ``core_reset``
+   * - DR-7
+     - Precomputing the next bunch during the current slot overwrote the partial sums before tap 0 was added.
+     - serious
+     - A MAC frame runs from one bunch's tap-0 operations to the next, with one partial sum per mode and a static schedule.
+     - ``workload`` and the RTL assertions on bank and MAC conflicts
+   * - DR-8
+     - Half an LSB at GAIN 30 or 31 does not fit in the inverse sum's width, so a zero sum gave a kick of -1.
+     - minor
+     - The rounding add is two bits wider than the sum.
+     - ``saturation``
+   * - DR-9
+     - The 3% drop limit holds at every corner, but sign-off analyses the typical one only.
+     - minor
+     - A script of the project repeats the static analysis at the slow and fast corners.
+     - IR-drop script in ``make signoff``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RC-1
+     - With the gain captured together with the narrowed amplitudes, a commit at the turn boundary gave bunch 31 the new gain with the old coefficients.
+     - serious
+     - Held by the specification: the gain is sampled at edge 4 with the first tap-0 operand, and the copy is made at edge 3 + MODES.
+     - ``commit``
+   * - RC-2
+     - Spurious markers that relock every few hundred cycles kept a run in progress without turn boundaries, so a COMMIT was never made and the port stayed locked.
+     - serious
+     - A COMMIT is made at once during a run whose first bunch has not yet loaded its first tap-0 operand, which every relock starts.
+     - ``markers``
+   * - RC-3
+     - A register-port reset cleared the shadow set asynchronously while a COMMIT was copying it, leaving a mixture of old, new and zero bits in the active set.
+     - serious
+     - No core register is reset by ``reg_rst_n``. The shadow set is cleared synchronously three ``reg_clk`` edges later, after the core has seen the request fall.
+     - ``port_reset``
+   * - RC-4
+     - The first bunch of a new run added the partial sums that the MAC had left from the previous run.
+     - serious
+     - The first bunch of every run uses zero in place of the partial sums.
+     - ``enable_phase``, ``markers``
+   * - RC-5
+     - The plan did not say which bunches overlapping a run's end are kicked, and one reading let a new bunch 0 overwrite the amplitudes of a bunch still being kicked.
+     - moderate
+     - A kick window whose first slice was loaded at the end edge or earlier finishes, and every other bunch of the run gives no kick.
+     - ``markers``, ``enable_phase``
+   * - RC-6
+     - After a core reset, an access that had already been acknowledged was forwarded again, and its acknowledge was taken as the answer to the next access.
+     - serious
+     - An acknowledged access keeps ``reg_ack`` until ``reg_req`` falls and is never forwarded again.
+     - ``core_reset``
+
+Held under review
+-----------------
+
+The bit widths at every stage, the twiddle values and signs, the latency of
+14 cycles (15 at five modes), the 1,024 MAC operations and 256 accesses per bank
+in a turn, the read rows at the turn wrap, the SRAM read path, the area and
+utilization estimate, the pin count of the west edge, the port budgets, the
+scan chain lengths and the static drop at the planned strap pitch were
+recomputed and held. A doubled marker relocks once or twice, as the
+specification states, and is tested in ``markers``.
