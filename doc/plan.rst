@@ -461,8 +461,8 @@ at the slow and fast corners with the workload's activity.
 Sizes and margins
 -----------------
 
-The figures below come from the synthesis and layout runs named in the
-README.
+The figures below come from the synthesis and layout runs of commit 03ff5c2,
+the layout that the README's sign-off run judged.
 
 - Area. Synthesis gives 25,519 cells and 4,139 registers. With every flop at
   its scan-flop area the cells need 467,388 um2, and the five banks
@@ -480,8 +480,9 @@ README.
 - Hold on SRAM inputs. The SRAM asks for up to 1.38 ns of hold on its address
   and 1.08 ns on its data at the slow corner (0.64 and 0.43 ns at the fast
   one), against about 0.3 ns of clock to output of the register at its pins.
-  The repair after the clock tree adds hold buffers on these inputs, 355 of
-  them in the final layout, with a hold margin of 0.1 ns in the flow.
+  The repair after the clock tree adds hold buffers, mostly on these inputs,
+  with a hold margin of 0.1 ns in the flow: 363 after the clock tree, 24 at
+  global routing and 5 in the ECO, in the layout of commit 03ff5c2.
 - Scan. 4,139 flops in eight chains: six on ``clk`` and two on ``reg_clk``, of
   517 or 518 flops each.
 
