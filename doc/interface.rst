@@ -117,7 +117,7 @@ A slice is accepted at every ``clk`` edge. There is no valid or ready signal:
 the position of each slice in the turn follows from the marker and PHASE. The
 kick stream carries 32 slices for each kicked bunch, with ``kick_valid`` high,
 starting 10 + MODES edges after the edge that loads the bunch's slice 31 into
-the input register (14 edges at four modes). The input register is the first
+the input register (15 edges at the five modes built). The input register is the first
 register behind ``slice_data``. Between kick windows ``kick_valid`` is low and
 ``kick_data`` is zero.
 
