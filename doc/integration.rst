@@ -35,7 +35,7 @@ Views
      - ``ibfb_func.sdc`` and ``ibfb_shift.sdc``, with ``ibfb_common.sdc``
    * - pin order
      - ``make handoff``
-     - each pin with its edge and position
+     - each pin with its edge and position; the copy of the signed-off layout is committed as ``doc/ibfb_pins.txt``
 
 Outline and layers
 ------------------
