@@ -14,7 +14,11 @@ banks along its north edge.
 
 The design is signed off. The full sign-off run of commit 03ff5c2 gave
 SIGNOFF PASS with 29 checks passed (four not applicable), and the project's
-own checks all passed on the same layout. The figures below come from that
+own checks all passed on the same layout. `make signoff` from a clean
+checkout of commit a8da63b rebuilt every stage to GDS, gave the same figures
+and SIGNOFF PASS again (its copy had no locked files beside it, so `lock` was
+not applicable there), and `make handoff` built every view. `make ci` passed
+in a clean checkout in about 7 minutes. The figures below come from that
 run unless the table says otherwise. The RTL is frozen at that commit, with a
 die of 2,419.20 x 604.80 um and a core of 2,378.40 x 559.44 um.
 
