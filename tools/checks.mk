@@ -10,10 +10,10 @@ ACTIVITY := $(CHECKS_DIR)/activity/workload.saif
 # The first 20 us of the workload are bring-up, ahead of the run.
 ACTIVITY_FROM_PS := 20000000
 
-OWN_CHECKS := eqcheck xcheck scan-sim check-sites ir-corners
+OWN_CHECKS := equivalence xcheck scan-sim check-sites ir-corners
 SIGNOFF_CHECKS += own-checks
 
-.PHONY: eqcheck xcheck scan-sim check-sites ir-corners activity own-checks test
+.PHONY: equivalence xcheck scan-sim check-sites ir-corners activity own-checks test
 
 $(CHECKS_DIR) $(CHECKS_DIR)/netlist:
 	mkdir -p $@
@@ -28,7 +28,7 @@ $(CHECKS_DIR)/netlist/%.v: FORCE | $(CHECKS_DIR)/netlist
 # EQUIVALENCE
 # The last netlist of the CI flow, with its scan chains stitched, against
 # the RTL.
-eqcheck: $(CHECKS_DIR)/netlist/scan_stitch.v
+equivalence: $(CHECKS_DIR)/netlist/scan_stitch.v
 	tools/eqcheck.sh $(CHECKS_DIR)/eqcheck $< $(SYNTH_DIR)/stages
 
 # FOUR-STATE CHECK
