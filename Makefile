@@ -162,7 +162,7 @@ build/signoff:
 # CONTINUOUS INTEGRATION
 # Each step runs to its end, and the closing line counts the steps that
 # passed and failed.
-CI_STEPS := ci-bench ci-flow eqcheck ci-early ci-floorplan
+CI_STEPS := ci-bench ci-flow equivalence ci-early ci-floorplan
 
 .PHONY: ci ci-bench ci-early ci-floorplan
 

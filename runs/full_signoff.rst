@@ -69,7 +69,7 @@ The run with ``--record`` on the layout of commit 03ff5c2 wrote
 
 The project's own checks on the same layout:
 
-    eqcheck: PASS
+    equivalence check of the CI netlist: PASS
     XCHECK PASS: 5019 samples, no unknown output (RTL, synthesized, final)
     SCAN PASS: 8 chains, longest 518 flops, 1000 bits through each
     check_sites: PASS (1799 registers, 89 words, largest distance 0.00 um)
