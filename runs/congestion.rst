@@ -1,12 +1,9 @@
 Congestion over the forward columns
 ===================================
 
-Global routing of the five-bank layout reported one Metal2 edge over its
-derated capacity:
-
-    1 gcell edges exceed the adjusted capacity by 1 tracks; all have free tracks
-
-It sat on a forward product column at (1368, 418) um, and the tightest area
+Global routing of the five-bank layout reported one Metal2 gcell edge over
+its derated capacity by one track, with real tracks still free there. It sat
+on a forward product column at (1368, 418) um, and the tightest area
 was 112% at (2088, 130) um. The placement script had stacked the forward
 register columns east of x = 1317 um at the least pitch, a flop of 16.8 um
 plus a column gap of 10 um, so the product and accumulator buses of
