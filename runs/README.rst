@@ -1,6 +1,11 @@
 Runs
 ====
 
+The records of the runs that decided something are in this folder: trial
+synthesis and the mode count, the first complete layout at five modes,
+congestion over the forward columns, the full sign-off of the routed layout,
+the mutant runs, and the own checks on bad inputs.
+
 One row for each run that reached a stage. WNS and TNS are at the slow
 corner, hold at the fast corner, in ns. Area is the standard-cell area
 without the macros, in um2.
