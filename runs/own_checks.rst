@@ -30,8 +30,11 @@ fails when an input is missing.
      - a database copy with 3 of 23 VDD and 3 of 24 VSS straps kept
      - a failed VDD grid at the slow corner, non-zero exit
 
-The IR-drop script failed there on a grid that no longer connects, not on its
-drop limit. With one strap kept over each bank and gap the drop rose to
-24.5 mV at the slow corner and 28.3 mV at the fast one, still under the
-limits, so the comparison with the limit itself has not been seen to fail on
-a connected grid.
+The IR-drop script failed there on a grid that no longer connects. With one
+strap kept over each bank and gap the drop rose only to 24.5 mV at the slow
+corner and 28.3 mV at the fast one, under the limits. To see the limit itself
+fail, the script was run once more on the real grid with a copy of the
+workload's activity whose toggle counts were multiplied by 12:
+
+    ir_corners: FAIL, 4 drops over the limit: slow 702.7 mW, VDD 64.7 mV,
+    VSS 69.3 mV of 32.4 mV; fast 1021.8 mW, VDD 72.6 mV, VSS 77.1 mV of 39.6 mV
