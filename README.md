@@ -18,9 +18,10 @@ own checks all passed on the same layout. `make signoff` from a clean
 checkout of commit a8da63b rebuilt every stage to GDS, gave the same figures
 and SIGNOFF PASS again (its copy had no locked files beside it, so `lock` was
 not applicable there), and `make handoff` built every view. `make ci` passed
-in a clean checkout in about 7 minutes. The figures below come from that
-run unless the table says otherwise. The RTL is frozen at that commit, with a
-die of 2,419.20 x 604.80 um and a core of 2,378.40 x 559.44 um.
+in a clean checkout in about 7 minutes. The figures below come from the
+sign-off run of commit 03ff5c2 unless the table says otherwise. The RTL is
+frozen as it stands at commit 03ff5c2, with a die of 2,419.20 x 604.80 um and
+a core of 2,378.40 x 559.44 um.
 
 Open or not checked:
 - DRC ran the kit's main rules. Its extra rules and the density rules were not
