@@ -93,3 +93,11 @@ min = 1024
 [[goal]]
 figure = "bench_kick_latency_cycles"
 max = 16
+
+# OUTLINE
+# Fixed at RTL freeze: die 2,419.20 x 604.80 um, 4:1, from 54% starting
+# utilization
+[[goal]]
+figure = "die_area_um2"
+min = 1463000
+max = 1463300
