@@ -14,6 +14,13 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 set_max_fanout 8 [current_design]
 
+# SLEW LIMITS
+# Data nets stay below the 0.64 ns point of the cells' delay tables and the
+# SRAM pins' own 0.595 ns, and clock pins at the 0.15 ns that the tree keeps
+# at typical, at every corner.
+set_max_transition 0.595 [current_design]
+set_max_transition -clock_path 0.15 [all_clocks]
+
 # PORT ENVIRONMENT
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]

@@ -115,7 +115,7 @@ Units
      - Contents
    * - sequencer
      - ``ibfb_sequencer``
-     - marker lock and check, slot and bunch counters, run state, history depth, turn index, the static schedule of the MAC and the banks, the commit window
+     - marker lock and check, its own copy of PHASE, slot and bunch counters, run state, history depth, turn index, the static schedule of the MAC and the banks, the commit window
    * - forward transform
      - ``ibfb_forward``
      - input register, 2 x MODES multipliers (slice x twiddle), 2 x MODES 28-bit accumulators, narrowing to 16 bits
@@ -161,6 +161,12 @@ captured or expected one.
 Every captured marker, expected or not, loads the framing: the slice captured
 ``PHASE`` edges later is slice 0 of bunch 0, with the ``PHASE`` value in force
 at the capture edge. A PHASE write therefore takes effect at the next marker.
+The sequencer reads its own copy of PHASE, which is loaded one edge after the
+port's register together with the write strobe. The port's register stands by
+its pins at the west end, and the copy keeps the per-cycle framing logic,
+which feeds the forward transform every cycle, on short wires. The edge at
+which the copy is loaded is the edge at which PHASE is written in what
+follows.
 
 Markers are checked and counted whether or not a run is in progress. Each
 marker of a pair on consecutive edges is judged on its own. The second is
@@ -434,7 +440,12 @@ flow sets the floorplan:
   centre lies 218 um east of the core centre.
 - ``clk`` and ``slice_data`` enter the north edge in that gap. The forward
   transform sits under them, the MAC and the coefficient sets below it, and
-  the inverse transform towards the south edge under the kick pins.
+  the inverse transform towards the south edge. The kick pins leave the south
+  edge under the same gap, so the data flow runs straight down the strip.
+- The slice and kick buses abut their neighbours, so each stands in bit
+  order, bit 0 to the west, at a pitch of 4.80 um (ten Metal4 tracks) and
+  centred on the gap. ``clk`` stands five pitches west of slice bit 0, and
+  ``kick_valid`` one pitch west of kick bit 0.
 - Each bank's address, write and read-data registers sit along its pin row.
   Only the 32-bit write and read buses of each bank run east and west to the
   MAC, one register stage each way.
@@ -445,6 +456,35 @@ flow sets the floorplan:
   stay within 5 um of them.
 - Signals use Metal1 to Metal5. The banks block Metal1 to Metal4 over 119 um of
   the height, so the buses pass below them.
+
+Slew and skew limits
+~~~~~~~~~~~~~~~~~~~~
+
+The constraints bound transitions at every corner, and the layout is repaired
+to these bounds:
+
+- Data nets: 0.595 ns. This is the SRAM input pins' own limit at the slow
+  corner, and it lies below the 0.64 ns point of the cells' delay tables, so
+  no delay is read from the sparse upper part of the tables, where the next
+  point is 1.26 ns. It is 8.6% of the period.
+- Clock pins: 0.15 ns, the sign-off limit at the typical corner, held at the
+  slow corner too, so that the flops' clock to output and setup stay at their
+  low-slew values.
+- Fanout: 8, the library's limit, on clock nets too.
+
+The clock tree keeps the skew among the registers of one clock within
+0.15 ns at each corner, three times the hold uncertainty. Each bank is clocked
+within 0.15 ns of its read-data registers, which the clock tree stage checks.
+The insertion delay and skew that the chip team balances to are measured on
+the routed layout at both corners by a project script and given in the
+integration notes.
+
+A setting that is static during a run still starts timing paths every
+cycle, so one that crosses more than 1,000 um in a cycle is placed near its
+consumers or copied there. The routed layout of commit 03ff5c2 had one such
+setting, PHASE, whose register at the west end fed the framing logic and the
+forward transform's twiddle registers 1,568 um away. The sequencer's copy of
+PHASE replaces that path.
 
 Power grid
 ~~~~~~~~~~

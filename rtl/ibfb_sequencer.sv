@@ -46,6 +46,8 @@ module ibfb_sequencer #(
   localparam logic [5:0] INVERSE_EDGE = 6'(OFFSET + MODES + 6);
   localparam logic [2:0] LAST_MODE = 3'(MODES - 1);
 
+  logic [10:0] phase_copy;                   // PHASE as the framing sees it
+  logic        phase_copy_write;
   logic        marker_input;
   logic [10:0] marker_count;                 // edges since the last captured or expected marker
   logic [10:0] frame_count;                  // edges from the next edge to slice 0 of bunch 0
@@ -75,6 +77,19 @@ module ibfb_sequencer #(
   logic        set_used;
   logic        turn_end;
 
+  // PHASE COPY
+  // The port's PHASE register stands by its pins at the west end, so the
+  // framing reads a copy, loaded one edge later together with the write strobe.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase_copy <= '0;
+      phase_copy_write <= 1'b0;
+    end else begin
+      phase_copy <= phase;
+      phase_copy_write <= phase_write;
+    end
+  end
+
   // MARKER CHECK
   // The count never exceeds 1536, which is the only value with bits 10 and 9 set
   assign expected = marker_count[10] & marker_count[9];
@@ -94,7 +109,7 @@ module ibfb_sequencer #(
   end
 
   // RUN CONTROL
-  assign run_continues = running & enable & ~phase_write & ~marker_error_event;
+  assign run_continues = running & enable & ~phase_copy_write & ~marker_error_event;
   assign run_start = enable & marker_input & ~run_continues;
   assign run_next = run_start | run_continues;
 
@@ -103,13 +118,13 @@ module ibfb_sequencer #(
   // position registers hold the slice that the closing edge loads, and the
   // marker is seen an edge late, so a PHASE below 3 realigns them at once
   // and a larger one through the frame count.
-  assign phase_low = (phase[10:1] == '0);
-  assign realign = marker_input ? (phase_low | (phase == 11'd2)) : (frame_count == 11'd1);
+  assign phase_low = (phase_copy[10:1] == '0);
+  assign realign = marker_input ? (phase_low | (phase_copy == 11'd2)) : (frame_count == 11'd1);
   assign new_slot = realign | (slice == 6'd47);
 
   always_comb begin
     if (marker_input) begin
-      frame_count_next = phase_low ? phase + 11'd1534 : phase - 11'd2;
+      frame_count_next = phase_low ? phase_copy + 11'd1534 : phase_copy - 11'd2;
     end else if (frame_count == '0) begin
       frame_count_next = 11'd1535;
     end else begin
@@ -119,7 +134,7 @@ module ibfb_sequencer #(
 
   always_comb begin
     if (realign) begin
-      slice_next = marker_input ? 6'd2 - 6'(phase[1:0]) : '0;
+      slice_next = marker_input ? 6'd2 - 6'(phase_copy[1:0]) : '0;
       bunch_next = '0;
     end else if (slice == 6'd47) begin
       slice_next = '0;
@@ -158,13 +173,13 @@ module ibfb_sequencer #(
 
   // FORWARD TRANSFORM
   // Slice 0 needs no twiddle, so only the slice after a PHASE 0 marker is corrected
-  assign reframe = marker_input & phase_low & ~phase[0];
+  assign reframe = marker_input & phase_low & ~phase_copy[0];
   assign narrow = (slice == EDGE_3);
 
   always_comb begin
     slice_number = slice;
     if (marker_input & phase_low) begin
-      slice_number = phase[0] ? 6'd0 : 6'd1;
+      slice_number = phase_copy[0] ? 6'd0 : 6'd1;
     end
   end
 
