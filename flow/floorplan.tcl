@@ -49,7 +49,14 @@ set core_target [expr {($cell_area + $macro_area) / $start_utilization}]
 set linear [expr {2.0 * ($die_aspect * $margin_y - $margin_x)}]
 set core_height [expr {(-$linear + sqrt($linear * $linear + 4.0 * $die_aspect * $core_target)) / (2.0 * $die_aspect)}]
 set core_height [expr {round($core_height / $row_height) * $row_height}]
-set die_height [expr {$core_height + 2.0 * $margin_y}]
+set start_height [expr {$core_height + 2.0 * $margin_y}]
+
+# The outline was frozen with the RTL at the height that the start
+# utilization gave then, so later growth raises the utilization instead.
+set die_height $frozen_die_height
+set core_height [expr {$die_height - 2.0 * $margin_y}]
+puts [format "floorplan: die height %.2f um at %.0f%% start utilization, %.2f um frozen" \
+    $start_height [expr {100.0 * $start_utilization}] $die_height]
 set die_width [expr {$die_aspect * $die_height}]
 set core_width [expr {floor(($die_width - 2.0 * $margin_x) / $track_pitch_x) * $track_pitch_x}]
 set core_right [expr {$margin_x + $core_width}]
@@ -113,25 +120,46 @@ puts [format "floorplan: bank gap %.2f to %.2f um, %.2f um wide, its centre %.2f
 # KEEP-OUTS
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# PINS
-set slice_pins [list clk]
-foreach port [lsort -dictionary [get_ports slice_data*]] {
-    lappend slice_pins [get_name $port]
+# BUS PINS
+# The slice and kick buses abut the ADC capture block and the DAC driver, so
+# each stands in bit order at a fixed pitch, bit 0 to the west. Both are
+# centred on the bank gap, above and below the forward transform, MAC and
+# inverse transform that the data flow stacks there. clk stands west of the
+# slices, kick_valid one pitch west of kick bit 0.
+set die [$block getDieArea]
+set die_top [expr {double([$die yMax]) / $dbu}]
+set bus_centre [expr {round($gap_centre / $track_pitch_x) * $track_pitch_x}]
+proc place_bus {names centre y pitch} {
+    global pin_layer_vertical pin_width pin_length
+    set first [expr {$centre - ([llength $names] - 1) * $pitch / 2.0}]
+    set index 0
+    foreach name $names {
+        set x [expr {$first + $index * $pitch}]
+        place_pin -pin_name $name -layer $pin_layer_vertical -location [list $x $y] \
+            -pin_size [list $pin_width $pin_length] -force_to_die_boundary
+        puts [format "floorplan: pin %s at %.2f %.2f" $name $x $y]
+        incr index
+    }
+}
+set slice_pins {}
+for {set bit 0} {$bit < [llength [get_ports slice_data*]]} {incr bit} {
+    lappend slice_pins "slice_data\[$bit\]"
 }
 set kick_pins [list kick_valid]
-foreach port [lsort -dictionary [get_ports kick_data*]] {
-    lappend kick_pins [get_name $port]
+for {set bit 0} {$bit < [llength [get_ports kick_data*]]} {incr bit} {
+    lappend kick_pins "kick_data\[$bit\]"
 }
+place_bus $slice_pins $bus_centre $die_top $bus_pin_pitch
+set clk_x [expr {$bus_centre - (([llength $slice_pins] - 1) / 2.0 + $clock_pin_offset) * $bus_pin_pitch}]
+place_pin -pin_name clk -layer $pin_layer_vertical -location [list $clk_x $die_top] \
+    -pin_size [list $pin_width $pin_length] -force_to_die_boundary
+place_bus $kick_pins $bus_centre 0.0 $bus_pin_pitch
+
+# WEST PINS
 set west_pins {}
 foreach port [lsort -dictionary [get_ports {rev_marker rst_n reg_* scan_*}]] {
     lappend west_pins [get_name $port]
 }
-# The slices and clk enter in the middle of the bank gap, clear of the halos.
-set slice_pin_span [expr {$gap_east - $gap_west - 2.0 * $macro_halo - 2.0 * $slice_pin_inset}]
-set_io_pin_constraint -pin_names $slice_pins -region \
-    top:[expr {$gap_centre - $slice_pin_span / 2.0}]-[expr {$gap_centre + $slice_pin_span / 2.0}]
-set_io_pin_constraint -pin_names $kick_pins -region \
-    bottom:[expr {$centre - $kick_pin_span / 2.0}]-[expr {$centre + $kick_pin_span / 2.0}]
 set_io_pin_constraint -pin_names $west_pins -region left:*
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 

@@ -32,6 +32,7 @@ set_thread_count 8
 set site CoreSite
 set start_utilization 0.54
 set die_aspect 4.0                 ;# width over height
+set frozen_die_height 604.80       ;# outline at RTL freeze, 2419.20 x 604.80 um
 set margin_x 20.16                 ;# whole sites and tracks
 set margin_y 22.68                 ;# whole rows from the die origin
 set track_pitch_x 0.48             ;# site width, vertical layers
@@ -42,8 +43,10 @@ set bank_gap_least 100.0           ;# gap for the slice pins, clk and their buff
 set macro_halo 10.0
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal4
-set slice_pin_inset 10.0           ;# slice pins from the halos in the bank gap
-set kick_pin_span 300.0            ;# south edge, under the centre
+set bus_pin_pitch 4.80             ;# slice and kick buses, ten vertical tracks
+set clock_pin_offset 5             ;# clk west of slice bit 0, in bus pitches
+set pin_width 0.20                 ;# vertical pins on the north and south edges
+set pin_length 0.72
 
 # POWER GRID
 set rail_width 0.44                ;# the cells' own supply pins

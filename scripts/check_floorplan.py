@@ -228,7 +228,6 @@ def main():
 
     gap_west = banks[west_count - 1][1][0] + bank_width if len(banks) > 1 else centre
     gap_east = banks[west_count][1][0] if len(banks) > 1 else centre
-    kick_span = float(settings["kick_pin_span"])
     wrong = []
     for name, (layer, point) in placed["pins"].items():
         if name in ("VDD", "VSS"):
@@ -239,12 +238,37 @@ def main():
             if side(point) != "north" or not gap_west < point[0] < gap_east:
                 wrong.append(f"{name} at {point[0]:.1f} {point[1]:.1f}")
         elif name.startswith("kick_"):
-            if side(point) != "south" or abs(point[0] - centre) > kick_span / 2:
+            if side(point) != "south":
                 wrong.append(f"{name} at {point[0]:.1f} {point[1]:.1f}")
         elif side(point) != "west":
             wrong.append(f"{name} at {point[0]:.1f} {point[1]:.1f}")
     checks.expect("pin sides", not wrong, "; ".join(wrong[:5]) or "slices and clk north in the bank gap, "
-                  "kicks south under the centre, the rest west")
+                  "kicks south, the rest west")
+
+    # BUS PINS
+    # Each abutting bus stands in bit order at the fixed pitch, bit 0 to the
+    # west, centred on the bank gap within one track.
+    pitch = float(settings["bus_pin_pitch"])
+    track = float(settings["track_pitch_x"])
+    gap_centre = (gap_west + gap_east) / 2
+
+    def bits(prefix):
+        found = sorted(int(match.group(1)) for match in
+                       (re.fullmatch(re.escape(prefix) + r"\[(\d+)\]", name) for name in placed["pins"]) if match)
+        return [f"{prefix}[{bit}]" for bit in range(len(found))] if found == list(range(len(found))) else None
+
+    for label, names in (("slice bus", bits("slice_data")), ("kick bus", ["kick_valid"] + (bits("kick_data") or []))):
+        points = [placed["pins"].get(name, (None, None))[1] for name in names or []]
+        if len(points) < 2 or None in points:
+            checks.expect(f"{label} order", False, "bits missing or unplaced")
+            continue
+        steps = [b[0] - a[0] for a, b in zip(points, points[1:])]
+        misplaced = [f"{names[index + 1]} {step:+.2f} um from {names[index]}" for index, step in enumerate(steps)
+                     if abs(step - pitch) > 0.005 or abs(points[index + 1][1] - points[0][1]) > 0.005]
+        checks.expect(f"{label} order", not misplaced,
+                      "; ".join(misplaced[:3]) or f"{names[0]} to {names[-1]} west to east at {pitch:.2f} um")
+        offset = (points[0][0] + points[-1][0]) / 2 - gap_centre
+        checks.expect(f"{label} centre", abs(offset) <= track, f"{offset:+.2f} um from the bank gap centre")
 
     # LAYERS
     low, high = settings["signal_layers"].split("-")
