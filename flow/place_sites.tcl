@@ -5,7 +5,7 @@ load_stage pdn
 # placement and fixed there. Bits of a word stack upward from bit 0 in one
 # column, so that carries run north, and the words of a unit stand side by
 # side in a band of rows. Forward lies just below the banks, the MAC in the
-# middle and the inverse on the south edge under the kick pins. A trial
+# middle and the inverse on the south edge centred under the kick pins. A trial
 # placement gives the order and the place of the words across each band, so
 # that every word stands beside the logic that it feeds.
 set block [ord::get_db_block]
@@ -124,6 +124,23 @@ foreach unit $datapath_units {
         set x [expr {$core_left + ceil(($x - $core_left) / $site_width) * $site_width}]
         lappend lefts $x
         set next_left [expr {$x + $flop_width + $column_gap}]
+    }
+
+    # A unit that drives a bus stands centred over that bus's pins, so its
+    # columns keep their order and spacing but move as one.
+    if {[dict exists $datapath_anchors $unit]} {
+        set pin_xs {}
+        foreach bterm [$block getBTerms] {
+            if {[string match [dict get $datapath_anchors $unit] [$bterm getName]]} {
+                set box [$bterm getBBox]
+                lappend pin_xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            }
+        }
+        set span_centre [expr {([lindex $lefts 0] + [lindex $lefts end] + $flop_width) / 2.0}]
+        set anchor [expr {([tcl::mathfunc::min {*}$pin_xs] + [tcl::mathfunc::max {*}$pin_xs]) / 2.0}]
+        set shift [expr {round(($anchor - $span_centre) / $site_width) * $site_width}]
+        set lefts [lmap x $lefts {expr {max($core_left, $x + $shift)}}]
+        puts [format "place_sites: %s centred on %d pins at x %.2f" $unit [llength $pin_xs] $anchor]
     }
     set overrun [expr {[lindex $lefts end] + $flop_width - double([$core xMax]) / $dbu}]
     if {$overrun > 0} {

@@ -71,6 +71,7 @@ set scan_fanout 8                  ;# the library's fanout limit
 
 # PLACEMENT
 set datapath_units {u_forward u_mac u_inverse}
+set datapath_anchors {u_inverse kick_*}   ;# unit centred over the pins it drives
 set column_gap 12.0                ;# least room for logic between datapath columns
 set site_tolerance 5.0
 set place_density 0.65
