@@ -148,16 +148,39 @@ $(HANDOFF_DIR)/ibfb.lef: $(HANDOFF_DIR)/ibfb_slow.lib
 # and the project's own checks run, each to its end. Further checks join
 # SIGNOFF_CHECKS as make targets.
 SIGNOFF_OUT := build/signoff/full
+SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS += check-floorplan
 
-signoff: $(FLOW_DIR)/ibfb.gds | build/signoff
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1; echo $$? > $(SIGNOFF_OUT).status
+signoff: $(FLOW_DIR)/ibfb.gds $(HANDOFF_DIR)/ibfb_pins.txt | build/signoff
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1; echo $$? > $(SIGNOFF_OUT).status
 	@tail -3 $(SIGNOFF_OUT).log
 	@status=0; for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	test $$status -eq 0 && test "$$(cat $(SIGNOFF_OUT).status)" -eq 0
 
 build/signoff:
 	mkdir -p $@
+
+# SEPARATE SIGN-OFF RUNS
+# The kit's extra DRC rules, and power and IR drop at the slow and fast
+# corners, each run from a variant of the configuration that changes only
+# that setting, with its own output folder.
+VARIANT := python3 scripts/config_variant.py $(SIGNOFF_CONFIG)
+POWER_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+
+.PHONY: drc-extra power-corners
+
+drc-extra: $(FLOW_DIR)/ibfb.gds | build/signoff
+	$(VARIANT) build/signoff/extra_rules.toml decks.extra_rules=true patience=6
+	signoff run build/signoff/extra_rules.toml --only drc --out build/signoff/drc-extra \
+		> build/signoff/drc-extra.log 2>&1; status=$$?; tail -4 build/signoff/drc-extra.log; exit $$status
+
+power-corners: $(FLOW_DIR)/ibfb.gds | build/signoff
+	@status=0; for corner in $(POWER_CORNERS); do \
+		$(VARIANT) build/signoff/power_$$corner.toml power.corner=\"$$corner\" || exit 1; \
+		signoff run build/signoff/power_$$corner.toml --only power,ir --out build/signoff/power-$$corner \
+			> build/signoff/power-$$corner.log 2>&1 || status=1; \
+		echo "power-corners: $$corner"; tail -3 build/signoff/power-$$corner.log; \
+	done; exit $$status
 
 # CONTINUOUS INTEGRATION
 # Each step runs to its end, and the closing line counts the steps that

@@ -36,6 +36,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and the chains stitched after global placement"
 
+[timing]
+max_slew_ns = 0.595
+max_fanout = 8
+
 # Budgets of ports that the specification leaves free: the scan ports in
 # both modes, and the functional ports during shift, which keep their
 # functional delays.
@@ -67,6 +71,12 @@ name = "reg_*"
 modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
+
+# VIEWS
+# The pin order is the one hand-off view that is committed.
+[[rebuilt]]
+committed = "doc/ibfb_pins.txt"
+built = "build/handoff/ibfb_pins.txt"
 
 [[mutants.keep]]
 module = "ibfb_reset_sync"
