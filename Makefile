@@ -8,6 +8,7 @@ FLOW_SETTINGS := flow/settings.tcl $(CONSTRAINTS) tools/layout_options.tcl
 SIGNOFF_CONFIG := signoff/ibfb.toml
 ECO_SIGNOFF := build/signoff-final
 export ECO_PARASITICS := $(ECO_SIGNOFF)/parasitics
+export ECO_TIMING := $(ECO_SIGNOFF)/timing
 
 # STAGE INPUTS
 SYNTH_INPUTS := tools/synth.tcl $(RTL_FILES) $(CONSTRAINTS)
@@ -100,11 +101,20 @@ $(FLOW_DIR)/ibfb.gds: $(FLOW_DIR)/gds.inputs
 		> $(FLOW_DIR)/gds.log 2>&1 || (tail -20 $(FLOW_DIR)/gds.log; exit 1)
 
 # PICTURE
-doc/layout.png: $(ROUTED_DEF) flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE=$@ openroad -no_splash -threads 8 -exit flow/picture.tcl \
-		> $(FLOW_DIR)/picture.log 2>&1 || (tail -20 $(FLOW_DIR)/picture.log; exit 1)
+PICTURE_DIR := build/picture
+doc/layout.png: PICTURE_WIDTH := 2400
+doc/layout_small.png: PICTURE_WIDTH := 1000
 
-picture: doc/layout.png
+doc/layout.png doc/layout_small.png: $(ROUTED_DEF) flow/picture.py | $(PICTURE_DIR)
+	klayout -zz -r flow/picture.py -rd routed=$< -rd out=$@ -rd width=$(PICTURE_WIDTH) \
+		-rd lefs="$(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(KIT)/sg13g2_sram/lef/$(SRAM).lef" \
+		> $(PICTURE_DIR)/$(basename $(@F)).log 2>&1 || (tail -20 $(PICTURE_DIR)/$(basename $(@F)).log; exit 1)
+	@grep "^picture:" $(PICTURE_DIR)/$(basename $(@F)).log
+
+$(PICTURE_DIR):
+	mkdir -p $@
+
+picture: doc/layout.png doc/layout_small.png
 
 # HAND-OFF VIEWS
 # Each corner's Liberty is written in a session of its own, from
@@ -160,6 +170,30 @@ signoff: $(FLOW_DIR)/ibfb.gds $(HANDOFF_DIR)/ibfb_pins.txt | build/signoff
 build/signoff:
 	mkdir -p $@
 
+# CLOCK FIGURES
+# Insertion delay and skew of both clocks on the routed layout with the
+# hand-off parasitics, for the integration notes. Each corner runs in a
+# session of its own, so that the delays of the two never mix. A LIMIT from
+# the environment is dropped, so that the specification's limit holds.
+CLOCK_FIGURES_DIR := build/checks
+SIGNOFF_CHECKS += clock-figures
+
+.PHONY: clock-figures
+
+clock-figures: $(HANDOFF_DIR)/ibfb_slow.spef $(HANDOFF_DIR)/ibfb_fast.spef
+	@mkdir -p $(CLOCK_FIGURES_DIR)
+	@status=0; \
+	for corner in slow fast; do \
+		log=$(CLOCK_FIGURES_DIR)/clock_figures_$$corner.log; \
+		echo "CORNER=$$corner DEF=$(ROUTED_DEF) SPEF=$(HANDOFF_DIR)/ibfb_$$corner.spef openroad -exit scripts/clock_figures.tcl"; \
+		env -u LIMIT CORNER=$$corner DEF=$(ROUTED_DEF) SPEF=$(HANDOFF_DIR)/ibfb_$$corner.spef \
+			REPORT=$(CLOCK_FIGURES_DIR)/clock_figures_$$corner.rpt \
+			timeout 900 openroad -no_splash -threads 4 -exit scripts/clock_figures.tcl > $$log 2>&1 \
+			&& grep -q "^clock_figures: PASS" $$log || status=1; \
+		grep "^clock_figures:" $$log || tail -5 $$log; \
+	done; \
+	exit $$status
+
 # SEPARATE SIGN-OFF RUNS
 # The kit's extra DRC rules, and power and IR drop at the slow and fast
 # corners, each run from a variant of the configuration that changes only
@@ -174,13 +208,18 @@ drc-extra: $(FLOW_DIR)/ibfb.gds | build/signoff
 	signoff run build/signoff/extra_rules.toml --only drc --out build/signoff/drc-extra \
 		> build/signoff/drc-extra.log 2>&1; status=$$?; tail -4 build/signoff/drc-extra.log; exit $$status
 
+# The two corners run side by side.
 power-corners: $(FLOW_DIR)/ibfb.gds | build/signoff
-	@status=0; for corner in $(POWER_CORNERS); do \
+	@for corner in $(POWER_CORNERS); do \
 		$(VARIANT) build/signoff/power_$$corner.toml power.corner=\"$$corner\" || exit 1; \
-		signoff run build/signoff/power_$$corner.toml --only power,ir --out build/signoff/power-$$corner \
-			> build/signoff/power-$$corner.log 2>&1 || status=1; \
-		echo "power-corners: $$corner"; tail -3 build/signoff/power-$$corner.log; \
+		(signoff run build/signoff/power_$$corner.toml --only power,ir --out build/signoff/power-$$corner \
+			> build/signoff/power-$$corner.log 2>&1; echo $$? > build/signoff/power-$$corner.status) & \
+	done; wait; status=0; for corner in $(POWER_CORNERS); do \
+		echo "power-corners: $$corner"; tail -2 build/signoff/power-$$corner.log; \
+		test "$$(cat build/signoff/power-$$corner.status)" -eq 0 || status=1; \
 	done; exit $$status
+
+SIGNOFF_CHECKS += power-corners
 
 # CONTINUOUS INTEGRATION
 # Each step runs to its end, and the closing line counts the steps that

@@ -18,6 +18,38 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
+
+# CONSTANT NETS
+# The layout tool's timer gives a net that case analysis holds constant no
+# transition, so repair passes over it, while sign-off still times its slew.
+# The driver of each pin that sign-off's slew reports list over the limit
+# takes the strongest size of its cell.
+set slew_reports [glob -nocomplain $::env(ECO_TIMING)/*/*/max_slew.rpt]
+if {[llength $slew_reports] == 0} {
+    error "no slew report under $::env(ECO_TIMING)"
+}
+set drivers {}
+foreach report $slew_reports {
+    set file [open $report]
+    foreach line [split [read $file] \n] {
+        if {[regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)$} $line -> pin_name]} {
+            set pin [get_pins [string map {[ \\[ ] \\]} $pin_name]]
+            set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+            dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+        }
+    }
+    close $file
+}
+foreach name [dict keys $drivers] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    set family [regsub {_\d+$} [[$inst getMaster] getName] {}]
+    set strongest [lindex [lsort -dictionary [lmap cell [get_lib_cells ${family}_*] {get_name $cell}]] end]
+    puts "eco: $name [[$inst getMaster] getName] to $strongest for its slew"
+    $inst swapMaster [[ord::get_db] findMaster $strongest]
+}
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $eco_hold_margin
