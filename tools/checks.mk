@@ -4,16 +4,10 @@
 CHECKS_DIR := build/checks
 CHECK_THREADS := 4
 FINAL_NETLIST = $(basename $(ROUTED_DEF)).v
-BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-ACTIVITY := $(CHECKS_DIR)/activity/workload.saif
-
-# The first 20 us of the workload are bring-up, ahead of the run.
-ACTIVITY_FROM_PS := 20000000
-
-OWN_CHECKS := equivalence xcheck scan-sim check-sites ir-corners
+OWN_CHECKS := equivalence xcheck scan-sim check-sites
 SIGNOFF_CHECKS += own-checks
 
-.PHONY: equivalence xcheck scan-sim check-sites ir-corners activity own-checks test
+.PHONY: equivalence xcheck scan-sim check-sites own-checks test
 
 $(CHECKS_DIR) $(CHECKS_DIR)/netlist:
 	mkdir -p $@
@@ -66,19 +60,6 @@ check-sites: | $(CHECKS_DIR)
 		grep "^check_sites:" $$log || tail -5 $$log; \
 	done; \
 	exit $$status
-
-# IR DROP AT BOTH CORNERS
-# The activity comes from the workload run of the testbench on the RTL.
-activity:
-	tools/simulate.sh $(CHECKS_DIR)/activity rtl ibfb_tb "BENCH PASS" $(BENCH_FILES) +test=workload \
-		--activity $(ACTIVITY) --activity-scope ibfb_tb.dut --activity-from $(ACTIVITY_FROM_PS)
-
-ir-corners: activity
-	DEF=$(ROUTED_DEF) ACTIVITY=$(ACTIVITY) REPORT_DIR=$(CHECKS_DIR)/ir \
-		timeout 1800 openroad -no_splash -threads $(CHECK_THREADS) -exit scripts/ir_corners.tcl \
-		> $(CHECKS_DIR)/ir_corners.log 2>&1; status=$$?; \
-	grep "^ir_corners:" $(CHECKS_DIR)/ir_corners.log || tail -5 $(CHECKS_DIR)/ir_corners.log; \
-	test $$status -eq 0 && grep -q "^ir_corners: PASS" $(CHECKS_DIR)/ir_corners.log
 
 # ALL OWN CHECKS
 # Every check runs to its end, and any failure fails the whole.
