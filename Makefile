@@ -153,6 +153,16 @@ $(HANDOFF_DIR)/ibfb_%.lib: $(HANDOFF_DIR)/ibfb_%.spef $(HANDOFF_DIR)/ibfb_views.
 
 $(HANDOFF_DIR)/ibfb.lef: $(HANDOFF_DIR)/ibfb_slow.lib
 
+# VIEWS AGAINST THE LAYOUT
+# Each corner's view is timed in a wrapper against the flat block, on the
+# same parasitics and constraints.
+SIGNOFF_CHECKS += compare-views
+
+.PHONY: compare-views
+
+compare-views: $(HANDOFF_DIR)/ibfb_slow.lib $(HANDOFF_DIR)/ibfb_fast.lib $(HANDOFF_DIR)/ibfb_slow.spef $(HANDOFF_DIR)/ibfb_fast.spef
+	VIEWS_DIR=$(HANDOFF_DIR) ROUTED_DEF=$(ROUTED_DEF) python3 scripts/compare_views.py
+
 # SIGN-OFF
 # Every stage is rebuilt as its inputs require, then the sign-off command
 # and the project's own checks run, each to its end. Further checks join
