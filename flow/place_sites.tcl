@@ -165,9 +165,45 @@ foreach unit $datapath_units {
         $inst setPlacementStatus FIRM
         puts $sites_file [format "%s\t%.3f\t%.3f\t%s" [$inst getName] $x $y [$row getOrient]]
     }
+    set band_centre($unit) [list [expr {([lindex $lefts 0] + [lindex $lefts end] + $flop_width) / 2.0}] $band_bottom]
     set band_top $band_bottom
 }
 close $sites_file
+
+# SETTING COPIES
+# A register that copies a port setting for a unit that reads it every
+# cycle stands in the spare row under that unit's band, centred on it, so
+# the setting's wires stay short.
+foreach {pattern unit} $setting_copies {
+    lassign $band_centre($unit) centre_x centre_y
+    set copies {}
+    foreach inst [$block getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        if {[string match $pattern $name]} {
+            dict set copies $name $inst
+        }
+    }
+    if {[dict size $copies] == 0} {
+        error "no register matches $pattern"
+    }
+    set width [expr {double([[[lindex [dict values $copies] 0] getMaster] getWidth]) / $dbu}]
+    set y [expr {$centre_y - $row_height}]
+    set x [expr {$core_left + round(($centre_x - [dict size $copies] * $width / 2.0 - $core_left) / $site_width) * $site_width}]
+    foreach candidate $rows {
+        if {[[$candidate getBBox] yMin] == round($y * $dbu)} {
+            set row $candidate
+        }
+    }
+    foreach name [lsort -dictionary [dict keys $copies]] {
+        set inst [dict get $copies $name]
+        $inst setOrient [$row getOrient]
+        $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $inst setPlacementStatus FIRM
+        set x [expr {$x + ceil($width / $site_width) * $site_width}]
+    }
+    puts [format "place_sites: %d registers of %s in the row at y %.2f under %s, centred at x %.2f" \
+        [dict size $copies] $pattern $y $unit $centre_x]
+}
 
 # The trial placement of all other cells is dropped.
 foreach inst [$block getInsts] {

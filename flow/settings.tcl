@@ -72,6 +72,7 @@ set scan_fanout 8                  ;# the library's fanout limit
 # PLACEMENT
 set datapath_units {u_forward u_mac u_inverse}
 set datapath_anchors {u_inverse kick_*}   ;# unit centred over the pins it drives
+set setting_copies {u_sequencer.phase_copy* u_forward}   ;# copy and the unit that reads it
 set column_gap 12.0                ;# least room for logic between datapath columns
 set site_tolerance 5.0
 set place_density 0.65
@@ -93,7 +94,7 @@ if {[info exists ::env(LAYOUT_OPTIONS)]} {
 # is padded by 0.1 ns before the route.
 set hold_margin 0.1
 set setup_margin 0.05
-set eco_hold_margin 0.03           ;# on sign-off's own parasitics
+set eco_hold_margin 0.085          ;# on sign-off's own parasitics, above the 0.079 ns that the layout of 03ff5c2 kept
 
 # ROUTING
 # Metal1 carries the rails and the cell pins, so routes start on Metal2.
