@@ -80,7 +80,6 @@ set place_density 0.65
 # CLOCK TREE
 set clock_fanout 8                 ;# the library's fanout limit binds the tree too
 set clock_skew_limit 0.15
-set clock_slew_aim 0.12            ;# under the 0.15 ns clock-path limit
 
 # Options that only the layout tool in use takes stand with the tools.
 set clock_tree_options {}
