@@ -65,8 +65,8 @@ First review
    * - DR-9
      - The 3% drop limit holds at every corner, but sign-off analyses the typical one only.
      - minor
-     - A script of the project repeats the static analysis at the slow and fast corners.
-     - IR-drop script in ``make signoff``
+     - Sign-off's power and IR checks run at the slow and fast corners too, each in a run of its own.
+     - ``make power-corners`` in ``make signoff``
 
 Second review
 -------------
@@ -121,3 +121,61 @@ utilization estimate, the pin count of the west edge, the port budgets, the
 scan chain lengths and the static drop at the planned strap pitch were
 recomputed and held. A doubled marker relocks once or twice, as the
 specification states, and is tested in ``markers``.
+
+Hand-off review
+---------------
+
+The repository and run records of commit d4fc649 were read for hand-off,
+without running anything. Each finding was first shown by a run or a check,
+then fixed at its cause. The covering runs are those of the closure record
+in the run records, on the layout that the README names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H-1
+     - No max transition was set, so repair accepted 1,058 pins over 0.6 ns at the slow corner, up to 1.72 ns. PHASE ran from the port's register at the west end through the framing logic to the forward transform's twiddle registers, 1,568 um in one cycle, ending at 1.34 ns of slew.
+     - serious
+     - The constraints set 0.595 ns on data and 0.15 ns on clock paths, and sign-off judges 0.595 ns and a fanout of 8. The sequencer reads its own copy of PHASE, placed in the spare row under the forward transform. The ECO sizes up drivers of constant nets, which the layout tool's repair skips.
+     - sign-off ``electrical``, ``sdc``; ``scripts/long_paths.tcl``
+   * - H-2
+     - The kick pins spanned the core centre, while the bank gap and the forward transform lie 218 um east of it, so the inverse transform stood east of its pins.
+     - moderate
+     - The kick pins are centred on the bank gap, and the inverse transform's register columns are centred over them.
+     - floorplan check, layout picture, pin order
+   * - H-3
+     - The slice and kick pins were placed by the pin placer in no bit order, which the ADC capture block and the DAC driver cannot match.
+     - moderate
+     - Both buses stand in bit order at a 4.80 um pitch, and the floorplan check holds order, pitch and centre.
+     - floorplan check (seen failing on a swapped pin)
+   * - H-4
+     - The committed pin order was not held to the layout, so sign-off's ``rebuilt`` check had nothing to judge.
+     - minor
+     - The pin order stands under ``[[rebuilt]]``, and ``make signoff`` builds it first.
+     - sign-off ``rebuilt``
+   * - H-5
+     - IR drop at the slow and fast corners came from the project's script, which read 70.7 mW at the slow corner.
+     - minor
+     - Sign-off's own power and IR checks run at both corners from a variant configuration, and the script is removed.
+     - ``make power-corners``
+   * - H-6
+     - The kit's extra DRC rules, latch-up among them, had never run on the layout.
+     - moderate
+     - They ran once on the layout of 03ff5c2 and once on the closure layout, in runs of their own.
+     - ``make drc-extra``
+   * - H-7
+     - The integration notes asked for balancing to the block's clock arrival but gave no figure.
+     - moderate
+     - A project script measures insertion delay and skew of both clocks at both corners and holds the 0.15 ns skew limit; the integration notes give the figures.
+     - ``make clock-figures``
+   * - H-8
+     - The layout picture showed cells and banks but not the units.
+     - minor
+     - The picture colours the forward transform, MAC, inverse transform, register port and coefficient sets, and labels the banks.
+     - ``make picture``

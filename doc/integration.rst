@@ -3,8 +3,11 @@ Integration notes
 
 These notes are for the chip team that places ``ibfb`` between the ADC
 capture block and the kick DAC driver. The block is delivered flat, as one
-hard macro, with the views below. Their figures come from the runs listed in
-the README.
+hard macro. Every figure below comes from the release sign-off run and the
+project's own checks on the same layout, which the README names with their
+commit. Timing figures are at the slow corner (1.08 V, 125 C) and the fast
+corner (1.32 V, -40 C for the cells, -55 C for the SRAM), with extracted
+parasitics and 5% on-chip variation.
 
 Views
 -----
@@ -13,95 +16,466 @@ Views
    :header-rows: 1
 
    * - View
-     - Made by
+     - File from ``make handoff``
      - Notes
    * - GDS
-     - ``make handoff``
+     - ``ibfb.gds``
      - standard cells and the five SRAMs merged from the kit's layouts
    * - LEF abstract
-     - ``make handoff``
+     - ``ibfb.lef``
      - pins, obstructions on Metal1 to Metal5, supply pins on TopMetal1
    * - Liberty, slow and fast
-     - ``make handoff``
+     - ``ibfb_slow.lib``, ``ibfb_fast.lib``
      - each corner written in its own session, from constraints without a driving cell
    * - netlist
-     - ``make handoff``
+     - ``ibfb.v``
      - the final netlist with the scan chains stitched
    * - SPEF
-     - ``make handoff``
+     - ``ibfb_slow.spef``, ``ibfb_fast.spef``
      - one file for each corner
    * - SDC
-     - ``constraints/``
-     - ``ibfb_func.sdc`` and ``ibfb_shift.sdc``, with ``ibfb_common.sdc``
+     - ``ibfb.sdc``
+     - the functional mode as one file; ``constraints/`` holds both modes
    * - pin order
-     - ``make handoff``
-     - each pin with its edge and position; the copy of the signed-off layout is committed as ``doc/ibfb_pins.txt``
+     - ``ibfb_pins.txt``
+     - each pin with its edge, position and layer; committed as ``doc/ibfb_pins.txt`` and held to the layout by sign-off
 
 Outline and layers
 ------------------
 
-The block is a 4:1 strip with its long axis east-west. Signals use Metal1 to
-Metal5. The supply grid uses Metal5 over the banks and TopMetal1 straps that
-run north-south across the whole block. The TopMetal1 straps are the block's
-supply pins (VDD and VSS), and the chip grid joins them from TopMetal2, which
-the block leaves free.
+The die is 2,419.20 x 604.80 um (4:1), with its long axis east-west and the
+origin at the south-west corner. The core is 2,378.40 x 559.44 um, inset
+20.16 um on the west and east and 22.68 um on the south and north. The five
+banks stand along the north core edge. Signals use Metal2 to Metal5 and the
+block leaves TopMetal2 free.
+
+Supply pins
+-----------
+
+VDD and VSS are TopMetal1 straps, 4.00 um wide, that run north-south over the
+full height of the die at a pitch of 100 um each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Straps
+     - Centre of the first strap
+     - Centre of the last strap
+   * - VSS
+     - 24
+     - x = 70.16 um
+     - x = 2,370.16 um
+   * - VDD
+     - 23
+     - x = 120.16 um
+     - x = 2,320.16 um
+
+The chip grid joins the straps from TopMetal2. The specification allows 3% of
+static drop per rail. Sign-off measures the block's own drop from its strap
+pins, on the testbench's sustained workload:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Power
+     - Worst drop
+     - Limit
+   * - slow
+     - 25.02 mW
+     - 1.01 mV
+     - 32.4 mV
+   * - typical
+     - 30.03 mW
+     - 1.09 mV
+     - 36.0 mV
+   * - fast
+     - 36.87 mW
+     - 1.16 mV
+     - 39.6 mV
+
+The block needs about 1 mV of the 3% budget, so the chip grid down to the
+TopMetal1 straps may take the rest. The drop is static and assumes ideal
+supplies at the straps. Glitch power is not counted, because the activity
+comes from a simulation without cell delays.
 
 Pins
 ----
+
+North and south edge pins are on Metal4 (0.20 x 0.72 um), west edge pins on
+Metal3. Positions are the pin centres along the edge, in um from the die's
+south-west corner.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
      - Pins
-   * - north
-     - ``clk``, ``slice_data[11:0]``, in the gap between the banks above the forward transform
-   * - south
-     - ``kick_data[13:0]``, ``kick_valid``, under the inverse transform
-   * - west
-     - ``rst_n``, ``rev_marker``, the register port, ``reg_clk``, ``reg_rst_n``, ``scan_en``, ``scan_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - Positions
+   * - north, y = 604.80
+     - ``clk``
+     - x = 1,377.60
+   * - north, y = 604.80
+     - ``slice_data[0]`` to ``slice_data[11]``
+     - x = 1,401.60 + 4.80 n for bit n, to 1,454.40
+   * - south, y = 0
+     - ``kick_valid``
+     - x = 1,394.40
+   * - south, y = 0
+     - ``kick_data[0]`` to ``kick_data[13]``
+     - x = 1,399.20 + 4.80 n for bit n, to 1,461.60
+   * - west, x = 0
+     - register port, ``reg_clk``, ``reg_rst_n``, ``rst_n``, ``rev_marker``, ``scan_en``, ``scan_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - y = 2.10 to 441.42, as the pin order lists them
 
-The slice and kick buses abut their neighbours, so their budgets are short:
-2.8 ns of input delay on ``slice_data`` and of output delay on ``kick_data``
-and ``kick_valid``, counted from the mean clock arrival at the block's
-registers. ``rev_marker`` comes from the timing block across the die and has
-3.5 ns. The register port has 10 ns each way on ``reg_clk``. The Liberty
-views carry the block's own arrival of ``clk``, so the chip's tree must be
-balanced to it.
+Both abutting buses stand in bit order, bit 0 to the west, at a 4.80 um pitch
+(ten Metal4 tracks), centred on the gap between banks 2 and 3. The ADC capture
+block drives ``slice_data[n]`` from its south edge at the same x, and the DAC
+driver takes ``kick_data[n]`` and ``kick_valid`` on its north edge at the same
+x, so both can be joined by straight Metal4 wires. The floorplan check of the
+project holds the order, pitch and centre.
 
-Clocks and resets
------------------
+Port timing
+-----------
+
+The port budgets of the specification count from the mean arrival of the
+block's own clock at its registers:
+
+- ``slice_data``: 2.8 ns of input delay; ``rev_marker``: 3.5 ns.
+- ``kick_data`` and ``kick_valid``: 2.8 ns of output delay.
+- Register port: 10 ns each way on ``reg_clk``.
+
+The Liberty views carry the ports' arcs against the clock pins, with the
+block's clock tree inside them. The project's view check times every port
+through each view and flat on the block's own parasitics, and the two agree
+within 1.9 ps at both corners (limit 20 ps). The worst bit of each
+group, from clock edge at the block's clock pin, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Figure
+     - Slow, flat
+     - Slow, view
+     - Fast, flat
+     - Fast, view
+   * - ``rev_marker``
+     - setup clk
+     - -0.204 (``rev_marker``)
+     - -0.203
+     - 0.019 (``rev_marker``)
+     - 0.019
+   * - ``rev_marker``
+     - hold clk
+     - 0.759 (``rev_marker``)
+     - 0.759
+     - 0.353 (``rev_marker``)
+     - 0.353
+   * - ``scan_in``
+     - setup clk
+     - -0.245 (``scan_in[5]``)
+     - -0.245
+     - 0.007 (``scan_in[5]``)
+     - 0.007
+   * - ``scan_in``
+     - hold clk
+     - 0.901 (``scan_in[0]``)
+     - 0.901
+     - 0.402 (``scan_in[2]``)
+     - 0.401
+   * - ``slice_data``
+     - setup clk
+     - -0.194 (``slice_data[0]``)
+     - -0.194
+     - 0.010 (``slice_data[0]``)
+     - 0.010
+   * - ``slice_data``
+     - hold clk
+     - 0.856 (``slice_data[11]``)
+     - 0.857
+     - 0.397 (``slice_data[11]``)
+     - 0.397
+   * - ``kick_valid``
+     - output latest clk
+     - 2.325 (``kick_valid``)
+     - 2.325
+     - 0.922 (``kick_valid``)
+     - 0.922
+   * - ``kick_data``
+     - output latest clk
+     - 2.386 (``kick_data[6]``)
+     - 2.387
+     - 0.939 (``kick_data[6]``)
+     - 0.940
+   * - ``reg_req``
+     - setup reg_clk
+     - 2.198 (``reg_req``)
+     - 2.198
+     - 1.177 (``reg_req``)
+     - 1.177
+   * - ``reg_req``
+     - hold reg_clk
+     - 0.336 (``reg_req``)
+     - 0.337
+     - 0.189 (``reg_req``)
+     - 0.189
+   * - ``reg_we``
+     - setup reg_clk
+     - 0.685 (``reg_we``)
+     - 0.686
+     - 0.590 (``reg_we``)
+     - 0.590
+   * - ``reg_we``
+     - hold reg_clk
+     - 0.223 (``reg_we``)
+     - 0.222
+     - 0.159 (``reg_we``)
+     - 0.159
+   * - ``reg_addr``
+     - setup reg_clk
+     - 1.713 (``reg_addr[1]``)
+     - 1.714
+     - 0.984 (``reg_addr[1]``)
+     - 0.986
+   * - ``reg_addr``
+     - hold reg_clk
+     - 0.368 (``reg_addr[3]``)
+     - 0.368
+     - 0.202 (``reg_addr[3]``)
+     - 0.202
+   * - ``reg_wdata``
+     - setup reg_clk
+     - 0.726 (``reg_wdata[5]``)
+     - 0.726
+     - 0.594 (``reg_wdata[5]``)
+     - 0.594
+   * - ``reg_wdata``
+     - hold reg_clk
+     - 0.364 (``reg_wdata[24]``)
+     - 0.364
+     - 0.204 (``reg_wdata[24]``)
+     - 0.204
+   * - ``scan_in``
+     - setup reg_clk
+     - 0.502 (``scan_in[7]``)
+     - 0.502
+     - 0.545 (``scan_in[7]``)
+     - 0.545
+   * - ``scan_in``
+     - hold reg_clk
+     - 0.386 (``scan_in[7]``)
+     - 0.386
+     - 0.195 (``scan_in[6]``)
+     - 0.195
+   * - ``reg_ack``
+     - output latest reg_clk
+     - 1.762 (``reg_ack``)
+     - 1.764
+     - 0.712 (``reg_ack``)
+     - 0.712
+   * - ``reg_rdata``
+     - output latest reg_clk
+     - 1.913 (``reg_rdata[6]``)
+     - 1.914
+     - 0.760 (``reg_rdata[6]``)
+     - 0.760
+   * - ``kick_valid``
+     - output earliest clk
+     - not timed
+     - not timed
+     - 0.823 (``kick_valid``)
+     - 0.823
+   * - ``kick_data``
+     - output earliest clk
+     - not timed
+     - not timed
+     - 0.783 (``kick_data[3]``)
+     - 0.783
+   * - ``reg_ack``
+     - output earliest reg_clk
+     - not timed
+     - not timed
+     - 0.633 (``reg_ack``)
+     - 0.633
+   * - ``reg_rdata``
+     - output earliest reg_clk
+     - not timed
+     - not timed
+     - 0.566 (``reg_rdata[21]``)
+     - 0.566
+
+The reset ports are bounded in the block's constraints by one ``clk`` period
+(6.944 ns) with no clock latency counted, since their release is retimed by
+synchronizers. A Liberty view cannot carry such a bound: its setup arc for
+``rst_n`` and ``reg_rst_n`` lies below the flat figure by the clock's arrival
+at the synchronizer. The chip must time these ports with the same
+latency-free bound, using the flat figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Clock
+     - Corner
+     - Flat bound
+     - Clock arrival at the synchronizer
+     - View arc
+   * - ``rst_n``
+     - ``clk``
+     - slow
+     - 2.196
+     - 1.200
+     - 0.998
+   * - ``reg_rst_n``
+     - ``reg_clk``
+     - slow
+     - 0.501
+     - 0.730
+     - -0.230
+   * - ``rst_n``
+     - ``reg_clk``
+     - slow
+     - 0.413
+     - 0.742
+     - -0.329
+   * - ``rst_n``
+     - ``clk``
+     - fast
+     - 0.882
+     - 0.489
+     - 0.394
+   * - ``reg_rst_n``
+     - ``reg_clk``
+     - fast
+     - 0.198
+     - 0.314
+     - -0.117
+   * - ``rst_n``
+     - ``reg_clk``
+     - fast
+     - 0.175
+     - 0.319
+     - -0.144
+
+Clocks
+------
 
 ``clk`` runs at 144 MHz, 48 times the RF, and must be the ADC's sample clock
 so that slices arrive synchronously. ``reg_clk`` runs at up to 50 MHz,
-unrelated to ``clk``. Both clocks must run while either reset is asserted.
-Each reset must be held low for at least 100 ns. A reset of one domain alone
-leaves the other domain running: ``reg_rst_n`` does not disturb the kick
-stream, and ``rst_n`` holds the register port without acknowledge until the
-core is back.
+unrelated to ``clk``. The chip's tree must be balanced to the block's own
+insertion delay, measured from the clock pin at the block's edge to the
+register clock pins (the sign-off constraints drive each clock pin through a
+``sg13g2_buf_4``, whose delay is included):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Insertion delay, min / mean / max
+     - Flop skew
+     - SRAM clock pins against the mean flop arrival
+   * - ``clk``
+     - slow
+     - 1.176 / 1.343 / 1.501 ns
+     - 0.136 ns
+     - -0.106 to -0.067 ns
+   * - ``clk``
+     - fast
+     - 0.483 / 0.561 / 0.634 ns
+     - 0.079 ns
+     - -0.052 to -0.038 ns
+   * - ``reg_clk``
+     - slow
+     - 0.870 / 0.942 / 1.015 ns
+     - 0.054 ns
+     - none
+   * - ``reg_clk``
+     - fast
+     - 0.357 / 0.384 / 0.413 ns
+     - 0.018 ns
+     - none
+
+The skew limit of the specification, 0.15 ns among the flops of one clock,
+holds at both corners. The SRAMs are clocked ahead of the flops on purpose,
+by the offsets in the last column, so that their read data reach the
+read-data registers in time. Clock pins see at most 0.15 ns of slew.
+
+Resets
+------
+
+Each domain has an active-low asynchronous reset, and both clocks must run
+while either is asserted. Each reset must be held low for at least 100 ns.
+
+- ``rst_n`` resets the core (sequencer, CONTROL, PHASE, STATUS, the active
+  coefficient set, the datapath and the kick outputs, which read zero). The
+  register port holds any access without acknowledge until the core is out
+  of reset, then serves it. An access already acknowledged keeps ``reg_ack``
+  until ``reg_req`` falls.
+- ``reg_rst_n`` resets the register port alone. ``reg_ack`` falls at once, a
+  forwarded write may or may not take effect, and the shadow set is cleared
+  three ``reg_clk`` edges later. The kick stream is not disturbed.
+- After ``rst_n`` rises the core runs from the second ``clk`` edge. After
+  ``reg_rst_n`` rises the port accepts from the fifth ``reg_clk`` edge. An
+  earlier access is held and then served.
 
 Scan
 ----
 
-There are eight chains, six in the ``clk`` domain and two in the ``reg_clk``
-domain, with no lockup latches between domains. In shift mode both clocks run
-at 25 MHz with ``scan_en`` and ``scan_mode`` at 1. ``scan_mode`` bypasses the
-reset synchronizers and disables the SRAMs. After a scan test both resets
-must be applied before functional use.
+Full scan has eight chains, each inside one clock domain, with no lockup
+latch between domains:
 
-Power
------
+.. list-table::
+   :header-rows: 1
 
-The static drop limit of 3% per rail applies to the block alone. The chip's
-own drop down to the TopMetal1 straps comes on top, so the chip budget must
-leave the block's share free. The block's drop at the typical corner comes
-from sign-off, and at the slow and fast corners from the project's own
-script, both on the bench's sustained workload.
+   * - Chains
+     - Clock
+     - Flops
+   * - ``scan_in[0]`` to ``scan_out[0]``, chain 0
+     - ``clk``
+     - 520
+   * - chains 1, 2, 4 and 5
+     - ``clk``
+     - 519 each
+   * - chain 3
+     - ``clk``
+     - 520
+   * - chain 6
+     - ``reg_clk``
+     - 518
+   * - chain 7
+     - ``reg_clk``
+     - 517
 
-Caveats
--------
+Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. A shift runs both clocks
+at 25 MHz (40 ns) with ``scan_en`` and ``scan_mode`` at 1. The tester changes
+``scan_in`` and reads ``scan_out`` at the falling edge, and the chains shift
+at the rising edge. ``scan_mode`` bypasses the reset synchronizers, so the
+tester drives both resets directly, holds the SRAMs disabled and enables the
+scan outputs, which are low in functional use. ``scan_en`` is the test
+enable of every clock gate. Capture runs with ``scan_en`` at 0 and
+``scan_mode`` at 1. Both resets must be applied after a scan test, before
+functional use. In functional use ``scan_en`` and ``scan_mode`` must be tied
+to 0.
+
+SRAM test ports
+---------------
+
+The block gives no access to the SRAMs' own test ports. Inside the wrapper of
+each bank the BIST port (A_BIST_CLK, A_BIST_EN, A_BIST_MEN, A_BIST_WEN,
+A_BIST_REN, A_BIST_ADDR, A_BIST_DIN, A_BIST_BM) is tied to 0, the bit mask
+A_BM to all ones and A_DLY to 1, as the SRAM's datasheet asks. Memory test
+must therefore be run through the functional path or left out.
+
+Figures that rest on estimates
+------------------------------
 
 - The SRAM's fast Liberty is characterized at -55 C and the cells' at -40 C.
   The fast corner pairs them as the kit ships them.
-- The SRAM has no timing arcs from A_DLY, which the wrapper ties to 1 as its
-  datasheet asks.
+- The SRAM has no timing arcs from A_DLY.
+- Extraction at the slow and fast corners is the kit's nominal rule file with
+  capacitance and resistance scaled by 1.12 and 0.88.
+- Power and IR drop leave out glitch power, and IR drop assumes ideal
+  supplies at the straps.

@@ -484,7 +484,8 @@ cycle, so one that crosses more than 1,000 um in a cycle is placed near its
 consumers or copied there. The routed layout of commit 03ff5c2 had one such
 setting, PHASE, whose register at the west end fed the framing logic and the
 forward transform's twiddle registers 1,568 um away. The sequencer's copy of
-PHASE replaces that path.
+PHASE replaces that path, and its registers stand in the spare row under the
+forward transform's band.
 
 Power grid
 ~~~~~~~~~~
@@ -501,14 +502,14 @@ at the slow and fast corners with the workload's activity.
 Sizes and margins
 -----------------
 
-The figures below come from the synthesis and layout runs of commit 03ff5c2,
-the layout that the README's sign-off run judged.
+The figures below come from the synthesis and layout runs of the layout that
+the README's sign-off run judged.
 
-- Area. Synthesis gives 25,519 cells and 4,139 registers. With every flop at
-  its scan-flop area the cells need 467,388 um2, and the five banks
-  247,442 um2. At 54% these need 1,323,800 um2 of core. The flow rounds the
-  core to whole rows and tracks: 2,378.40 x 559.44 um (53.7%) inside a die of
-  2,419.20 x 604.80 um, exactly 4:1.
+- Area. Synthesis gives 25,648 cells and 4,151 registers. With every flop at
+  its scan-flop area the cells need 469,340 um2, and the five banks
+  247,442 um2. The core frozen with the RTL, 2,378.40 x 559.44 um inside a
+  die of 2,419.20 x 604.80 um (exactly 4:1), holds them at 53.9%. The die
+  came from 54% at the RTL freeze, rounded to whole rows and tracks.
 - Latency. The cycle table gives 10 + MODES = 15 edges from slice 31 at the
   input register to kick slice 0 at the kick register, one below the limit
   of 16. No pipeline stage can be added without breaking it, so every stage
@@ -521,10 +522,10 @@ the layout that the README's sign-off run judged.
   and 1.08 ns on its data at the slow corner (0.64 and 0.43 ns at the fast
   one), against about 0.3 ns of clock to output of the register at its pins.
   The repair after the clock tree adds hold buffers, mostly on these inputs,
-  with a hold margin of 0.1 ns in the flow: 363 after the clock tree, 24 at
-  global routing and 5 in the ECO, in the layout of commit 03ff5c2.
-- Scan. 4,139 flops in eight chains: six on ``clk`` and two on ``reg_clk``, of
-  517 or 518 flops each.
+  with a hold margin of 0.1 ns in the flow and 0.085 ns in the ECO on
+  sign-off's own parasitics.
+- Scan. 4,151 flops in eight chains: six on ``clk`` of 519 or 520 flops and
+  two on ``reg_clk`` of 517 and 518.
 
 RTL freeze
 ----------

@@ -4,7 +4,8 @@ Runs
 The records of the runs that decided something are in this folder: trial
 synthesis and the mode count, the first complete layout at five modes,
 congestion over the forward columns, the full sign-off of the routed layout,
-the mutant runs, and the own checks on bad inputs.
+the mutant runs, the own checks on bad inputs, the closure at the frozen
+outline and the release 1.0 sign-off.
 
 One row for each run that reached a stage. WNS and TNS are at the slow
 corner, hold at the fast corner, in ns. Area is the standard-cell area
@@ -103,3 +104,33 @@ without the macros, in um2.
      - 0
      - 513,878
      - Full sign-off of the routed layout
+   * - closure, full sign-off with --record
+     - ae8b3b1
+     - sign-off, SIGNOFF PASS (30)
+     - +0.428
+     - 0
+     - +0.110
+     - 0
+     - 0
+     - 529,899
+     - Closure at the frozen outline
+   * - closure, extra DRC rules
+     - ae8b3b1
+     - DRC with the extra rules
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 529,899
+     - Closure at the frozen outline
+   * - release 1.0, clean checkout, --release
+     - b65871b
+     - sign-off, SIGNOFF PASS (31)
+     - +0.428
+     - 0
+     - +0.110
+     - 0
+     - 0
+     - 529,899
+     - Release 1.0 sign-off

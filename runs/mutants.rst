@@ -54,6 +54,10 @@ shows them.
      - ``u_regport.core_acknowledge`` never reset
      - The clock clears it at the first edge after ``rst_n`` falls. A quarter-cycle sweep of ``rst_n`` over a forwarded write (121 cases, each read back) shows the same outcomes as the RTL, with the acknowledge two edges later, inside the bound of twelve.
 
+The closure sign-off run (commit ae8b3b1, with the sequencer's copy of PHASE)
+drew its mutants again and caught 28 of 30 and 16 of 20. Its survivors are 9,
+10, 92, 98, 105 and 107 above, for the same reasons; 31 was not among them.
+
 Added to the bench for survivor 8 (the port's copy of the core reset ignoring
 ``scan_mode``): the core-reset run reads GAIN across a core reset with
 ``scan_mode`` at 0 and at 1 and checks that the bypass shortens the wait. It

@@ -26,9 +26,21 @@ fails when an input is missing.
    * - datapath sites
      - a DEF copy with ``u_mac.accumulator_real[5]`` moved 10 um; two bits swapped
      - ``is 10.00 um from its site ... FAIL``; ``bit 6 is not beyond bit 5``
-   * - IR drop at slow and fast
+   * - IR drop at slow and fast (removed)
      - a database copy with 3 of 23 VDD and 3 of 24 VSS straps kept
      - a failed VDD grid at the slow corner, non-zero exit
+   * - floorplan check, bus pin order
+     - a copy of the placed DEF of commit 412853b with ``slice_data[3]`` and ``slice_data[4]`` swapped
+     - ``FAIL slice bus order: slice_data[3] +9.60 um from slice_data[2]; slice_data[4] -4.80 um from slice_data[3]; ...``, ``39 passed, 1 failed``, exit 1
+   * - clock insertion and skew
+     - the routed layout of commit 03ff5c2 with a limit of 0.01 ns; a SPEF path that does not exist; a SPEF cut down to one net
+     - ``clock_figures: FAIL, clk flop skew 0.119 ns over 0.010 ns, reg_clk flop skew 0.058 ns over 0.010 ns``; ``FAIL, no ... ibfb_none.spef``; ``829 clock drivers unannotated``, each exit 1
+   * - views against the layout
+     - the views of commit 03ff5c2: a copy of the slow view with 0.05 ns added to the late ``cell_rise`` table of ``kick_data[5]``; one with the ``rst_n`` setup table raised by 0.05 ns; the slow view in place of the fast one; a view without ``reg_we``
+     - ``MISS slow: latest of kick_data[5] against clk: flat 1.8922 ns, view 1.9464 ns, +54.1 ps``; ``MISS slow: setup of rst_n against clk: flat 2.3472 ns, clock latency 1.1394 ns, expected 1.2078 ns, view 1.2592 ns, +51.4 ps``; 194 misses; ``port reg_we is absent from the view``, each exit 1
+
+The IR-drop script was removed once sign-off's own power and IR checks ran at
+the slow and fast corners (closure record). Its record stays below.
 
 The IR-drop script failed there on a grid that no longer connects. With one
 strap kept over each bank and gap the drop rose only to 24.5 mV at the slow
