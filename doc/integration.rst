@@ -127,7 +127,7 @@ south-west corner.
      - x = 1,399.20 + 4.80 n for bit n, to 1,461.60
    * - west, x = 0
      - register port, ``reg_clk``, ``reg_rst_n``, ``rst_n``, ``rev_marker``, ``scan_en``, ``scan_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
-     - y = 2.10 to 441.42, as the pin order lists them
+     - y = 2.10 to 602.70, as the pin order lists them
 
 Both abutting buses stand in bit order, bit 0 to the west, at a 4.80 um pitch
 (ten Metal4 tracks), centred on the gap between banks 2 and 3. The ADC capture
