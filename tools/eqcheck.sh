@@ -20,8 +20,13 @@ fail() {
 # INPUTS
 [ -s "$netlist" ] || fail "no netlist $netlist"
 [ -n "$(ls -A "$stages" 2>/dev/null)" ] || fail "no synthesis stages in $stages"
-rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+# RTL_ROOT names a folder that holds a patched copy of the RTL.
+rtl_root=${RTL_ROOT:-.}
+rtl=$(python3 -c 'import json, sys; print(" ".join(sys.argv[1] + "/" + f for f in json.load(open("design.json"))["files"]))' "$rtl_root") \
     || fail "no RTL list in design.json"
+for file in $rtl; do
+    [ -s "$file" ] || fail "no RTL file $file"
+done
 
 # The checker refuses a path through a symbolic link and inputs in its own
 # folder, so it runs in the real folder with every input one level below.
