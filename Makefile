@@ -44,7 +44,7 @@ $(FLOW_DIR)/final.inputs: $(FLOW_DIR)/detail_route.odb
 $(FLOW_DIR)/eco.inputs: $(FLOW_DIR)/final.odb $(ECO_SIGNOFF)/report.json
 $(FLOW_DIR)/checks.inputs: $(FLOW_DIR)/scan_stitch.odb
 
-.PHONY: synth floorplan place ci-flow check-floorplan clock-tree route gds eco picture handoff signoff
+.PHONY: synth floorplan place ci-flow check-floorplan clock-tree route gds eco picture handoff signoff signoff-release
 
 synth: $(NETLIST)
 
@@ -121,17 +121,20 @@ picture: doc/layout.png doc/layout_small.png
 # constraints without the driving cells of the slow library.
 HANDOFF_DIR := build/handoff
 VIEWS := $(addprefix $(HANDOFF_DIR)/ibfb,.gds .lef _slow.lib _fast.lib .v _slow.spef _fast.spef .sdc _pins.txt)
+FLOW_GDS := $(FLOW_DIR)/ibfb.gds
+VIEWS_STAGE := eco
+ROUTED_DB = $(basename $(ROUTED_DEF)).odb
 
 handoff: $(VIEWS)
 
 $(HANDOFF_DIR):
 	mkdir -p $@
 
-$(HANDOFF_DIR)/ibfb.gds: $(FLOW_DIR)/ibfb.gds | $(HANDOFF_DIR)
+$(HANDOFF_DIR)/ibfb.gds: $(FLOW_GDS) | $(HANDOFF_DIR)
 	cp $< $@
 
-$(HANDOFF_DIR)/ibfb.v: $(FLOW_DIR)/eco.odb | $(HANDOFF_DIR)
-	cp $(FLOW_DIR)/eco.v $@
+$(HANDOFF_DIR)/ibfb.v: $(ROUTED_DB) | $(HANDOFF_DIR)
+	cp $(basename $(ROUTED_DEF)).v $@
 
 $(HANDOFF_DIR)/ibfb.sdc: $(CONSTRAINTS) scripts/view_sdc.py | $(HANDOFF_DIR)
 	python3 scripts/view_sdc.py $(FUNC_SDC) $@
@@ -146,8 +149,8 @@ $(HANDOFF_DIR)/ibfb_%.spef: $(ROUTED_DEF) flow/views_spef.tcl flow/settings.tcl 
 	CORNER=$* VIEWS_DEF=$< VIEWS_SPEF=$@ openroad -no_splash -threads 8 -exit flow/views_spef.tcl \
 		> $(HANDOFF_DIR)/spef_$*.log 2>&1 || (tail -20 $(HANDOFF_DIR)/spef_$*.log; exit 1)
 
-$(HANDOFF_DIR)/ibfb_%.lib: $(HANDOFF_DIR)/ibfb_%.spef $(HANDOFF_DIR)/ibfb_views.sdc flow/views.tcl $(FLOW_DIR)/eco.odb
-	CORNER=$* VIEWS_STAGE=eco VIEWS_SDC=$(HANDOFF_DIR)/ibfb_views.sdc VIEWS_SPEF=$< VIEWS_LIB=$@ \
+$(HANDOFF_DIR)/ibfb_%.lib: $(HANDOFF_DIR)/ibfb_%.spef $(HANDOFF_DIR)/ibfb_views.sdc flow/views.tcl $(ROUTED_DB)
+	CORNER=$* VIEWS_STAGE=$(VIEWS_STAGE) VIEWS_SDC=$(HANDOFF_DIR)/ibfb_views.sdc VIEWS_SPEF=$< VIEWS_LIB=$@ \
 		VIEWS_LEF=$(HANDOFF_DIR)/ibfb.lef $(LAYOUT) $(LAYOUT_FLAGS) -exit flow/views.tcl \
 		> $(HANDOFF_DIR)/views_$*.log 2>&1 || (tail -20 $(HANDOFF_DIR)/views_$*.log; exit 1)
 
@@ -171,7 +174,14 @@ SIGNOFF_OUT := build/signoff/full
 SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS += check-floorplan
 
-signoff: $(FLOW_DIR)/ibfb.gds $(HANDOFF_DIR)/ibfb_pins.txt | build/signoff
+# Release 1.0 and ECO 1 are signed off in turn, each with its own checks.
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-release || status=1; \
+	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
+	exit $$status
+
+signoff-release: $(FLOW_DIR)/ibfb.gds $(HANDOFF_DIR)/ibfb_pins.txt | build/signoff
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1; echo $$? > $(SIGNOFF_OUT).status
 	@tail -3 $(SIGNOFF_OUT).log
 	@status=0; for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
@@ -258,3 +268,4 @@ ci-floorplan:
 	$(MAKE) --no-print-directory check-floorplan
 
 include tools/checks.mk
+include eco/eco1.mk
