@@ -244,7 +244,7 @@ SIGNOFF_CHECKS += power-corners
 # CONTINUOUS INTEGRATION
 # Each step runs to its end, and the closing line counts the steps that
 # passed and failed.
-CI_STEPS := ci-bench ci-flow equivalence ci-early ci-floorplan
+CI_STEPS := ci-bench ci-eco1-bench ci-flow equivalence ci-early ci-floorplan
 
 .PHONY: ci ci-bench ci-early ci-floorplan
 

@@ -19,7 +19,7 @@ export ECO1_PARASITICS := $(ECO1_TIMING)/parasitics
 
 .PHONY: eco1-sources eco1-synth eco1-patch eco1 eco1-gds eco1-handoff signoff-eco1 eco1-checks ci-eco1-bench
 
-$(ECO1_DIR) $(ECO1_FLOW) $(ECO1_CHECKS) $(ECO1_SIGNOFF) $(ECO1_HANDOFF):
+$(ECO1_DIR) $(ECO1_FLOW) $(ECO1_CHECKS) $(ECO1_SIGNOFF):
 	mkdir -p $@
 
 # PATCHED SOURCES
@@ -161,5 +161,5 @@ eco1-checks:
 
 # CONTINUOUS INTEGRATION
 ci-eco1-bench: $(ECO1_DIR)/patched | $(ECO1_SIGNOFF)
-	signoff run $(ECO1_CONFIG) --only lock,design,bench --out $(ECO1_SIGNOFF)/ci \
+	signoff run $(ECO1_CONFIG) --only lock,design,bench,coverage,mutants --out $(ECO1_SIGNOFF)/ci \
 		> $(ECO1_SIGNOFF)/ci.log 2>&1; status=$$?; tail -4 $(ECO1_SIGNOFF)/ci.log; exit $$status
