@@ -179,3 +179,66 @@ in the run records, on the layout that the README names.
      - minor
      - The picture colours the forward transform, MAC, inverse transform, register port and coefficient sets, and labels the banks.
      - ``make picture``
+
+Review of the kick mask
+-----------------------
+
+The plan of the kick mask (release 1.1) was reviewed before its RTL was
+written, with the requirements, the plan and the released specification. Each
+fault below was fixed in the plan. The covering runs are those of the ECO
+record in the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - EC-1
+     - A single 32-bit mask register at 0x44 written 0xFFFF_FFFE keeps only bits 27:16 and 11:0, because the register port carries 24 data bits. Slots 12 to 15 and 28 to 31 would never be kicked again, and sign-off would not see it, since those bits are allowed as unread and constant.
+     - serious
+     - MASK_LOW at 0x44 holds slots 0 to 23 in bits 11:0 and 27:16, MASK_HIGH at 0x45 holds slots 24 to 31 in bits 7:0.
+     - bench ``mask_walk_one`` and ``mask_walk_zero`` (over all 32 slots, read back, committed and checked per bunch)
+   * - EC-2
+     - With a ``reg_rst_n`` reset on the shadow mask, a COMMIT of a new set with a cleared bit that waits for bunch 31 and meets ``reg_rst_n`` 10 ns before the copy edge copies the new coefficients with the reset mask, or a metastable mask if the reset lands at the copy edge.
+     - serious
+     - The shadow mask has no reset. It takes all ones through its write path under the shadow clear, three ``reg_clk`` edges after ``reg_rst_n``, as the coefficients take zero.
+     - bench ``mask_port_reset_sweep`` (``reg_rst_n`` over the last three ``clk`` edges before the copy: coefficients, gain and mask all old or all new)
+   * - EC-3
+     - Copying the fan-in cones of the changed registers from a new synthesis brings in the whole read-back select (about 400 cells) and the gain shift and saturation (at least 120), over 600 cells with the new logic, without the release's repair.
+     - moderate
+     - The database is patched at the last unchanged nets: gates ahead of the read-back register and one gate on the kick select. Sign-off's ``equiv`` and ``rtl`` prove the result equal to the patched RTL and its synthesis.
+     - sign-off ``equiv``, ``rtl``, ``frozen`` and the goal ``cells_added`` at ``ibfb_eco1``
+   * - EC-4
+     - The release bench's ``registers`` run reads every address after reset expecting zero except INFO and writes every unmapped address expecting zero back, so it fails once 0x44 and 0x45 hold the mask.
+     - moderate
+     - The ECO's bench patch changes ``registers`` for 0x44 and 0x45 only, and the interface's reset-value rule names the mask.
+     - bench ``registers`` at ``ibfb_eco1``; the release bench unpatched at ``ibfb``
+
+Release review
+--------------
+
+The release records of release 1.0 were read once it had landed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R-1
+     - The README named release 1.0 by a tag that the repository does not hold.
+     - minor
+     - Each release is named by its commit.
+     - README
+   * - R-2
+     - The specification opened with four SRAM banks, while five are built, one per mode.
+     - minor
+     - The opening gives five banks.
+     - IBFB block specification

@@ -6,6 +6,10 @@ The block has a slice input and a kick output on ``clk``, a register port on
 and registers. The timing of the pipeline, the runs and the commit window are
 defined in the IBFB block specification.
 
+Release 1.1 adds the kick mask, two registers at 0x44 and 0x45 that leave
+chosen bunch slots unkicked. Everything else is the same in both releases. A
+release 1.1 host that never writes the mask sees the kicks of release 1.0.
+
 Ports
 -----
 
@@ -179,6 +183,16 @@ Register map
      - write
      - ``clk``
      - bit 0: 1 copies the shadow set into the active set
+   * - 0x44
+     - MASK_LOW (1.1)
+     - read, write
+     - shadow, ``reg_clk``
+     - bunch slots 0 to 11 in bits 11:0, slots 12 to 23 in bits 27:16; 1 lets the slot be kicked
+   * - 0x45
+     - MASK_HIGH (1.1)
+     - read, write
+     - shadow, ``reg_clk``
+     - bunch slots 24 to 31 in bits 7:0; 1 lets the slot be kicked
    * - 0x48
      - STATUS
      - read, write 1 to clear
@@ -191,11 +205,13 @@ Register map
      - bits 2:0 MODES
 
 All other addresses, and the coefficient addresses of modes at or above MODES,
-are unmapped. Bits that no field names read as zero and are ignored on write.
+are unmapped. In release 1.0, 0x44 and 0x45 are unmapped too. Bits that no
+field names read as zero and are ignored on write.
 
-Reset values are zero for every register. The shadow set (COEF and GAIN) is
-reset by ``reg_rst_n``. The active set, CONTROL, PHASE and STATUS are reset by
-``rst_n``.
+Reset values are zero for every register except the mask, whose bits reset to
+1, so MASK_LOW reads 0x0FFF_0FFF and MASK_HIGH reads 0x0000_00FF. The shadow
+set (COEF, GAIN and the mask) is reset by ``reg_rst_n``. The active set,
+CONTROL, PHASE and STATUS are reset by ``rst_n``.
 
 Register behaviour
 ------------------
@@ -214,9 +230,9 @@ PHASE write ends a run in progress, even with the same value, and the new value
 takes effect at the next captured marker, which starts a new run while ENABLE
 is 1.
 
-COMMIT with bit 0 set copies the whole shadow set, coefficients and GAIN, into
-the active set and is acknowledged once the copy is made (commit window in the
-IBFB block specification). COMMIT with bit 0 clear makes no copy and is
+COMMIT with bit 0 set copies the whole shadow set, coefficients, GAIN and in
+release 1.1 the mask, into the active set and is acknowledged once the copy is
+made (commit window in the IBFB block specification). COMMIT with bit 0 clear makes no copy and is
 acknowledged at once. A COMMIT reads as zero.
 
 STATUS is read as one snapshot of one ``clk`` cycle.
@@ -248,6 +264,21 @@ a new event fall on the same edge, the bit stays set.
 
 INFO reads MODES.
 
+Kick mask
+~~~~~~~~~
+
+MASK_LOW and MASK_HIGH are written to the shadow set and read back from it, as
+GAIN is. The active mask bit of bunch b is taken at edge 4 of bunch b, together
+with the active GAIN, and holds for that bunch's kick window. A bunch whose bit
+is 0 gives 32 kick slices of value 0, with ``kick_valid`` as for a kicked
+bunch. The masked bunch is still measured, stored in its bank and filtered, so
+its kicks are current as soon as its bit is set again.
+
+A COMMIT during a run changes the mask from bunch 0 of the next turn, as it
+does the coefficients and GAIN. Every bunch therefore takes its taps, its gain
+and its mask bit from one set. Latency and the number of kick slices per turn
+are those of release 1.0.
+
 Outcomes where requests meet
 ----------------------------
 
@@ -262,7 +293,7 @@ remaining cases are listed here.
    * - COMMIT while no run is in progress, or before a run's first tap-0 operand
      - copy at once, then acknowledge
    * - COMMIT during a run
-     - copy at edge 3 + MODES of bunch 31, then acknowledge. Bunch 31 keeps the old coefficients and gain, bunch 0 of the next turn gets the new ones
+     - copy at edge 3 + MODES of bunch 31, then acknowledge. Bunch 31 keeps the old coefficients, gain and mask, bunch 0 of the next turn gets the new ones
    * - COMMIT pending when the run ends or relocks
      - copy at once after the end edge, then acknowledge
    * - shadow write while a COMMIT waits
@@ -294,7 +325,8 @@ Kick and reset
 --------------
 
 ``rst_n`` clears the kick register and ``kick_valid`` at once. After a core
-reset the sequencer is unlocked, ENABLE is 0 and the active set is zero, so
-the host must write CONTROL (and COMMIT the coefficients) again. A
-``reg_rst_n`` alone leaves the active set, the runs and the kick stream
-unchanged.
+reset the sequencer is unlocked, ENABLE is 0 and the active set is zero (its
+mask all ones), so the host must write CONTROL (and COMMIT the coefficients)
+again. A ``reg_rst_n`` alone leaves the active set, the runs and the kick
+stream unchanged, and sets the shadow mask to all ones with the rest of the
+shadow clear.

@@ -6,8 +6,8 @@ damper. It takes one 12-bit difference-signal slice in every 144 MHz cycle,
 measures the head-tail mode amplitudes of each bunch with a 32-point DFT,
 filters every mode over the last eight turns with a complex FIR, and rebuilds a
 14-bit kick for every slice of the bunch. One chip carries one block per
-transverse plane. The block is one flat level on IHP SG13G2 with four
-single-port SRAM banks, laid out as a 4:1 strip between the ADC capture block
+transverse plane. The block is one flat level on IHP SG13G2 with five
+single-port SRAM banks, one per mode, laid out as a 4:1 strip between the ADC capture block
 to the north and the kick DAC driver to the south.
 
 The ports and registers are specified in the IBFB interface document. This
@@ -525,7 +525,91 @@ the README's sign-off run judged.
   with a hold margin of 0.1 ns in the flow and 0.085 ns in the ECO on
   sign-off's own parasitics.
 - Scan. 4,151 flops in eight chains: six on ``clk`` of 519 or 520 flops and
-  two on ``reg_clk`` of 517 and 518.
+  two on ``reg_clk`` of 517 and 518 (release 1.0). Release 1.1 adds 65.
+
+Kick mask (release 1.1)
+-----------------------
+
+Release 1.1 adds a per-bunch kick mask, so that chosen bunch slots (a pilot
+bunch, a bunch under a grow-damp measurement) are measured and filtered but
+not kicked. Its registers are given in the IBFB interface document. The change
+is made as an ECO on the routed database of release 1.0, whose RTL, bench and
+scripts stay as they are.
+
+Function
+~~~~~~~~
+
+- The mask is held inverted, as the set of blocked slots, in 32 shadow flops
+  on ``reg_clk`` and 32 active flops on ``clk``. The shadow clear after
+  ``reg_rst_n`` writes zeros (all slots kicked) through the write path, as it
+  writes the coefficients, and the shadow mask has no reset of its own, so a
+  COMMIT cut by ``reg_rst_n`` can never copy a mixed set. The active copy
+  resets to zero with ``rst_n``.
+- COMMIT loads the active mask with the same strobe as the coefficients and
+  GAIN. The flops have an enable on the free-running clock instead of a clock
+  gate, so that they join the existing leaves of the clock tree.
+- At edge 4 of bunch b (slot position 35, the GAIN sample) the inverse
+  transform takes the active bit of slot b, selected by the bunch counter, into
+  ``kick_blocked``, which holds until edge 4 of the next bunch. Bunch b's kick
+  slices load the kick register at edges 15 to 46, all inside that window.
+- A blocked bunch loads zero into the kick register in place of its slices,
+  with ``kick_valid`` unchanged. The forward transform, banks and MAC are not
+  touched, so the bunch keeps its history.
+- The shadow mask joins the qualified crossing of the shadow set. It is stable
+  while a COMMIT waits and is copied after the request synchronizer, so no new
+  synchronizer is needed.
+
+Where the zero is forced
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The zero could be forced on the kick register's select (one gate, once a
+slice) or on the filtered-amplitude bus where the inverse transform loads a
+bunch's amplitudes (32 gates, once a bunch). The release 1.0 sign-off timing
+at the slow corner gave these slacks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Worst slack at the slow corner
+     - Cells
+   * - kick register, paths through its select ``kick_next``
+     - 2.47 ns
+     - 1
+   * - kick register, every path
+     - 1.89 ns (through the shift and saturation, which the gate does not touch)
+     - 1
+   * - amplitude registers of the inverse transform
+     - 1.94 ns
+     - 32
+
+The endpoint slacks are from sign-off's timing facts of the release run. The
+slack through the select was taken from sign-off's database and parasitics of
+the same run with a report through that net. The gate is placed on the select,
+which has the most slack and costs one cell, and it leaves the 1.89 ns data
+path alone.
+
+Netlist patch
+~~~~~~~~~~~~~
+
+The patched RTL is synthesized only as the reference of the equivalence
+checks. The routed database is patched by script at the last unchanged nets,
+and the release's logic is not synthesized again:
+
+- Read-back: the release's read-back register loads zero on a read of 0x44 or
+  0x45, so each of its 24 bits gets the mask ORed in ahead of its D pin, under
+  a strobe built from the port's local-read state.
+- Kick select: the net ``kick_next`` keeps ``kick_valid``, and its other loads
+  move behind one gate with ``kick_blocked``.
+- New logic: the 65 flops, their write and copy enables, the address decode
+  and the 32-to-1 select by the bunch counter.
+
+The new flops are scan flops. Each goes into a chain of its own clock ahead of
+the nearest flop of that chain, so the chains hold 522 to 526 flops on
+``clk`` and 533 and 534 on ``reg_clk``. A new flop joins the nearest leaf of
+its clock that drives fewer than eight pins. Where no such leaf is near, a
+copy of a leaf buffer whose arrival lies near the clock's mean is added beside
+it on the same input net, so that the new branch keeps the tree's balance.
 
 RTL freeze
 ----------

@@ -109,7 +109,7 @@ signoff-eco1: $(ECO1_FLOW)/ibfb.gds $(ECO1_NETLIST) | $(ECO1_SIGNOFF)
 # OWN CHECKS ON THE ECO'S LAYOUT
 # The release's scripts, given the ECO's netlists, layout and views.
 ECO1_OWN_CHECKS := eco1-check-floorplan eco1-clock-figures eco1-power-corners eco1-compare-views \
-	eco1-equivalence eco1-xcheck eco1-scan-sim eco1-check-sites
+	eco1-equivalence eco1-xcheck eco1-scan-sim eco1-check-sites eco1-mask-runs
 
 .PHONY: $(ECO1_OWN_CHECKS)
 
@@ -152,6 +152,23 @@ eco1-check-sites: $(ECO1_DEF) | $(ECO1_CHECKS)
 		&& grep -q "^check_sites: PASS" $(ECO1_CHECKS)/check_sites.log; status=$$?; \
 	grep "^check_sites:" $(ECO1_CHECKS)/check_sites.log || tail -5 $(ECO1_CHECKS)/check_sites.log; exit $$status
 
+# MASK RUNS
+# Sign-off's bench check takes twelve runs, which the release's runs fill, so
+# it runs the mask's extra bench only for coverage and mutants. These runs
+# repeat them on the patched RTL, the patched RTL's synthesis and the ECO's
+# routed netlist.
+ECO1_MASK_RUNS := mask_single mask_clear mask_alternate mask_walk_one mask_walk_zero mask_commit_last \
+	mask_resets mask_port_reset_sweep
+ECO1_BENCH := $(ECO1_DIR)/model/ibfb_model.sv $(ECO1_DIR)/tb/ibfb_tb_pkg.sv $(ECO1_DIR)/tb/ibfb_tb.sv
+
+eco1-mask-runs: $(ECO1_NETLIST) $(ECO1_DEF)
+	@status=0; for run in $(ECO1_MASK_RUNS); do \
+		for design in rtl:$(ECO1_DIR) synth:$(ECO1_NETLIST) final:$(ECO1_FLOW)/eco1.v; do \
+			tools/simulate.sh $(ECO1_CHECKS)/mask/$${design%%:*}_$$run $${design#*:} ibfb_tb "BENCH PASS" \
+				$(ECO1_BENCH) +test=$$run +period_ns=6.944 || status=1; \
+		done; \
+	done; exit $$status
+
 eco1-checks:
 	@failed=""; for check in $(ECO1_OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
@@ -163,3 +180,13 @@ eco1-checks:
 ci-eco1-bench: $(ECO1_DIR)/patched | $(ECO1_SIGNOFF)
 	signoff run $(ECO1_CONFIG) --only lock,design,bench,coverage,mutants --out $(ECO1_SIGNOFF)/ci \
 		> $(ECO1_SIGNOFF)/ci.log 2>&1; status=$$?; tail -4 $(ECO1_SIGNOFF)/ci.log; exit $$status
+
+# PICTURE
+# The patch's own cells are drawn in black over the units.
+ECO1_ADDED := ^(eco1_|u_coeffs\.shadow_block|u_coeffs\.active_block|u_inverse\.kick_blocked)
+
+doc/layout_eco1.png: $(ECO1_DEF) flow/picture.py | $(PICTURE_DIR)
+	klayout -zz -r flow/picture.py -rd routed=$< -rd out=$@ -rd width=2400 -rd added='$(ECO1_ADDED)' \
+		-rd lefs="$(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(KIT)/sg13g2_sram/lef/$(SRAM).lef" \
+		> $(PICTURE_DIR)/layout_eco1.log 2>&1 || (tail -20 $(PICTURE_DIR)/layout_eco1.log; exit 1)
+	@grep "^picture:" $(PICTURE_DIR)/layout_eco1.log

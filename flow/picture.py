@@ -37,6 +37,10 @@ units = [
     ("u_regport", "register port", 0x9467bd),
     ("u_coeffs", "coefficient sets", 0xff7f0e),
 ]
+# An ECO's new cells, given as a pattern of names, are drawn over the units.
+added_pattern = globals().get("added", "")
+if added_pattern:
+    units.append(("added", "cells added by the ECO", 0x000000))
 other_colour = 0xc4c4c4
 bank_colour = 0x8fa8bf
 ink = 0x202020
@@ -54,6 +58,9 @@ for inst in top.each_inst():
     bank = bank_pattern.match(name)
     if bank:
         banks.append((int(bank.group(1)), inst.bbox()))
+        continue
+    if added_pattern and re.match(added_pattern, name):
+        cells["added"].insert(inst.bbox())
         continue
     cells.get(name.split(".")[0], others).insert(inst.bbox())
 

@@ -161,3 +161,13 @@ max = 15
 [[goal]]
 figure = "bench_min_kick_slices_per_turn"
 min = 1024
+
+# KICK MASK RUNS
+# The release bench fills the twelve runs that a bench may have, so the
+# mask's runs stand as a second bench of the same top and files.
+[[extra_bench]]
+top = "ibfb_tb"
+files = ["build/eco1/model/ibfb_model.sv", "build/eco1/tb/ibfb_tb_pkg.sv", "build/eco1/tb/ibfb_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=mask_single", "+test=mask_clear", "+test=mask_alternate", "+test=mask_walk_one",
+            "+test=mask_walk_zero", "+test=mask_commit_last", "+test=mask_resets", "+test=mask_port_reset_sweep"]
