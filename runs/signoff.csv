@@ -14,3 +14,18 @@ ibfb,setup_slack_ns,0.427808
 ibfb,synth_cells,25648
 ibfb,timed_endpoints,23276
 ibfb,wire_length_um,1.64806e+06
+ibfb_eco1,bench_kick_latency_cycles,15
+ibfb_eco1,bench_kick_slices_per_turn,1024
+ibfb_eco1,cell_area_um2,537445
+ibfb_eco1,core_area_um2,1.33057e+06
+ibfb_eco1,die_area_um2,1.46313e+06
+ibfb_eco1,excepted_endpoints,10224
+ibfb_eco1,exceptions,10
+ibfb_eco1,hold_slack_ns,0.124107
+ibfb_eco1,max_delays_ns,46.944
+ibfb_eco1,period_ns,6.944
+ibfb_eco1,power_mw,30.4159
+ibfb_eco1,setup_slack_ns,0.427815
+ibfb_eco1,synth_cells,26053
+ibfb_eco1,timed_endpoints,23603
+ibfb_eco1,wire_length_um,1.71534e+06
