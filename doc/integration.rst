@@ -479,3 +479,56 @@ Figures that rest on estimates
   capacitance and resistance scaled by 1.12 and 0.88.
 - Power and IR drop leave out glitch power, and IR drop assumes ideal
   supplies at the straps.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the kick mask (MASK_LOW at 0x44 and MASK_HIGH at 0x45, IBFB
+interface document) by an ECO on the routed layout of release 1.0. The
+figures of this section come from the release 1.1 sign-off run and own checks
+that the README names. For the chip team:
+
+- Register map: the two mask registers. After reset they read 0x0FFF_0FFF and
+  0x0000_00FF, and a host that never writes them gets the kicks of release
+  1.0. Software that wrote 0x44 or 0x45 of release 1.0, where they were
+  unmapped, must not rely on those writes being ignored.
+- Outline, pins, pin order, supply pins and layers are those of release 1.0.
+  No cell of release 1.0 moved. The pin order file is the same.
+- Views: ``make eco1-handoff`` writes the same set of views from the ECO's
+  layout into ``build/eco1/handoff``, beside release 1.0's in
+  ``build/handoff``. The project's view check held every port figure of the
+  release 1.1 views within 1.7 ps of flat timing at both corners.
+- Port timing: the port paths are those of release 1.0. Sign-off gives a
+  port skew of 0.061 ns against 0.030 ns for release 1.0, because the new
+  flops hang on new leaves of the trees.
+- Clocks: the figures that the chip's tree balances to are below. Only the
+  ``reg_clk`` figures move, by up to 0.056 ns, and both clocks keep their
+  skew within 0.15 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Insertion delay, min / mean / max
+     - Flop skew
+   * - ``clk``
+     - slow
+     - 1.176 / 1.347 / 1.502 ns
+     - 0.136 ns
+   * - ``clk``
+     - fast
+     - 0.484 / 0.562 / 0.634 ns
+     - 0.078 ns
+   * - ``reg_clk``
+     - slow
+     - 0.878 / 0.957 / 1.071 ns
+     - 0.100 ns
+   * - ``reg_clk``
+     - fast
+     - 0.360 / 0.389 / 0.437 ns
+     - 0.039 ns
+
+- Power on the workload: 25.3, 30.4 and 37.3 mW at the slow, typical and fast
+  corners, against 25.0, 30.0 and 36.9 mW. Static drop is unchanged at
+  1.01, 1.09 and 1.16 mV.

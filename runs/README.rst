@@ -5,7 +5,7 @@ The records of the runs that decided something are in this folder: trial
 synthesis and the mode count, the first complete layout at five modes,
 congestion over the forward columns, the full sign-off of the routed layout,
 the mutant runs, the own checks on bad inputs, the closure at the frozen
-outline and the release 1.0 sign-off.
+outline, the release 1.0 sign-off and the kick-mask ECO (release 1.1).
 
 One row for each run that reached a stage. WNS and TNS are at the slow
 corner, hold at the fast corner, in ns. Area is the standard-cell area
@@ -134,3 +134,33 @@ without the macros, in um2.
      - 0
      - 529,899
      - Release 1.0 sign-off
+   * - kick-mask ECO, patched layout before repair
+     - 56c5579
+     - sign-off logic, timing and layout checks; ``electrical`` failed
+     - +0.428
+     - 0
+     - +0.108
+     - 0
+     - 
+     - 
+     - Kick-mask ECO (release 1.1)
+   * - kick-mask ECO, first repaired layout
+     - 56c5579
+     - sign-off without the bench, every check passed but goals and record; clock figures failed (0.159 ns)
+     - +0.428
+     - 0
+     - +0.124
+     - 0
+     - 0
+     - 537,560
+     - Kick-mask ECO (release 1.1)
+   * - kick-mask ECO, leaves chosen by arrival, full sign-off with --record
+     - 5d3fd0a
+     - sign-off, SIGNOFF PASS at ibfb (30) and ibfb_eco1 (31)
+     - +0.428
+     - 0
+     - +0.124
+     - 0
+     - 0
+     - 537,445
+     - Kick-mask ECO (release 1.1)

@@ -38,6 +38,9 @@ fails when an input is missing.
    * - views against the layout
      - the views of commit 03ff5c2: a copy of the slow view with 0.05 ns added to the late ``cell_rise`` table of ``kick_data[5]``; one with the ``rst_n`` setup table raised by 0.05 ns; the slow view in place of the fast one; a view without ``reg_we``
      - ``MISS slow: latest of kick_data[5] against clk: flat 1.8922 ns, view 1.9464 ns, +54.1 ps``; ``MISS slow: setup of rst_n against clk: flat 2.3472 ns, clock latency 1.1394 ns, expected 1.2078 ns, view 1.2592 ns, +51.4 ps``; 194 misses; ``port reg_we is absent from the view``, each exit 1
+   * - mask runs on the ECO's netlists
+     - the release's routed netlist (``build/flow/eco.v``, without the mask) run with ``+test=mask_single``
+     - ``BENCH FAIL read of 0x44 returned 0x00000000, expected 0x0fff0ffe``, exit 1
 
 The IR-drop script was removed once sign-off's own power and IR checks ran at
 the slow and fast corners (closure record). Its record stays below.
