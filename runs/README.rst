@@ -164,3 +164,13 @@ without the macros, in um2.
      - 0
      - 537,445
      - Kick-mask ECO (release 1.1)
+   * - release 1.1, clean checkout, --release
+     - 1c671bb
+     - sign-off, SIGNOFF PASS at ibfb (31) and ibfb_eco1 (32)
+     - +0.428
+     - 0
+     - +0.124
+     - 0
+     - 0
+     - 537,445
+     - Kick-mask ECO (release 1.1)

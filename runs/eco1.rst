@@ -63,7 +63,7 @@ Sign-off with --record
 ----------------------
 
 ``make signoff SIGNOFF_FLAGS=--record`` on commit 5d3fd0a signed off release
-1.0 and then the ECO. Closing lines of the ECO's sign-off run:
+1.0 and then the ECO. Closing lines of the ECO's sign-off run::
 
     PASS  frozen       7 of 7 items passed
             note: clock_tree: frozen.except allows 74 changes
@@ -134,6 +134,33 @@ check on the patched RTL, its synthesis and the routed netlist, scan shift
 through all eight chains, datapath sites, and the eight mask runs on the
 patched RTL, its synthesis and the routed netlist (24 runs).
 
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran in a clean checkout of commit
+1c671bb, with the locked limits beside it and an empty build folder. It
+rebuilt release 1.0 from synthesis to GDS, signed it off, then applied the
+patches, patched and repaired the layout and signed off the ECO. The whole
+run took 55 minutes (18:51 to 19:46 by the machine's clock), with CI running
+beside it for the first 20 minutes. Closing lines of the two sign-off runs::
+
+    SIGNOFF PASS ibfb: 31 passed; not applicable: frozen, levels, faults
+    PASS  record       17 of 17 items passed, 0 s
+    figures: bench_kick_slices_per_turn=1024 bench_kick_latency_cycles=15 synth_cells=26053
+    die_area_um2=1.4631e+06 core_area_um2=1.3306e+06 cell_area_um2=5.3745e+05
+    wire_length_um=1.7153e+06 power_mw=30.416 period_ns=6.944 setup_slack_ns=0.42782
+    hold_slack_ns=0.12411 timed_endpoints=23603 exceptions=10
+    SIGNOFF PASS ibfb_eco1: 32 passed; not applicable: levels, faults
+
+The ECO's figures equal those of the ``--record`` run. Every own check passed
+on both layouts: floorplan (40 passed at each level), clock figures, power
+and IR at slow and fast (25.33 and 37.35 mW for the ECO), views against the
+layout (354 figures within 20 ps), equivalence, four-state check, scan shift
+(longest chain 520 and 534 flops), datapath sites and the 24 mask runs.
+``make handoff`` and ``make eco1-handoff`` built every view there, and
+``make ci`` passed in a clean clone of the same commit with an empty HOME
+(6 steps passed).
+
 Open
 ----
 
@@ -147,4 +174,7 @@ Open
 - ``rtl`` leaves 479 of 13,466 compare points (forward products) to random
   cycles, as in release 1.0.
 - The repair script repeats the release ECO script's legalization and
-  rerouting steps, which stay in that script unchanged.
+  rerouting steps, which stay in that script unchanged, and the patch script
+  legalizes twice with the same lines. The duplicate finder lists both.
+- The kit's extra DRC rules and its density rules were not run on the ECO's
+  layout.

@@ -12,47 +12,75 @@ banks along its north edge.
 
 ## Targets
 
-| Target | Limit | Measured | From |
-|---|---|---|---|
-| Core clock, setup at slow (1.08 V, 125 C, 5% OCV) | 6.944 ns, 0.21 ns uncertainty | WNS +0.428 ns | sign-off `slack` |
-| Register-port clock, setup at slow | 20 ns, 0.6 ns uncertainty | met; worst setup over both clocks +0.428 ns | sign-off `slack` |
-| Hold at every corner | 0.05 ns uncertainty | +0.110 ns (fast), +0.309 ns (slow) | sign-off `slack` |
-| Scan shift at 25 MHz | 40 ns | setup +26.9 ns, hold +0.119 ns | sign-off `slack` |
-| Full scan and clock gating | 8 chains | 8 chains of 517 to 520 flops, each shifted through | `make scan-sim` |
-| Port budgets | 2.8 ns slices and kicks, 3.5 ns marker, 10 ns register port | met; port skew 0.030 ns | sign-off `sdc`, `clocks`, `slack` |
-| Slew and fanout | 0.595 ns data, 0.15 ns clock paths, fanout 8 | met at every corner | sign-off `electrical` |
-| Clock skew | 0.15 ns among the flops of a clock | 0.136 ns (`clk`, slow), 0.079 ns (fast) | `make clock-figures` |
-| Outline and starting utilization | 4:1, 54%; die area 1,463,000 to 1,463,300 um2 (locked) | die 2,419.20 x 604.80 um (1,463,132 um2), 53.9% at the floorplan, 58.4% final | sign-off `goals`, `placement`; `make check-floorplan` |
-| Pin edges and buses | slices and clock north, kicks south, the rest west | as required; both buses in bit order at 4.80 um | `make check-floorplan` |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | signals on Metal2 to Metal5, nothing on TopMetal2 | sign-off `routing`, `grid` |
-| Static IR drop per rail | 3% (32.4, 36, 39.6 mV) | 1.01 mV slow, 1.09 mV typical, 1.16 mV fast | sign-off `ir`; `make power-corners` |
-| Latency | 16 cycles | 15 cycles | bench `kick_latency_cycles` |
-| Throughput | one kick slice a cycle in each window | 1,024 kick slices a turn | bench `kick_slices_per_turn` |
-| Datapath registers on their sites | 5 um, bit order | 1,799 registers, largest distance 0.00 um | `make check-sites` |
-| DRC and LVS | no marker | 0 markers (main and extra rules), LVS clean | sign-off `drc`, `lvs`; `make drc-extra` |
-| Size | about 31,000 cells | 31,832 placed, 25,648 synthesized | sign-off `placement`, `size` |
-| Power on the workload | | 25.0 mW slow, 30.0 mW typical, 36.9 mW fast | sign-off `power` |
+Release 1.0 is the block as laid out. Release 1.1 adds a per-bunch kick mask
+(two registers, IBFB interface document) as an ECO on release 1.0's routed
+database; both are rebuilt and signed off by every `make signoff`.
+
+| Target | Limit | Release 1.0 | Release 1.1 | From |
+|---|---|---|---|---|
+| Core clock, setup at slow (1.08 V, 125 C, 5% OCV) | 6.944 ns, 0.21 ns uncertainty | WNS +0.428 ns | WNS +0.428 ns | sign-off `slack` |
+| Register-port clock, setup at slow | 20 ns, 0.6 ns uncertainty | met; worst setup over both clocks +0.428 ns | met; +0.428 ns | sign-off `slack` |
+| Hold at every corner | 0.05 ns uncertainty | +0.110 ns (fast), +0.309 ns (slow) | +0.124 ns (fast), +0.312 ns (slow) | sign-off `slack` |
+| Scan shift at 25 MHz | 40 ns | setup +26.9 ns, hold +0.119 ns | setup +26.5 ns, hold +0.126 ns | sign-off `slack` |
+| Full scan and clock gating | 8 chains | 8 chains of 517 to 520 flops, each shifted through | 8 chains of 522 to 534 flops, each shifted through | `make scan-sim`, `make eco1-scan-sim` |
+| Port budgets | 2.8 ns slices and kicks, 3.5 ns marker, 10 ns register port | met; port skew 0.030 ns | met; port skew 0.061 ns | sign-off `sdc`, `clocks`, `slack` |
+| Slew and fanout | 0.595 ns data, 0.15 ns clock paths, fanout 8 | met at every corner | met at every corner | sign-off `electrical` |
+| Clock skew | 0.15 ns among the flops of a clock | 0.136 ns (`clk`, slow), 0.079 ns (fast) | 0.136 ns (`clk`, slow), 0.078 ns (fast); `reg_clk` 0.100 ns | `make clock-figures`, `make eco1-clock-figures` |
+| Outline and starting utilization | 4:1, 54%; die area 1,463,000 to 1,463,300 um2 (locked) | die 2,419.20 x 604.80 um (1,463,132 um2), 53.9% at the floorplan, 58.4% final | same outline, 59.0% final | sign-off `goals`, `placement`; `make check-floorplan` |
+| Pin edges and buses | slices and clock north, kicks south, the rest west | as required; both buses in bit order at 4.80 um | unchanged (sign-off `frozen`) | `make check-floorplan` |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | signals on Metal2 to Metal5, nothing on TopMetal2 | same | sign-off `routing`, `grid` |
+| Static IR drop per rail | 3% (32.4, 36, 39.6 mV) | 1.01 mV slow, 1.09 mV typical, 1.16 mV fast | 1.01, 1.09, 1.16 mV | sign-off `ir`; `make power-corners` |
+| Latency | 16 cycles | 15 cycles | 15 cycles | bench `kick_latency_cycles` |
+| Throughput | one kick slice a cycle in each window | 1,024 kick slices a turn | 1,024 with the reset mask | bench `kick_slices_per_turn` |
+| Datapath registers on their sites | 5 um, bit order | 1,799 registers, largest distance 0.00 um | same | `make check-sites` |
+| DRC and LVS | no marker | 0 markers (main and extra rules), LVS clean | 0 markers (main rules), LVS clean | sign-off `drc`, `lvs`; `make drc-extra` |
+| Size | about 31,000 cells | 31,832 placed, 25,648 synthesized | 32,179 placed | sign-off `placement`, `size` |
+| Power on the workload | | 25.0 mW slow, 30.0 mW typical, 36.9 mW fast | 25.3, 30.4, 37.3 mW | sign-off `power` |
+| ECO: start cells moved, cells added | 0 moved, at most 600 added | | 0 moved, resized or removed; 347 added | sign-off `frozen`, `goals` at `ibfb_eco1` |
 
 ## Release 1.0
 
-This is release 1.0, tagged `v1.0`. Its design files are those of commit
-b65871b, on which the release run (`make signoff SIGNOFF_FLAGS=--release` in a
-clean checkout with the locked limits beside it) rebuilt every stage to GDS
-and gave SIGNOFF PASS with 31 checks passed, lock, goals, rebuilt and record
-among them, and every own check of the project passed on the same layout.
-The commits after b65871b change only documents and run records. Every figure
-above comes from that release run and its own checks, except the extra DRC
-rules, which passed in a run of their own on the same layout (run records,
-"Release 1.0 sign-off"). `make handoff` built every view from the same
-checkout, and `make ci` passed in a clean clone with an empty HOME.
+Release 1.0 is commit b65871b. The release run there (`make signoff
+SIGNOFF_FLAGS=--release` in a clean checkout with the locked limits beside it)
+rebuilt every stage to GDS and gave SIGNOFF PASS with 31 checks passed, lock,
+goals, rebuilt and record among them, and every own check of the project
+passed on the same layout. Its figures in the table come from that run and
+its own checks, except the extra DRC rules, which passed in a run of their
+own on the same layout (run records, "Release 1.0 sign-off").
 
-Not run, or resting on an estimate:
-- The density rules of the kit were not run.
+## Release 1.1
+
+Release 1.1 is the kick-mask ECO at commit 1c671bb. `eco/` holds its RTL
+and bench change as patches, which `make` applies to a copy under
+`build/eco1`; the ECO is the scripts `flow/eco1_patch.tcl` and
+`flow/eco1_repair.tcl` on release 1.0's routed database, judged by
+`signoff/ibfb_eco1.toml` with its `[frozen]` table. `make signoff
+SIGNOFF_FLAGS=--record` on commit 5d3fd0a gave SIGNOFF PASS at `ibfb` (30
+checks) and at `ibfb_eco1` (31 checks, `frozen`, `equiv` and `rtl` among
+them), and every own check passed on both layouts; release 1.1's figures in
+the table come from that run (run records, "Kick-mask ECO (release 1.1)").
+The release run, `make signoff SIGNOFF_FLAGS=--release` in a clean checkout of
+commit 1c671bb with the locked limits beside it, rebuilt release 1.0 and the
+ECO from an empty build folder and gave SIGNOFF PASS at `ibfb` (31 checks)
+and at `ibfb_eco1` (32 checks, record against runs/signoff.csv among them),
+with the same figures, and every own check passed on both layouts. `make
+handoff` and `make eco1-handoff` built every view there, and `make ci`
+passed in a clean clone of the same commit with an empty HOME (6 passed).
+The commits after 1c671bb change only documents and run records.
+
+## Open, not run, or resting on an estimate
+
+- The density rules of the kit were not run, and the extra DRC rules were not
+  run on the release 1.1 layout.
+- The eight mask runs stand as an extra bench at `ibfb_eco1`, because
+  sign-off's bench check takes twelve runs and the release's runs fill them.
+  Sign-off runs them only for coverage and mutants; `make eco1-mask-runs`
+  runs them on the patched RTL, its synthesis and the ECO's routed netlist.
 - The `rtl` check proves every output, clock, reset and macro input equal to
-  the RTL, and the next states of 3,671 of 4,151 registers; the other 480
-  (forward products) rest on 20,000 random cycles.
-- Six mutants survive the bench, each with its reason in the run records
-  ("Mutant runs").
+  the RTL, and the next states of all registers but 480 (release 1.0) and
+  479 (release 1.1) forward products, which rest on 20,000 random cycles.
+- Six mutants survive the bench at both levels, each with its reason in the
+  run records ("Mutant runs"); no new test was written for them.
 - Power and IR drop leave out glitch power, and IR drop assumes ideal
   supplies at the TopMetal1 straps.
 - The SRAM's fast Liberty is characterized at -55 C and the cells' at -40 C.
@@ -67,16 +95,20 @@ The test command, which CI runs, is
     make ci
 
 It runs the sign-off command on the lock, the design description, the
-testbench, coverage and mutants, the layout flow through global placement
+testbench, coverage and mutants at both levels (release 1.1's on its patched
+copy), the layout flow through global placement
 and scan stitching with its constraint, macro and supply checks, the
 equivalence check of that netlist against the RTL, the early sign-off run on
 the placed DEF and the floorplan check. `make signoff` rebuilds every stage
 from a clean checkout to GDS, runs the full sign-off and the project's own
 checks (floorplan, clock insertion and skew, sign-off's power and IR checks at
 the slow and fast corners, the Liberty views against the layout, equivalence,
-four-state reset check, scan shift, datapath sites). `make drc-extra` runs the
-kit's extra DRC rules in a run of their own. `make handoff` builds the views
-for chip integration.
+four-state reset check, scan shift, datapath sites), then builds the ECO of
+release 1.1 and does the same for it (`make signoff-release`,
+`make signoff-eco1`), with the mask runs on its netlists. `make drc-extra` runs the
+kit's extra DRC rules in a run of their own. `make handoff` and `make eco1-handoff`
+build the views of release 1.0 and 1.1 for chip integration, into
+`build/handoff` and `build/eco1/handoff`.
 
 Required tools: the `signoff` command, which is the project's sign-off and
 the only judge of SIGNOFF PASS, and the synthesis, layout, simulation and
@@ -87,12 +119,13 @@ a link to a cache folder outside the checkout.
 | Folder | Contents |
 |---|---|
 | `rtl/` | the SystemVerilog RTL, one module per file |
+| `eco/` | release 1.1: the RTL and bench patches, the ECO's design description and make rules |
 | `model/` | the reference model of the arithmetic |
 | `tb/` | the self-checking testbench, the four-state bench and the scan bench |
 | `constraints/` | the SDC of the `func` and `shift` modes |
 | `flow/` | the floorplan, grid, scan, placement, clock tree, routing, ECO and view scripts |
 | `tools/` | everything that names the team's synthesis, layout, simulation and equivalence tools |
 | `scripts/` | the project's own checks and small generators |
-| `signoff/` | the sign-off configuration, the locked limits and the open items |
+| `signoff/` | the sign-off configurations of both levels and their locked limits |
 | `doc/` | the specification, the interface, the design review and the integration notes |
 | `runs/` | the table of runs and the records of the runs that decided something |
