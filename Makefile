@@ -44,7 +44,7 @@ $(FLOW_DIR)/final.inputs: $(FLOW_DIR)/detail_route.odb
 $(FLOW_DIR)/eco.inputs: $(FLOW_DIR)/final.odb $(ECO_SIGNOFF)/report.json
 $(FLOW_DIR)/checks.inputs: $(FLOW_DIR)/scan_stitch.odb
 
-.PHONY: synth floorplan place ci-flow check-floorplan clock-tree route gds eco picture handoff signoff signoff-release
+.PHONY: synth floorplan place ci-flow check-floorplan clock-tree route gds eco picture handoff handoff-views signoff signoff-release
 
 synth: $(NETLIST)
 
@@ -125,7 +125,10 @@ FLOW_GDS := $(FLOW_DIR)/ibfb.gds
 VIEWS_STAGE := eco
 ROUTED_DB = $(basename $(ROUTED_DEF)).odb
 
-handoff: $(VIEWS)
+# Both releases: release 1.0's views here, release 1.1's in the ECO's folder.
+handoff: handoff-views eco1-handoff
+
+handoff-views: $(VIEWS)
 
 $(HANDOFF_DIR):
 	mkdir -p $@

@@ -92,7 +92,7 @@ eco1-gds: $(ECO1_FLOW)/ibfb.gds
 # HAND-OFF VIEWS
 # The release's rules, on the ECO's layout and into a folder of its own.
 eco1-handoff: $(ECO1_FLOW)/ibfb.gds
-	$(MAKE) --no-print-directory handoff HANDOFF_DIR=$(ECO1_HANDOFF) ROUTED_DEF=$(ECO1_DEF) \
+	$(MAKE) --no-print-directory handoff-views HANDOFF_DIR=$(ECO1_HANDOFF) ROUTED_DEF=$(ECO1_DEF) \
 		FLOW_GDS=$(ECO1_FLOW)/ibfb.gds VIEWS_STAGE=../eco1/flow/eco1
 
 # SIGN-OFF

@@ -17,7 +17,12 @@ gds = "build/eco1/flow/ibfb.gds"
 [frozen]
 start = "build/flow/eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_coeffs.shadow_block*", "u_coeffs.active_block*", "u_inverse.kick_blocked*", "eco1_clock_buffer_*"]
+except = [
+    "u_coeffs.shadow_block*",   # added flops: the shadow mask, on reg_clk leaves
+    "u_coeffs.active_block*",   # added flops: the active mask, on clk leaves
+    "u_inverse.kick_blocked*",  # added flop: the mask bit of the bunch in the kick window
+    "eco1_clock_buffer_*",      # added clock buffers: copies of leaves, where no leaf near had room
+]
 reason = "the 65 flops of the kick mask join the leaves of their clock, and the clock buffers named eco1_clock_buffer_* are added where no leaf near them had room"
 
 [[mode]]

@@ -106,9 +106,9 @@ the slow and fast corners, the Liberty views against the layout, equivalence,
 four-state reset check, scan shift, datapath sites), then builds the ECO of
 release 1.1 and does the same for it (`make signoff-release`,
 `make signoff-eco1`), with the mask runs on its netlists. `make drc-extra` runs the
-kit's extra DRC rules in a run of their own. `make handoff` and `make eco1-handoff`
-build the views of release 1.0 and 1.1 for chip integration, into
-`build/handoff` and `build/eco1/handoff`.
+kit's extra DRC rules in a run of their own. `make handoff` builds the views of
+both releases for chip integration, release 1.0's into `build/handoff` and
+release 1.1's into `build/eco1/handoff` (`make eco1-handoff` alone).
 
 Required tools: the `signoff` command, which is the project's sign-off and
 the only judge of SIGNOFF PASS, and the synthesis, layout, simulation and
