@@ -66,7 +66,7 @@ and at `ibfb_eco1` (32 checks, record against runs/signoff.csv among them),
 with the same figures, and every own check passed on both layouts. `make
 handoff` and `make eco1-handoff` built every view there, and `make ci`
 passed in a clean clone of the same commit with an empty HOME (6 passed).
-The commits after 1c671bb change only documents and run records.
+The commits after 1c671bb change documents and run records, let `make handoff` build both releases' views (it built both in the main checkout), and give each entry of the ECO's frozen except list its reason as a comment (sign-off's `frozen` check passed with it).
 
 ## Open, not run, or resting on an estimate
 
