@@ -17,7 +17,7 @@ ECO1_SIGNOFF := $(ECO1_DIR)/signoff
 ECO1_TIMING := $(ECO1_DIR)/signoff-patch
 export ECO1_PARASITICS := $(ECO1_TIMING)/parasitics
 
-.PHONY: eco1-sources eco1-synth eco1-patch eco1 eco1-gds eco1-handoff signoff-eco1 eco1-checks ci-eco1-bench
+.PHONY: eco1-sources eco1-synth eco1-patch eco1 eco1-gds eco1-handoff signoff-eco1 eco1-checks ci-eco1-bench eco1-drc-extra
 
 $(ECO1_DIR) $(ECO1_FLOW) $(ECO1_CHECKS) $(ECO1_SIGNOFF):
 	mkdir -p $@
@@ -190,3 +190,9 @@ doc/layout_eco1.png: $(ECO1_DEF) flow/picture.py | $(PICTURE_DIR)
 		-rd lefs="$(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(KIT)/sg13g2_sram/lef/$(SRAM).lef" \
 		> $(PICTURE_DIR)/layout_eco1.log 2>&1 || (tail -20 $(PICTURE_DIR)/layout_eco1.log; exit 1)
 	@grep "^picture:" $(PICTURE_DIR)/layout_eco1.log
+
+# The kit's extra DRC rules on the ECO's layout, as drc-extra for release 1.0.
+eco1-drc-extra: $(ECO1_FLOW)/ibfb.gds | $(ECO1_SIGNOFF)
+	python3 scripts/config_variant.py $(ECO1_CONFIG) $(ECO1_SIGNOFF)/extra_rules.toml decks.extra_rules=true patience=6
+	signoff run $(ECO1_SIGNOFF)/extra_rules.toml --only drc --out $(ECO1_SIGNOFF)/drc-extra \
+		> $(ECO1_SIGNOFF)/drc-extra.log 2>&1; status=$$?; tail -4 $(ECO1_SIGNOFF)/drc-extra.log; exit $$status
