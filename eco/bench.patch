@@ -150,7 +150,7 @@
          expected = shadow_value(addr);
        else if (addr == ADDR_PHASE)
          expected = 1000;
-@@ -1870,6 +1913,470 @@
+@@ -1870,6 +1913,656 @@
      note("DR-5");
    endtask
  
@@ -618,10 +618,196 @@
 +    report_mask_counts();
 +  endtask
 +
++  // MASK ACROSS A RELOCK
++
++  // Bunches up to the last one before an end edge keep their mask bit, and
++  // the bunch after it has no kick window. The end edge must fall inside the
++  // last bunch's kick window or the gap after it, where both hold.
++  task automatic check_cut_turn(int run, longint turn, int last, longint last_edge0, int mask, string what);
++    kick_record_t record;
++    longint end_edge;
++    end_edge = tracker.lead().run_end_edge;
++    if (end_edge < last_edge0 + 10 + modes || end_edge >= last_edge0 + SLOT + 10 + modes)
++      fail($sformatf("%s: run ended at clk edge %0d, outside bunch %0d's kick window and gap", what, end_edge, last));
++    for (int b = 0; b <= last; b++) begin
++      record = find_kick(int'(turn), b, run);
++      if (record.edge0 < 0)
++        fail($sformatf("%s: no kick window for bunch %0d of turn %0d", what, b, turn));
++      else if (record.enabled != mask[b])
++        fail($sformatf("%s: bunch %0d of turn %0d took mask bit %0d, expected %0d", what, b, turn,
++             record.enabled, mask[b]));
++    end
++    if (last == BUNCHES - 1)
++      record = find_kick(int'(turn) + 1, 0, run);
++    else
++      record = find_kick(int'(turn), last + 1, run);
++    if (record.edge0 >= 0)
++      fail($sformatf("%s: the bunch after bunch %0d of turn %0d was kicked after the end edge", what, last, turn));
++  endtask
++
++  task automatic expect_marker_error(string what);
++    int data;
++    read_reg(ADDR_STATUS, data);
++    expect_true(data[1] && data[0], $sformatf("%s: STATUS 0x%0h shows no relock", what, data));
++    write_reg(ADDR_STATUS, 'h6);
++  endtask
++
++  task automatic test_mask_relock();
++    int mask;
++    int new_mask;
++    int late_mask;
++    int phase;
++    int run;
++    int old_version;
++    int last;
++    longint relock;
++    longint last_edge0;
++    longint target;
++    longint next_marker;
++    longint first_turn;
++    longint turn;
++    kick_record_t record;
++    int data;
++    bit completed;
++    required = '{"mask model self-check", "slots 0 and 31 masked across a relock", "mask across a relock",
++                 "COMMIT pending at a relock", "old set in the last kick windows", "new set after the relock",
++                 "ENABLE cleared with a mask", "mask in the run after ENABLE", "PHASE written with a mask",
++                 "mask in the run after PHASE"};
++    mask = random_mask();
++    mask[0] = 0;
++    mask[31] = 0;
++    start_mask_run(mask, 600, 12);
++    run = lead_run();
++    phase = tracker.lead().phase;
++    wait_turn_kicked(1);
++    check_turn_mask(run, 1, mask, "mask before the relock");
++
++    // Relock in bunch 31's kick window, which is masked and must finish
++    relock = edge0_of(2, BUNCHES - 1) + 10 + modes + 20;
++    last_edge0 = edge0_of(2, BUNCHES - 1);
++    wait_edge(relock - 400);
++    marker_next = relock;
++    wait_edge(relock);
++    frame_first = relock + phase;
++    expect_marker_error("relock in bunch 31");
++    wait_turn_kicked(0);
++    check_cut_turn(run, 2, BUNCHES - 1, last_edge0, mask, "old run at the relock");
++    expect_true(lead_run() == run + 1, "marker error did not start a new run");
++    run++;
++    check_turn_mask(run, 0, mask, "first turn after the relock");
++    note("slots 0 and 31 masked across a relock");
++    wait_turn_kicked(1);
++    check_turn_mask(run, 1, mask, "second turn after the relock");
++    note("mask across a relock");
++
++    // COMMIT of a new mask and gain waiting in mid-turn when the run relocks.
++    // Bunch 12 finishes on the old set, so its mask bit is made to differ.
++    new_mask = random_mask();
++    new_mask[0] = 1;
++    new_mask[31] = 1;
++    new_mask[12] = !mask[12];
++    old_version = tracker.lead().active.version;
++    load_set(random_set(600, 11));
++    load_mask(new_mask);
++    expect_mask(new_mask, "mask readback before the relock");
++    turn = turn_number(edge_count);
++    if (edge0_of(turn, 12) - 450 < edge_count)
++      turn++;
++    relock = edge0_of(turn, 12) + 10 + modes + 20;
++    last_edge0 = edge0_of(turn, 12);
++    wait_edge(relock - 400);
++    marker_next = relock;
++    fork
++      commit();
++      begin
++        wait_edge(relock);
++        frame_first = relock + phase;
++      end
++    join
++    expect_true(tracker.lead().seen_first < relock - 300 && tracker.lead().copy_edge == relock
++                && all_candidates_copied(COPY_EARLY_RUN, commit_version),
++                $sformatf("COMMIT that reached the core at clk edge %0d was not copied at the relock at edge %0d",
++                          tracker.lead().seen_first, relock));
++    expect_marker_error("relock with a COMMIT pending");
++    note("COMMIT pending at a relock");
++
++    wait_turn_kicked(0);
++    check_cut_turn(run, turn, 12, last_edge0, mask, "old run at the relock");
++    for (int b = 0; b <= 12; b++) begin
++      record = find_kick(int'(turn), b, run);
++      expect_true(record.gain == 12 && record.version == old_version,
++                  $sformatf("bunch %0d before the relock did not keep the old gain and set", b));
++    end
++    note("old set in the last kick windows");
++    run++;
++    expect_true(lead_run() == run, "relock with a COMMIT pending did not start a new run");
++    check_turn_mask(run, 0, new_mask, "first turn after the copy at the relock");
++    for (int b = 0; b < BUNCHES; b++) begin
++      record = find_kick(0, b, run);
++      expect_true(record.gain == 11 && record.version == commit_version,
++                  $sformatf("bunch %0d after the relock did not take the new gain and set", b));
++    end
++    wait_turn_kicked(1);
++    check_turn_mask(run, 1, new_mask, "second turn after the copy at the relock");
++    note("new set after the relock");
++
++    // ENABLE cleared in bunch 31's kick window, slot 31 masked again
++    late_mask = random_mask();
++    late_mask[0] = 0;
++    late_mask[31] = 0;
++    commit_masks('{late_mask}, "mask before ENABLE cleared", first_turn);
++    last_edge0 = edge0_of(first_turn + 1, BUNCHES - 1);
++    target = last_edge0 + 10 + modes + 20;
++    access_at(edge_at(target) - 45.0, 1, ADDR_CONTROL, 0, data, completed);
++    wait_edge(last_edge0 + SLOT + 10 + modes + 40);
++    check_cut_turn(run, first_turn + 1, BUNCHES - 1, last_edge0, late_mask, "ENABLE cleared");
++    note("ENABLE cleared with a mask");
++
++    // A marker close ahead could land with the ENABLE write, so it is let pass first.
++    if (marker_next - edge_count < 200)
++      wait_edge(marker_next + 10);
++    write_reg(ADDR_CONTROL, 1);
++    next_marker = marker_next;
++    frame_first = next_marker + phase;
++    wait_turn_kicked(0);
++    expect_true(lead_run() == run + 1 && tracker.lead().run_first == frame_first, "ENABLE set again did not start a run");
++    run++;
++    check_turn_mask(run, 0, late_mask, "first turn after ENABLE set again");
++    note("mask in the run after ENABLE");
++
++    // PHASE written in the kick window of a kicked bunch of turn 1, away from
++    // the markers
++    last = -1;
++    for (int b = 2; b < BUNCHES - 2 && last < 0; b++) begin
++      target = edge0_of(1, b) + 10 + modes + 20;
++      if (late_mask[b] && turn_position(target + phase) > 300 && turn_position(target + phase) < TURN - 300)
++        last = b;
++    end
++    expect_true(last >= 0, "no kicked bunch away from the markers for the PHASE write");
++    last_edge0 = edge0_of(1, last);
++    target = last_edge0 + 10 + modes + 20;
++    phase = (phase + 611) % TURN;
++    access_at(edge_at(target) - 45.0, 1, ADDR_PHASE, phase, data, completed);
++    wait_edge(last_edge0 + SLOT + 10 + modes + 40);
++    check_cut_turn(run, 1, last, last_edge0, late_mask, "PHASE written");
++    record = find_kick(1, last, run);
++    expect_true(record.nonzero > 0, $sformatf("bunch %0d cut by the PHASE write has no nonzero kick", last));
++    note("PHASE written with a mask");
++
++    next_marker = marker_next;
++    frame_first = next_marker + phase;
++    wait_turn_kicked(0);
++    expect_true(lead_run() == run + 1 && tracker.lead().run_first == frame_first, "PHASE write did not restart the run");
++    run++;
++    check_turn_mask(run, 0, late_mask, "first turn after the PHASE write");
++    note("mask in the run after PHASE");
++    report_mask_counts();
++  endtask
++
    // MAIN
  
    initial begin
-@@ -1892,6 +2399,14 @@
+@@ -1892,6 +2585,15 @@
        "commit": test_commit();
        "saturation": test_saturation();
        "status": test_status();
@@ -633,6 +819,7 @@
 +      "mask_commit_last": test_mask_commit_last();
 +      "mask_resets": test_mask_resets();
 +      "mask_port_reset_sweep": test_mask_port_reset_sweep();
++      "mask_relock": test_mask_relock();
        default: fail($sformatf("unknown test %s", test_name));
      endcase
      finish_run();

@@ -158,7 +158,7 @@ eco1-check-sites: $(ECO1_DEF) | $(ECO1_CHECKS)
 # repeat them on the patched RTL, the patched RTL's synthesis and the ECO's
 # routed netlist.
 ECO1_MASK_RUNS := mask_single mask_clear mask_alternate mask_walk_one mask_walk_zero mask_commit_last \
-	mask_resets mask_port_reset_sweep
+	mask_resets mask_port_reset_sweep mask_relock
 ECO1_BENCH := $(ECO1_DIR)/model/ibfb_model.sv $(ECO1_DIR)/tb/ibfb_tb_pkg.sv $(ECO1_DIR)/tb/ibfb_tb.sv
 
 eco1-mask-runs: $(ECO1_NETLIST) $(ECO1_DEF)

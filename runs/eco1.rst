@@ -161,11 +161,27 @@ layout (354 figures within 20 ps), equivalence, four-state check, scan shift
 ``make ci`` passed in a clean clone of the same commit with an empty HOME
 (6 steps passed).
 
+Relock run
+----------
+
+A ninth mask run, ``mask_relock``, was added after the release run: a marker
+error inside a masked bunch's kick window, a COMMIT of a new mask pending when
+the run relocks (copied at the relock edge), and ENABLE cleared and PHASE
+written during a run with a mask set. Each kick is checked bit for bit, and
+every bunch of the turns after each event is checked for the mask bit it
+took. It failed, as it should, against a bench model that kept the old mask
+at a copy after a relock. On commit 1c671bb's patched RTL and layout it passed
+in sign-off's coverage and mutant runs (``lock``, ``design``, ``bench``,
+``coverage`` and ``mutants`` passed, with the figures above) and in
+``make eco1-mask-runs`` (27 runs). Seed 1 only. A relock exactly at edge 4
+or at the turn-boundary copy, a doubled marker and a COMMIT pending when
+ENABLE is cleared are not covered by a mask run.
+
 Open
 ----
 
 - Sign-off's bench check takes twelve runs and the release fills them, so the
-  eight mask runs stand as an extra bench. Sign-off runs them for coverage
+  nine mask runs stand as an extra bench. Sign-off runs them for coverage
   and mutants only, and at a release only the design's own bench binds those
   two; ``make eco1-mask-runs`` runs them on the RTL and both netlists.
 - The six mutant survivors are those of release 1.0 (numbered 9, 10, 92, 99,

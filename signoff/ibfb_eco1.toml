@@ -175,4 +175,4 @@ top = "ibfb_tb"
 files = ["build/eco1/model/ibfb_model.sv", "build/eco1/tb/ibfb_tb_pkg.sv", "build/eco1/tb/ibfb_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=mask_single", "+test=mask_clear", "+test=mask_alternate", "+test=mask_walk_one",
-            "+test=mask_walk_zero", "+test=mask_commit_last", "+test=mask_resets", "+test=mask_port_reset_sweep"]
+            "+test=mask_walk_zero", "+test=mask_commit_last", "+test=mask_resets", "+test=mask_port_reset_sweep", "+test=mask_relock"]

@@ -66,16 +66,20 @@ and at `ibfb_eco1` (32 checks, record against runs/signoff.csv among them),
 with the same figures, and every own check passed on both layouts. `make
 handoff` and `make eco1-handoff` built every view there, and `make ci`
 passed in a clean clone of the same commit with an empty HOME (6 passed).
-The commits after 1c671bb change documents and run records, let `make handoff` build both releases' views (it built both in the main checkout), and give each entry of the ECO's frozen except list its reason as a comment (sign-off's `frozen` check passed with it).
+The commits after 1c671bb add the mask run `mask_relock` to the bench patch,
+change documents and run records, let `make handoff` build both releases' views (it built both in the main checkout), and give each entry of the ECO's frozen except list its reason as a comment (sign-off's `frozen` check passed with it).
 
 ## Open, not run, or resting on an estimate
 
 - The density rules of the kit were not run, and the extra DRC rules were not
   run on the release 1.1 layout.
-- The eight mask runs stand as an extra bench at `ibfb_eco1`, because
+- The nine mask runs stand as an extra bench at `ibfb_eco1`, because
   sign-off's bench check takes twelve runs and the release's runs fill them.
   Sign-off runs them only for coverage and mutants; `make eco1-mask-runs`
   runs them on the patched RTL, its synthesis and the ECO's routed netlist.
+  The ninth, `mask_relock`, came after the release run; it passed in
+  sign-off's bench, coverage and mutant checks and in `make eco1-mask-runs`
+  on the same layout.
 - The `rtl` check proves every output, clock, reset and macro input equal to
   the RTL, and the next states of all registers but 480 (release 1.0) and
   479 (release 1.1) forward products, which rest on 20,000 random cycles.
