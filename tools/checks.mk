@@ -3,6 +3,7 @@
 # rebuild none of it, so that a missing input fails the check.
 CHECKS_DIR := build/checks
 CHECK_THREADS := 4
+EQUIVALENCE := tools/eqcheck.sh
 FINAL_NETLIST = $(basename $(ROUTED_DEF)).v
 OWN_CHECKS := equivalence xcheck scan-sim check-sites
 SIGNOFF_CHECKS += own-checks
@@ -23,7 +24,7 @@ $(CHECKS_DIR)/netlist/%.v: FORCE | $(CHECKS_DIR)/netlist
 # The last netlist of the CI flow, with its scan chains stitched, against
 # the RTL.
 equivalence: $(CHECKS_DIR)/netlist/scan_stitch.v
-	tools/eqcheck.sh $(CHECKS_DIR)/eqcheck $< $(SYNTH_DIR)/stages
+	$(EQUIVALENCE) $(CHECKS_DIR)/eqcheck $< $(SYNTH_DIR)/stages
 
 # FOUR-STATE CHECK
 # The routed netlist is checked once the flow has written it.
