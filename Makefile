@@ -272,3 +272,4 @@ ci-floorplan:
 
 include tools/checks.mk
 include eco/eco1.mk
+include eco/levels.mk
