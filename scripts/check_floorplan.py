@@ -7,6 +7,12 @@ import re
 import sys
 
 
+# Spare flops, by instance name, and the pins of each that a tie cell holds.
+SPARE_FLOPS = "spare_*_sdfrbp_1_*"
+SPARE_FLOP_PINS = ("CLK", "SCE", "SCD", "RESET_B", "D")
+SPARE_TIE = "sg13g2_tielo"
+
+
 # READERS
 
 def read_settings(path):
@@ -282,7 +288,11 @@ def main():
     # SCAN CHAINS
     scan_twins = settings["scan_twins"].split()
     scan_masters = set(scan_twins[1::2])
-    flops = {name for name, (master, place) in placed["components"].items() if master in scan_masters}
+    # Spare flops stand on no chain, with every input on a tie cell, so they
+    # are taken by name and checked apart.
+    spare_flops = {name for name in placed["components"] if fnmatch.fnmatchcase(name, SPARE_FLOPS)}
+    flops = {name for name, (master, place) in placed["components"].items()
+             if master in scan_masters and name not in spare_flops}
     pins_of = {}
     for net, terms in placed["nets"].items():
         for component, pin in terms:
@@ -383,6 +393,20 @@ def main():
     unchained = flops - chained
     checks.expect("full scan", not unchained and flops,
                   f"{len(flops)} scan flops, {len(unchained)} outside the chains {sorted(unchained)[:3]}")
+    untied = []
+    for name in sorted(spare_flops):
+        if name in chained:
+            untied.append(f"{name} on a chain")
+        for pin in SPARE_FLOP_PINS:
+            net = pins_of.get(name, {}).get(pin)
+            source = driver(net) if net else None
+            if source is None or source[0] == "PIN" or placed["components"][source[0]][0] != SPARE_TIE:
+                untied.append(f"{name}/{pin} on {net or 'no net'}, driven by "
+                              f"{'/'.join(source) if source else 'nothing'}")
+    checks.expect("spare flops", not untied,
+                  f"{len(spare_flops)} spare flops ({SPARE_FLOPS}); " + ("; ".join(untied[:3]) if untied else
+                  f"none on a chain, {' '.join(SPARE_FLOP_PINS)} each driven by {SPARE_TIE}" if spare_flops else
+                  "none to check"))
 
     # ASSIGNED SITES
     tolerance = float(settings["site_tolerance"])
