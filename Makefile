@@ -125,8 +125,8 @@ FLOW_GDS := $(FLOW_DIR)/ibfb.gds
 VIEWS_STAGE := eco
 ROUTED_DB = $(basename $(ROUTED_DEF)).odb
 
-# Both releases: release 1.0's views here, release 1.1's in the ECO's folder.
-handoff: handoff-views eco1-handoff
+# Every release: release 1.0's views here, each later one's in its ECO's folder.
+handoff: handoff-views eco1-handoff eco2-handoff
 
 handoff-views: $(VIEWS)
 
@@ -177,11 +177,12 @@ SIGNOFF_OUT := build/signoff/full
 SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS += check-floorplan
 
-# Release 1.0 and ECO 1 are signed off in turn, each with its own checks.
+# Release 1.0 and each ECO are signed off in turn, each with its own checks.
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-release || status=1; \
 	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
+	$(MAKE) --no-print-directory signoff-eco2 || status=1; \
 	exit $$status
 
 signoff-release: $(FLOW_DIR)/ibfb.gds $(HANDOFF_DIR)/ibfb_pins.txt | build/signoff
@@ -247,7 +248,7 @@ SIGNOFF_CHECKS += power-corners
 # CONTINUOUS INTEGRATION
 # Each step runs to its end, and the closing line counts the steps that
 # passed and failed.
-CI_STEPS := ci-bench ci-eco1-bench ci-flow equivalence ci-early ci-floorplan
+CI_STEPS := ci-bench ci-eco1-bench ci-eco2 ci-flow equivalence ci-early ci-floorplan
 
 .PHONY: ci ci-bench ci-early ci-floorplan
 
@@ -273,3 +274,4 @@ ci-floorplan:
 include tools/checks.mk
 include eco/eco1.mk
 include eco/levels.mk
+include eco/eco2.mk
