@@ -32,6 +32,17 @@ eco2: $(ECO2_FLOW)/eco2.odb
 eco2-check-spares: $(ECO2_FLOW)/eco2.odb
 	python3 scripts/check_spares.py --start $(ECO1_DEF) --def $(ECO2_DEF) --lef $(ECO_LEFS)
 
+# SPARE REPORT
+# Where each cluster's flop can join each clock, from the hand-off
+# parasitics at each corner. The reports are committed in doc/.
+spare-report: eco2-handoff
+	@status=0; for corner in slow fast; do \
+		CORNER=$$corner DEF=$(ECO2_DEF) SPEF=$(ECO2_DIR)/handoff/ibfb_$$corner.spef REPORT=doc/spare_report_$$corner.txt \
+			timeout 900 openroad -no_splash -threads 4 -exit scripts/spare_report.tcl \
+			> $(ECO2_DIR)/spare_report_$$corner.log 2>&1 || status=1; \
+		grep "^spare_report:" $(ECO2_DIR)/spare_report_$$corner.log || tail -5 $(ECO2_DIR)/spare_report_$$corner.log; \
+	done; exit $$status
+
 # CONTINUOUS INTEGRATION
 ci-eco2: $(ECO1_DIR)/patched | $(ECO2_DIR)/signoff
 	signoff run $(ECO2_CONFIG) --only lock,design --out $(ECO2_DIR)/signoff/ci \
