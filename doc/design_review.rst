@@ -242,3 +242,94 @@ The release records of release 1.0 were read once it had landed.
      - minor
      - The opening gives five banks.
      - IBFB block specification
+   * - R-3
+     - The core reset reaches its farthest register (``u_coeffs.active_used[923]``) through the scan bypass mux and 20 buffers in series, 5.45 ns after the ``clk`` edge at the slow corner.
+     - minor
+     - Kept. Placement has been frozen since release 1.0, and the path meets recovery with 2.33 ns to spare at the slow corner on the release 1.2 layout.
+     - sign-off ``slack`` at every level
+   * - R-4
+     - The layout holds no spare cell, so any change after tape-out touches the base layers.
+     - moderate
+     - Closed by release 1.2, whose 82 spare clusters stand in the free sites of release 1.1.
+     - ``make eco2-check-spares``; sign-off ``frozen`` at ``ibfb_eco2``
+   * - R-5
+     - The east end under bank 4 is nearly empty: cells cover 10.0% of the field below bank 4 (x 1,981.9 to 2,398.6 um), against 75% below bank 3, and 1.8% of its last 200 um.
+     - minor
+     - Kept, since placement has been frozen since release 1.0. The spares of release 1.2 raise the cover below bank 4 to 11.6%.
+     - the placement of release 1.2 (ECO 2 record)
+
+Review of release 1.1
+---------------------
+
+The repository and records of release 1.1 were read once it had landed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F-1
+     - The ECO's make include named the equivalence tool's script outside the tools folder.
+     - minor
+     - The tools include names the script once, and the equivalence check of every level calls it through that name.
+     - ``make eco1-equivalence``, ``make eco2-equivalence``
+   * - F-2
+     - The kit's extra DRC rules had not run to the end on the release 1.1 layout.
+     - open
+     - The extra rules run to the end on the release 1.2 GDS, which holds the release 1.1 layout with the spares (``make eco2-drc-extra``).
+     - ECO 2 record
+   * - F-3
+     - The ECO steps (fill removal, incremental route, reroute of touched nets, fill) stood in three scripts.
+     - minor
+     - One file of procedures serves ECO 2 and later ECOs. The scripts of releases 1.0 and 1.1 are kept, so that their databases rebuild as released.
+     - ``flow/eco_steps.tcl``, used by ``flow/eco2_spares.tcl``
+   * - F-4
+     - R-3 to R-5 of the release review were missing from the review table.
+     - minor
+     - They stand in the release review table with their state and figures.
+     - this document
+
+Review of the spare cells
+-------------------------
+
+The plan of the spare cells (release 1.2) was reviewed before the ECO script
+was written. Each fault below was fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ES-1
+     - The floorplan check counts every scan-flop instance as a scan flop, so the spare flops, which lie on no chain, fail it.
+     - serious
+     - The check takes spare flops by name. Each must be on no chain, with its CLK, SCE, SCD, RESET_B and D pins driven by a tie cell, and every other flop is checked as before.
+     - ``make eco2-check-floorplan`` (seen failing on a spare flop whose clock pin was moved to a clock leaf)
+   * - ES-2
+     - Three rows of 16 clusters leave the worst start cell 145.5 um from its grid point, so a cluster spread over 50 um breaks the 150 um limit.
+     - serious
+     - A finer grid with two clusters in the bank gap. The plan's four rows still came within 0.5 um of the limit once the cells spread in the dense columns, so the grid has five rows (Spare cells, IBFB block specification).
+     - ``make eco2-check-spares``
+   * - ES-3
+     - A hold buffer between a start cell and its driver changes the start cell's connection, which ``netlist`` under ``[frozen]`` counts, although the plan allowed repair by buffers.
+     - moderate
+     - No repair is made unless sign-off's parasitics call for one, and ``logic`` then replaces ``netlist``. None was needed.
+     - sign-off ``frozen`` and ``slack`` at ``ibfb_eco2``
+   * - ES-4
+     - A spare flop can join a clock in metal alone only where a leaf within reach drives fewer than eight pins, and release 1.1 found few such leaves.
+     - moderate
+     - The spare report lists for each cluster the nearest leaf of each clock with room and the arrival that its ``buf_4`` would get on the nearest net above.
+     - the spare report in the integration notes
+   * - ES-5
+     - ``spare_<column>_<row>_<kind>`` names both inverters, both NAND2, both NOR2 and the three tie cells of a cluster alike, so the second one cannot be created.
+     - moderate
+     - Names carry an index, ``spare_<column>_<row>_<kind>_<index>``.
+     - the ECO script's cell count (1,148 cells in 82 clusters) and ``make eco2-check-spares``

@@ -532,3 +532,54 @@ that the README names. For the chip team:
 - Power on the workload: 25.3, 30.4 and 37.3 mW at the slow, typical and fast
   corners, against 25.0, 30.0 and 36.9 mW. Static drop is unchanged at
   1.01, 1.09 and 1.16 mV.
+
+Release 1.2
+-----------
+
+Release 1.2 is the tape-out database: release 1.1 with 82 clusters of spare
+cells in its free sites (Spare cells, IBFB block specification). Function,
+connections, placement, clock tree and timing are those of release 1.1. The
+figures of this section come from the release 1.2 sign-off run and own checks
+that the README names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spares
+     - Count
+     - Names
+   * - ``sg13g2_sdfrbp_1``
+     - 82
+     - ``spare_<column>_<row>_sdfrbp_1_0``
+   * - ``sg13g2_inv_2``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 164 each
+     - ``spare_<column>_<row>_<kind>_0`` and ``_1``
+   * - ``sg13g2_mux2_1``, ``sg13g2_xor2_1``, ``sg13g2_a21oi_1``, ``sg13g2_buf_4``
+     - 82 each
+     - ``spare_<column>_<row>_<kind>_0``
+   * - ``sg13g2_tielo``
+     - 246
+     - ``spare_<column>_<row>_tielo_0`` to ``_2``, driving ``spare_<column>_<row>_tie_0`` to ``_2``
+
+The grid has 16 columns of 148.65 um and five rows of 85.43 um over the rows
+below the banks (columns from the west, rows from the south), and row 5 holds
+two clusters in the bank gap. Every input of a spare is on a tie net of its
+own cluster and every output is open.
+
+A metal-only change may use Metal1 to Metal5 and the vias Via1 to Via4. It
+cuts a spare input from its tie net on Metal1 or above and joins it to the
+new net, and it must leave the base layers (Activ, GatPoly, the implants and
+Cont) and the supply straps on TopMetal1 unchanged. Every spare pin is on
+Metal1, so it can be reached by a Via1 drop.
+
+For the chip team:
+
+- The netlist view holds the 1,148 spares and their 246 tie nets, so the
+  chip's LVS and equivalence runs see them. They drive nothing. Each flop has
+  its clock and reset tied low, which the chip's clock and reset checks should
+  see as constant.
+- Outline, pins, pin order, supply pins and layers are those of release 1.1,
+  and the pin order file is the same. No cell of release 1.1 moved, and the
+  clock tree is unchanged.
+- Views: ``make eco2-handoff`` writes the views from the release 1.2 layout
+  into ``build/eco2/handoff``. ``make handoff`` builds all three releases.

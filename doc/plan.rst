@@ -611,6 +611,107 @@ its clock that drives fewer than eight pins. Where no such leaf is near, a
 copy of a leaf buffer whose arrival lies near the clock's mean is added beside
 it on the same input net, so that the new branch keeps the tree's balance.
 
+Spare cells (release 1.2)
+-------------------------
+
+Release 1.2 is the tape-out database. It is release 1.1 with clusters of
+spare cells in the free sites of its routed layout, so that a change after
+tape-out can be made in the metal and via layers alone. Function,
+connections, placement, clock tree and timing stay those of release 1.1.
+
+Clusters
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In a cluster
+     - Use
+   * - ``sg13g2_sdfrbp_1``
+     - 1
+     - a new register, joined to a clock leaf and a chain
+   * - ``sg13g2_inv_2``
+     - 2
+     - inversion
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - gating and decode
+   * - ``sg13g2_mux2_1``
+     - 1
+     - select or hold
+   * - ``sg13g2_xor2_1``
+     - 1
+     - compare, invert under control
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - and-or of a decode
+   * - ``sg13g2_buf_4``
+     - 1
+     - driver of a long or loaded net, or a new clock leaf
+   * - ``sg13g2_tielo``
+     - 3
+     - holds the 24 inputs low, eight to a tie
+
+A cluster holds 14 cells, 190.5 um2 in all. Every input is held low by a tie
+cell of its own cluster, the flop's ``RESET_B`` and ``CLK`` included, so the
+flop stays at 0 and never toggles. Outputs are left open. The flop is on no
+clock tree and no chain, and the floorplan check takes it by name. The logic
+cells, the ties and the tie nets are kept from removal and resizing by
+``dont_touch``. The flop is left free of it, since the tree builder stops on
+such a flop, and no repair touches it because it drives nothing.
+
+Grid
+~~~~
+
+Every standard cell of release 1.1 must lie within 150 um (Manhattan, centre
+to centre) of a spare of each logic kind. The grid is derived from the rows
+and the banks' keep-outs, which the ECO script finds by query:
+
+- The rows that span the whole core width (2,378.40 um) run from y = 22.68 to
+  449.82 um. Above them the rows are cut 10 um around the banks, and the
+  widest remaining segment is the bank gap, 1,320.48 to 1,535.04 um by
+  449.82 to 582.12 um.
+- The field below the banks is split into 16 columns of 148.65 um and five
+  rows of 85.43 um, with a point at the middle of each part. A start cell
+  then lies at most 74.3 + 42.7 = 117.0 um from a point.
+- The bank gap is split into two halves 107.28 um wide, each with a point at
+  its middle, at y = 515.97 um. Its corners lie 119.8 um from the nearer point.
+- That is 82 clusters and 1,148 cells, 15,621 um2 or 1.2% of the core.
+
+A cluster does not stand on its point. Each cell takes the free stretch
+nearest its point, the widest first, and each tie the stretch nearest the
+middle of the eight inputs that it holds, taken from west to east. The
+columns of the MAC and the inverse transform leave free stretches of only 2
+to 10 um, so the clusters there spread, their centres up to 61 um from their
+points. Four rows of 106.79 um
+(127.7 um at the point) left the worst start cell 149.5 um from its nearest
+``buf_4`` in such a layout, too close to the limit, so the grid has five
+rows. The spare check then finds every logic kind but the flop within 133.2 um
+of every start cell.
+
+The flop is 18.24 um wide. In the south rows under the inverse transform
+(x from about 1,300 to 1,900 um, y below 120 um) no free stretch is that
+wide, and the nearest one lies 222.8 um from the start cell at
+(1,640.16, 32.13) um. With placement frozen, no spare flop can come within
+150 um of those cells, and the placed spares leave 978 start cells beyond
+it, the worst at 237.7 um. This target of release 1.2 is open. A register
+added there by a metal-only change uses the flop of a neighbouring cluster
+and a longer wire.
+
+Names follow the grid: ``spare_<column>_<row>_<kind>_<index>``, where the
+kind is the cell name without ``sg13g2_`` and the index counts the cells of
+one kind in a cluster from 0. Columns count from the west, rows from the
+south, and row 5 is the bank gap with columns 0 and 1.
+
+Routing
+~~~~~~~
+
+Only the 246 tie nets are routed. No wire of release 1.1 is ripped up, but
+the router may move neighbouring wires to clear its own spacing faults.
+Timing, slew and hold are then judged again on sign-off's parasitics, and
+no repair was needed. The layout is filled with plain fill cells as before.
+
 RTL freeze
 ----------
 
