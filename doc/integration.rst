@@ -583,3 +583,47 @@ For the chip team:
   clock tree is unchanged.
 - Views: ``make eco2-handoff`` writes the views from the release 1.2 layout
   into ``build/eco2/handoff``. ``make handoff`` builds all three releases.
+- Timing: the port paths are those of release 1.1, and the view check held
+  every port figure of the release 1.2 views within 1.7 ps of flat timing at
+  both corners. The router moved a few wires beside the new tie nets, so the
+  ``clk`` insertion delay rose by 1 ps at the slow corner (1.177 / 1.348 /
+  1.503 ns, min / mean / max) and 1 ps at the fast one. The flop skew is
+  unchanged at 0.136 ns (``clk``) and 0.100 ns (``reg_clk``) at the slow
+  corner, and the ``reg_clk`` figures are those of release 1.1.
+- Power on the workload: 25.3, 30.4 and 37.4 mW at the slow, typical and fast
+  corners. Static drop is 0.96, 1.03 and 1.13 mV.
+
+Spare report
+~~~~~~~~~~~~
+
+A spare flop can join a clock in metal only where a leaf net near it drives
+fewer than eight pins, because the fanout limit of 8 binds clock nets too.
+Otherwise its cluster's ``buf_4`` becomes a new leaf on a clock net above,
+at an arrival of its own. ``make spare-report`` reads the release 1.2 layout
+with its hand-off parasitics and writes, for every cluster and both clocks,
+the nearest leaf with room and its distance, and the arrival that the
+``buf_4`` route would give the flop, with the flop skew that would follow.
+The tables are committed as ``doc/spare_report_slow.txt`` and
+``doc/spare_report_fast.txt``. In summary, at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Leaves with room
+     - Clusters with such a leaf within 150 um
+     - Clusters whose ``buf_4`` route keeps the skew within 0.15 ns
+   * - ``clk``
+     - 14 of 407 (19 free pins)
+     - 31 of 82
+     - 71 of 82 (77 at the fast corner)
+   * - ``reg_clk``
+     - 149 of 187 (381 free pins)
+     - 31 of 82
+     - 33 of 82 (40 at the fast corner)
+
+The nearest leaf with room lies behind a clock gate for 56 of the 82
+clusters on ``clk`` and 81 on ``reg_clk``, which the tables mark, so a flop
+joined there is clocked only when that gate is enabled. The ``reg_clk`` tree
+stands at the west end, and only clusters within about 410 um of the west
+core edge have one of its leaves within 150 um.

@@ -174,3 +174,33 @@ without the macros, in um2.
      - 0
      - 537,445
      - Kick-mask ECO (release 1.1)
+   * - spare ECO, plan grid of four rows, clusters legalized by the placer
+     - before 833e43c
+     - ECO script, with the layout tool's timing; spare flop 226 um and NAND2 146.5 um from the worst start cell
+     - +0.561
+     - 0
+     - +0.118
+     - 0
+     - 0
+     - 
+     - Spare-cell ECO (release 1.2)
+   * - spare ECO, five rows, each cell in its nearest free stretch, first sign-off
+     - before 833e43c
+     - sign-off, every check passed but ``parasitics`` (tie net ``spare_2_0_tie_1`` in two parts) and ``record``
+     - +0.424
+     - 0
+     - +0.124
+     - 0
+     - 0
+     - 553,067
+     - Spare-cell ECO (release 1.2)
+   * - spare ECO, ties grouped west to east, full sign-off with --record
+     - 0102627
+     - sign-off, SIGNOFF PASS at ibfb (30), ibfb_eco1 (31) and ibfb_eco2 (31); spare check failed on the flop kind
+     - +0.424
+     - 0
+     - +0.124
+     - 0
+     - 0
+     - 553,067
+     - Spare-cell ECO (release 1.2)

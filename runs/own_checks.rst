@@ -41,6 +41,15 @@ fails when an input is missing.
    * - mask runs on the ECO's netlists
      - the release's routed netlist (``build/flow/eco.v``, without the mask) run with ``+test=mask_single``
      - ``BENCH FAIL read of 0x44 returned 0x00000000, expected 0x0fff0ffe``, exit 1
+   * - spare check (release 1.2)
+     - copies of the release 1.2 DEF: ``spare_3_2_nand2_1_0`` Y joined to a functional net; ``spare_4_1_xor2_1_0`` A moved from its tie to a functional net; ``spare_8_0_xor2_1_0`` moved 300 um east; a DEF path that does not exist
+     - ``FAIL outputs: spare_3_2_nand2_1_0/Y on net10530``; ``FAIL ties: spare_4_1_xor2_1_0/A is on net10530, driven by hold11218/X``; ``FAIL coverage xor2_1: worst 155.94 um at _23961_ (1317.60, 24.57) ... 11 of 32179 start cells over 150 um``; ``FAIL inputs: cannot read DEF ...``, each exit 1
+   * - floorplan check, spare flops (release 1.2)
+     - a copy of the release 1.2 DEF with the clock pin of ``spare_5_2_sdfrbp_1_0`` moved from its tie to ``clknet_leaf_100_clk``
+     - ``FAIL spare flops: 82 spare flops (spare_*_sdfrbp_1_*); spare_5_2_sdfrbp_1_0/CLK on clknet_leaf_100_clk, driven by clkbuf_leaf_100_clk/X``, ``40 passed, 1 failed``, exit 1
+   * - spare report
+     - a copy of the release 1.2 DEF without ``spare_4_2_buf_4_0``; one without any spare; a SPEF copy without the net ``clknet_leaf_30__00204_``; a SPEF path that does not exist
+     - ``spare_report: FAIL, spare_4_2 has no sg13g2_buf_4``; ``FAIL, ... holds no spare clusters``; ``FAIL, ... leaves 1 clock drivers unannotated: clkbuf_leaf_30__00204_/X``; ``FAIL, no ... missing.spef``, each exit 1
 
 The IR-drop script was removed once sign-off's own power and IR checks ran at
 the slow and fast corners (closure record). Its record stays below.

@@ -29,3 +29,18 @@ ibfb_eco1,setup_slack_ns,0.427815
 ibfb_eco1,synth_cells,26053
 ibfb_eco1,timed_endpoints,23603
 ibfb_eco1,wire_length_um,1.71534e+06
+ibfb_eco2,bench_kick_latency_cycles,15
+ibfb_eco2,bench_kick_slices_per_turn,1024
+ibfb_eco2,cell_area_um2,553067
+ibfb_eco2,core_area_um2,1.33057e+06
+ibfb_eco2,die_area_um2,1.46313e+06
+ibfb_eco2,excepted_endpoints,10224
+ibfb_eco2,exceptions,10
+ibfb_eco2,hold_slack_ns,0.124107
+ibfb_eco2,max_delays_ns,46.944
+ibfb_eco2,period_ns,6.944
+ibfb_eco2,power_mw,30.4236
+ibfb_eco2,setup_slack_ns,0.424315
+ibfb_eco2,synth_cells,26053
+ibfb_eco2,timed_endpoints,23603
+ibfb_eco2,wire_length_um,1.72499e+06

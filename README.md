@@ -14,29 +14,32 @@ banks along its north edge.
 
 Release 1.0 is the block as laid out. Release 1.1 adds a per-bunch kick mask
 (two registers, IBFB interface document) as an ECO on release 1.0's routed
-database; both are rebuilt and signed off by every `make signoff`.
+database. Release 1.2, the tape-out database, adds spare cells for
+metal-only changes as an ECO on release 1.1's. All three are rebuilt and
+signed off by every `make signoff`.
 
-| Target | Limit | Release 1.0 | Release 1.1 | From |
-|---|---|---|---|---|
-| Core clock, setup at slow (1.08 V, 125 C, 5% OCV) | 6.944 ns, 0.21 ns uncertainty | WNS +0.428 ns | WNS +0.428 ns | sign-off `slack` |
-| Register-port clock, setup at slow | 20 ns, 0.6 ns uncertainty | met; worst setup over both clocks +0.428 ns | met; +0.428 ns | sign-off `slack` |
-| Hold at every corner | 0.05 ns uncertainty | +0.110 ns (fast), +0.309 ns (slow) | +0.124 ns (fast), +0.312 ns (slow) | sign-off `slack` |
-| Scan shift at 25 MHz | 40 ns | setup +26.9 ns, hold +0.119 ns | setup +26.5 ns, hold +0.126 ns | sign-off `slack` |
-| Full scan and clock gating | 8 chains | 8 chains of 517 to 520 flops, each shifted through | 8 chains of 522 to 534 flops, each shifted through | `make scan-sim`, `make eco1-scan-sim` |
-| Port budgets | 2.8 ns slices and kicks, 3.5 ns marker, 10 ns register port | met; port skew 0.030 ns | met; port skew 0.061 ns | sign-off `sdc`, `clocks`, `slack` |
-| Slew and fanout | 0.595 ns data, 0.15 ns clock paths, fanout 8 | met at every corner | met at every corner | sign-off `electrical` |
-| Clock skew | 0.15 ns among the flops of a clock | 0.136 ns (`clk`, slow), 0.079 ns (fast) | 0.136 ns (`clk`, slow), 0.078 ns (fast); `reg_clk` 0.100 ns | `make clock-figures`, `make eco1-clock-figures` |
-| Outline and starting utilization | 4:1, 54%; die area 1,463,000 to 1,463,300 um2 (locked) | die 2,419.20 x 604.80 um (1,463,132 um2), 53.9% at the floorplan, 58.4% final | same outline, 59.0% final | sign-off `goals`, `placement`; `make check-floorplan` |
-| Pin edges and buses | slices and clock north, kicks south, the rest west | as required; both buses in bit order at 4.80 um | unchanged (sign-off `frozen`) | `make check-floorplan` |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | signals on Metal2 to Metal5, nothing on TopMetal2 | same | sign-off `routing`, `grid` |
-| Static IR drop per rail | 3% (32.4, 36, 39.6 mV) | 1.01 mV slow, 1.09 mV typical, 1.16 mV fast | 1.01, 1.09, 1.16 mV | sign-off `ir`; `make power-corners` |
-| Latency | 16 cycles | 15 cycles | 15 cycles | bench `kick_latency_cycles` |
-| Throughput | one kick slice a cycle in each window | 1,024 kick slices a turn | 1,024 with the reset mask | bench `kick_slices_per_turn` |
-| Datapath registers on their sites | 5 um, bit order | 1,799 registers, largest distance 0.00 um | same | `make check-sites` |
-| DRC and LVS | no marker | 0 markers (main and extra rules), LVS clean | 0 markers (main rules), LVS clean | sign-off `drc`, `lvs`; `make drc-extra` |
-| Size | about 31,000 cells | 31,832 placed, 25,648 synthesized | 32,179 placed | sign-off `placement`, `size` |
-| Power on the workload | | 25.0 mW slow, 30.0 mW typical, 36.9 mW fast | 25.3, 30.4, 37.3 mW | sign-off `power` |
-| ECO: start cells moved, cells added | 0 moved, at most 600 added | | 0 moved, resized or removed; 347 added | sign-off `frozen`, `goals` at `ibfb_eco1` |
+| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | From |
+|---|---|---|---|---|---|
+| Core clock, setup at slow (1.08 V, 125 C, 5% OCV) | 6.944 ns, 0.21 ns uncertainty | WNS +0.428 ns | WNS +0.428 ns | +0.424 ns | sign-off `slack` |
+| Register-port clock, setup at slow | 20 ns, 0.6 ns uncertainty | met; worst setup over both clocks +0.428 ns | met; +0.428 ns | met; +0.424 ns | sign-off `slack` |
+| Hold at every corner | 0.05 ns uncertainty | +0.110 ns (fast), +0.309 ns (slow) | +0.124 ns (fast), +0.312 ns (slow) | +0.124 ns (fast), +0.312 ns (slow) | sign-off `slack` |
+| Scan shift at 25 MHz | 40 ns | setup +26.9 ns, hold +0.119 ns | setup +26.5 ns, hold +0.126 ns | setup +26.5 ns, hold +0.125 ns | sign-off `slack` |
+| Full scan and clock gating | 8 chains | 8 chains of 517 to 520 flops, each shifted through | 8 chains of 522 to 534 flops, each shifted through | the same 8 chains; 82 spare flops on none, their inputs tied | `make scan-sim`, `make eco1-scan-sim`, `make eco2-scan-sim`, `make eco2-check-floorplan` |
+| Port budgets | 2.8 ns slices and kicks, 3.5 ns marker, 10 ns register port | met; port skew 0.030 ns | met; port skew 0.061 ns | met; port skew 0.061 ns | sign-off `sdc`, `clocks`, `slack` |
+| Slew and fanout | 0.595 ns data, 0.15 ns clock paths, fanout 8 | met at every corner | met at every corner | met at every corner | sign-off `electrical` |
+| Clock skew | 0.15 ns among the flops of a clock | 0.136 ns (`clk`, slow), 0.079 ns (fast) | 0.136 ns (`clk`, slow), 0.078 ns (fast); `reg_clk` 0.100 ns | 0.136 ns (`clk`, slow), 0.078 ns (fast); `reg_clk` 0.100 ns | `make clock-figures`, `make eco1-clock-figures`, `make eco2-clock-figures` |
+| Outline and starting utilization | 4:1, 54%; die area 1,463,000 to 1,463,300 um2 (locked) | die 2,419.20 x 604.80 um (1,463,132 um2), 53.9% at the floorplan, 58.4% final | same outline, 59.0% final | same outline, 60.2% final | sign-off `goals`, `placement`; `make check-floorplan` |
+| Pin edges and buses | slices and clock north, kicks south, the rest west | as required; both buses in bit order at 4.80 um | unchanged (sign-off `frozen`) | unchanged (sign-off `frozen`) | `make check-floorplan` |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | signals on Metal2 to Metal5, nothing on TopMetal2 | same | same | sign-off `routing`, `grid` |
+| Static IR drop per rail | 3% (32.4, 36, 39.6 mV) | 1.01 mV slow, 1.09 mV typical, 1.16 mV fast | 1.01, 1.09, 1.16 mV | 0.96, 1.03, 1.13 mV | sign-off `ir`; `make power-corners` |
+| Latency | 16 cycles | 15 cycles | 15 cycles | 15 cycles | bench `kick_latency_cycles` |
+| Throughput | one kick slice a cycle in each window | 1,024 kick slices a turn | 1,024 with the reset mask | 1,024 with the reset mask | bench `kick_slices_per_turn` |
+| Datapath registers on their sites | 5 um, bit order | 1,799 registers, largest distance 0.00 um | same | same | `make check-sites` |
+| DRC and LVS | no marker | 0 markers (main and extra rules), LVS clean | 0 markers (main rules), LVS clean | 0 markers (main and extra rules), LVS clean | sign-off `drc`, `lvs`; `make drc-extra`, `make eco2-drc-extra` |
+| Size | about 31,000 cells | 31,832 placed, 25,648 synthesized | 32,179 placed | 33,327 placed (1,148 spares) | sign-off `placement`, `size` |
+| Power on the workload | | 25.0 mW slow, 30.0 mW typical, 36.9 mW fast | 25.3, 30.4, 37.3 mW | 25.3, 30.4, 37.4 mW | sign-off `power` |
+| ECO: start cells moved, cells added | 0 moved; at most 600 added (1.1), 1,848 (1.2) | | 0 moved, resized or removed; 347 added | 0 moved, resized or removed; 1,148 added | sign-off `frozen`, `goals` |
+| Spares of each kind within 150 um of every start cell | 150 um | | | logic kinds 133.2 um or less; flop 237.7 um, open | `make eco2-check-spares` |
 
 ## Release 1.0
 
@@ -69,21 +72,58 @@ passed in a clean clone of the same commit with an empty HOME (6 passed).
 The commits after 1c671bb add the mask run `mask_relock` to the bench patch,
 change documents and run records, let `make handoff` build both releases' views (it built both in the main checkout), and give each entry of the ECO's frozen except list its reason as a comment (sign-off's `frozen` check passed with it).
 
+## Release 1.2
+
+Release 1.2 is the spare-cell ECO on release 1.1's routed database: 82
+clusters of 14 spare cells (a scan flop, eleven gates and three tie cells)
+on a grid derived in the specification ("Spare cells"), with every input
+tied low and every output open. `flow/eco2_spares.tcl` adds and places them
+with the start cells locked and routes only their tie nets, and
+`signoff/ibfb_eco2.toml` judges the result against release 1.1 with ports,
+netlist, pins, pin order, outline, placement and clock tree frozen. `make signoff
+SIGNOFF_FLAGS=--record` on commit 0102627 gave SIGNOFF PASS at `ibfb` (30
+checks), `ibfb_eco1` (31) and `ibfb_eco2` (31, `frozen`, `equiv`, `rtl` and
+`goals` among them), and every own check passed at every level but the spare
+check, which fails on the spare flop's distance alone (open, below). Release
+1.2's figures in the table come from that run and its own checks.
+The spare report (`make spare-report`, committed as
+`doc/spare_report_slow.txt` and `doc/spare_report_fast.txt`) lists for each
+cluster where its flop can join each clock. The run record is "Spare-cell ECO
+(release 1.2)" in the run records.
+
 ## Open, not run, or resting on an estimate
 
-- The density rules of the kit were not run, and the extra DRC rules were not
-  run on the release 1.1 layout.
-- The nine mask runs stand as an extra bench at `ibfb_eco1`, because
-  sign-off's bench check takes twelve runs and the release's runs fill them.
-  Sign-off runs them only for coverage and mutants; `make eco1-mask-runs`
-  runs them on the patched RTL, its synthesis and the ECO's routed netlist.
-  The ninth, `mask_relock`, came after the release run; it passed in
-  sign-off's bench, coverage and mutant checks and in `make eco1-mask-runs`
-  on the same layout.
+- The spare flop misses the 150 um distance: no free stretch as wide as the
+  flop lies within 150 um of the south rows under the inverse transform, and
+  placement is frozen, so 978 start cells lie up to 237.7 um from the
+  nearest spare flop. `make eco2-check-spares` fails on this item alone, and
+  it stands in `signoff/pending`. Every other kind is within 133.2 um.
+- The density rules of the kit were not run. The extra DRC rules ran to the
+  end on the release 1.0 and 1.2 layouts with no marker, but not on the
+  release 1.1 layout alone, which release 1.2 holds unchanged.
+- Release 1.2's router moved the wires of 259 nets of release 1.1, 12 of
+  them clock leaves, while it routed the 246 tie nets. Sign-off judged timing
+  again on its own parasitics: setup fell by 3.5 ps and clock insertion rose
+  by 1 ps (run records, "Spare-cell ECO (release 1.2)").
+- Release 1.2's first sign-off found one tie net in two parts, because a
+  junction of its wiring was lost between the layout tool's DEF and
+  sign-off's reading of it. A different tie grouping removed it, but the
+  cause is not removed and may return on another net in a later ECO.
+- The spare report offers the nearest clock net above each cluster, which
+  at two clusters is the `clk` root, where a `buf_4` would arrive far too
+  early. It marks whether each route keeps the skew within 0.15 ns, but does
+  not search for a net that does.
+- The nine mask runs stand as an extra bench at `ibfb_eco1` and
+  `ibfb_eco2`, because sign-off's bench check takes twelve runs and the
+  release's runs fill them. Sign-off runs them only for coverage and
+  mutants; `make eco1-mask-runs` runs them on the patched RTL, its synthesis
+  and release 1.1's routed netlist, and `make eco2-mask-runs` on release
+  1.2's routed netlist.
 - The `rtl` check proves every output, clock, reset and macro input equal to
   the RTL, and the next states of all registers but 480 (release 1.0) and
-  479 (release 1.1) forward products, which rest on 20,000 random cycles.
-- Six mutants survive the bench at both levels, each with its reason in the
+  479 (releases 1.1 and 1.2) forward products, which rest on 20,000 random
+  cycles.
+- Six mutants survive the bench at every level, each with its reason in the
   run records ("Mutant runs"); no new test was written for them.
 - Power and IR drop leave out glitch power, and IR drop assumes ideal
   supplies at the TopMetal1 straps.
@@ -99,20 +139,24 @@ The test command, which CI runs, is
     make ci
 
 It runs the sign-off command on the lock, the design description, the
-testbench, coverage and mutants at both levels (release 1.1's on its patched
-copy), the layout flow through global placement
-and scan stitching with its constraint, macro and supply checks, the
-equivalence check of that netlist against the RTL, the early sign-off run on
-the placed DEF and the floorplan check. `make signoff` rebuilds every stage
-from a clean checkout to GDS, runs the full sign-off and the project's own
-checks (floorplan, clock insertion and skew, sign-off's power and IR checks at
-the slow and fast corners, the Liberty views against the layout, equivalence,
-four-state reset check, scan shift, datapath sites), then builds the ECO of
-release 1.1 and does the same for it (`make signoff-release`,
-`make signoff-eco1`), with the mask runs on its netlists. `make drc-extra` runs the
-kit's extra DRC rules in a run of their own. `make handoff` builds the views of
-both releases for chip integration, release 1.0's into `build/handoff` and
-release 1.1's into `build/eco1/handoff` (`make eco1-handoff` alone).
+testbench, coverage and mutants at `ibfb` and at `ibfb_eco1`. Releases 1.1
+and 1.2 share the patched RTL and bench, so the bench of `ibfb_eco1` is the
+one that CI runs for both, and at `ibfb_eco2` CI runs only the lock and
+design checks. Then come the layout flow through global placement and scan
+stitching with its constraint, macro and supply checks, the equivalence
+check of that netlist against the RTL, the early sign-off run on the placed
+DEF and the floorplan check. `make signoff` rebuilds every stage from a clean
+checkout to GDS, runs the full sign-off and the project's own checks
+(floorplan, clock insertion and skew, sign-off's power and IR checks at the
+slow and fast corners, the Liberty views against the layout, equivalence,
+four-state reset check, scan shift, datapath sites), then builds the ECOs of
+releases 1.1 and 1.2 and does the same for each (`make signoff-release`,
+`make signoff-eco1`, `make signoff-eco2`), with the mask runs on their
+netlists and the spare check at release 1.2. `make drc-extra` and `make
+eco2-drc-extra` run the kit's extra DRC rules in runs of their own. `make
+handoff` builds the views of all three releases for chip integration, release
+1.0's into `build/handoff` and the others' into `build/eco1/handoff` and
+`build/eco2/handoff`. `make spare-report` writes the spare report.
 
 Required tools: the `signoff` command, which is the project's sign-off and
 the only judge of SIGNOFF PASS, and the synthesis, layout, simulation and
@@ -123,13 +167,13 @@ a link to a cache folder outside the checkout.
 | Folder | Contents |
 |---|---|
 | `rtl/` | the SystemVerilog RTL, one module per file |
-| `eco/` | release 1.1: the RTL and bench patches, the ECO's design description and make rules |
+| `eco/` | the RTL and bench patches of release 1.1, its design description, and the make rules of both ECOs |
 | `model/` | the reference model of the arithmetic |
 | `tb/` | the self-checking testbench, the four-state bench and the scan bench |
 | `constraints/` | the SDC of the `func` and `shift` modes |
 | `flow/` | the floorplan, grid, scan, placement, clock tree, routing, ECO and view scripts |
 | `tools/` | everything that names the team's synthesis, layout, simulation and equivalence tools |
 | `scripts/` | the project's own checks and small generators |
-| `signoff/` | the sign-off configurations of both levels and their locked limits |
+| `signoff/` | the sign-off configurations of the three levels, their locked limits and the pending list |
 | `doc/` | the specification, the interface, the design review and the integration notes |
 | `runs/` | the table of runs and the records of the runs that decided something |
