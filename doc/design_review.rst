@@ -261,7 +261,8 @@ The release records of release 1.0 were read once it had landed.
 Review of release 1.1
 ---------------------
 
-The repository and records of release 1.1 were read once it had landed.
+The repository and records of release 1.1 were read once it had landed. The
+covering runs are those of the ``--record`` run of commit 0102627.
 
 .. list-table::
    :header-rows: 1
@@ -297,7 +298,8 @@ Review of the spare cells
 -------------------------
 
 The plan of the spare cells (release 1.2) was reviewed before the ECO script
-was written. Each fault below was fixed in the plan.
+was written. Each fault below was fixed in the plan. The covering runs are
+those of the ``--record`` run of commit 0102627 in the ECO record.
 
 .. list-table::
    :header-rows: 1
