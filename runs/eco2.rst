@@ -195,4 +195,8 @@ Open
 - The router moved the wires of 259 nets of release 1.1 besides routing the
   246 tie nets (sign-off's ``nets_rerouted`` is 505). Timing, slew and hold
   were judged again on sign-off's parasitics and passed.
+- The duplicate finder pairs the shared ECO procedures with the lines of
+  the release 1.0 and 1.1 ECO scripts that they repeat, which stay unchanged
+  so that those databases rebuild as released, and the spare report's input
+  checks with those of the clock-figure script.
 - The density rules of the kit were not run.
