@@ -15,7 +15,10 @@ ECO_LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $
 ECO_OWN_CHECKS = $(addprefix eco$*-,check-floorplan clock-figures power-corners compare-views \
 	equivalence xcheck scan-sim check-sites mask-runs) $(ECO$*_MORE_CHECKS)
 
-build/eco%/checks build/eco%/signoff:
+build/eco%/checks:
+	mkdir -p $@
+
+build/eco%/signoff:
 	mkdir -p $@
 
 # GDS
