@@ -601,26 +601,42 @@ fewer than eight pins, because the fanout limit of 8 binds clock nets too.
 Otherwise its cluster's ``buf_4`` becomes a new leaf on a clock net above,
 at an arrival of its own. ``make spare-report`` reads the release 1.2 layout
 with its hand-off parasitics and writes, for every cluster and both clocks,
-the nearest leaf with room and its distance, and the arrival that the
-``buf_4`` route would give the flop, with the flop skew that would follow.
-The tables are committed as ``doc/spare_report_slow.txt`` and
-``doc/spare_report_fast.txt``. In summary, at the slow corner:
+the nearest leaf with room and its distance, the arrival that the ``buf_4``
+route on the nearest net above would give the flop, and the nearest net
+above at which that route keeps the flop skew within 0.15 ns. The tables are
+committed as ``doc/spare_report_slow.txt`` and ``doc/spare_report_fast.txt``.
+In summary:
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock
+   * - Clock, corner
      - Leaves with room
      - Clusters with such a leaf within 150 um
-     - Clusters whose ``buf_4`` route keeps the skew within 0.15 ns
-   * - ``clk``
+     - Clusters with a net above that keeps the skew, within 150 um / anywhere
+   * - ``clk``, slow
      - 14 of 407 (19 free pins)
      - 31 of 82
-     - 71 of 82 (77 at the fast corner)
-   * - ``reg_clk``
+     - 72 / 82
+   * - ``clk``, fast
+     - 14 of 407
+     - 31 of 82
+     - 72 / 82
+   * - ``reg_clk``, slow
      - 149 of 187 (381 free pins)
      - 31 of 82
-     - 33 of 82 (40 at the fast corner)
+     - 29 / 69
+   * - ``reg_clk``, fast
+     - 149 of 187
+     - 31 of 82
+     - 29 / 58
+
+A route must keep the skew at both corners. On ``reg_clk`` no net above
+keeps it for the 13 clusters east of x = 2,000 um at the slow corner, and
+for 24 clusters east of x = 1,700 um at the fast one, because the
+``reg_clk`` tree stands at the west end. Routes longer than about 150 um fit
+only by their estimated wire delay, and their slew and the router's wire are
+not checked, so those rows are optimistic.
 
 The nearest leaf with room lies behind a clock gate for 56 of the 82
 clusters on ``clk`` and 81 on ``reg_clk``, which the tables mark, so a flop

@@ -188,10 +188,14 @@ Open
 - The spare check holds the distance to the nearest spare of each kind, not
   the spread of a cluster. A cell moved 300 um within the field still
   passed, because neighbouring clusters cover its area.
-- The spare report takes the nearest net above a cluster, which may be a
-  clock's root (``spare_1_5`` and ``spare_7_1`` on ``clk``), where a
-  ``buf_4`` arrives far too early. It marks whether each route keeps the flop
-  skew within 0.15 ns, but does not search for the nearest net that does.
+- The spare report times each ``buf_4`` route from the hand-off parasitics,
+  with the changed nets estimated from placement, and names the nearest net
+  above at which the route keeps the flop skew within 0.15 ns. Routes longer
+  than about 150 um fit only by their estimated wire delay, and their slew is
+  not checked. On ``reg_clk`` no net keeps the skew for the 13 clusters
+  east of x = 2,000 um at the slow corner and 24 east of x = 1,700 um at the
+  fast one. Sixteen of the report's choices were timed alone and matched,
+  and one ``none`` was confirmed by timing all 87 candidates.
 - The router moved the wires of 259 nets of release 1.1 besides routing the
   246 tie nets (sign-off's ``nets_rerouted`` is 505). Timing, slew and hold
   were judged again on sign-off's parasitics and passed.

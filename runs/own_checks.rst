@@ -48,8 +48,8 @@ fails when an input is missing.
      - a copy of the release 1.2 DEF with the clock pin of ``spare_5_2_sdfrbp_1_0`` moved from its tie to ``clknet_leaf_100_clk``
      - ``FAIL spare flops: 82 spare flops (spare_*_sdfrbp_1_*); spare_5_2_sdfrbp_1_0/CLK on clknet_leaf_100_clk, driven by clkbuf_leaf_100_clk/X``, ``40 passed, 1 failed``, exit 1
    * - spare report
-     - a copy of the release 1.2 DEF without ``spare_4_2_buf_4_0``; one without any spare; a SPEF copy without the net ``clknet_leaf_30__00204_``; a SPEF path that does not exist
-     - ``spare_report: FAIL, spare_4_2 has no sg13g2_buf_4``; ``FAIL, ... holds no spare clusters``; ``FAIL, ... leaves 1 clock drivers unannotated: clkbuf_leaf_30__00204_/X``; ``FAIL, no ... missing.spef``, each exit 1
+     - a copy of the release 1.2 DEF without ``spare_4_2_buf_4_0``; one without any spare; a SPEF copy without the net ``clknet_leaf_30__00204_``; a SPEF cut to half its lines; a SPEF path that does not exist
+     - ``spare_report: FAIL, spare_4_2 has no sg13g2_buf_4``; ``FAIL, ... holds no spare clusters``; ``FAIL, ... leaves 1 clock drivers unannotated: clkbuf_leaf_30__00204_/X``; ``FAIL, ... could not be read: STA-1670``; ``FAIL, no ... missing.spef``, each exit 1
 
 The IR-drop script was removed once sign-off's own power and IR checks ran at
 the slow and fast corners (closure record). Its record stays below.

@@ -273,11 +273,14 @@ foreach key [lsort -integer -index 1 [lsort -integer -index 0 [dict keys $member
 
 # NEAREST NETS
 # Distances are Manhattan, from the flop's CLK to a leaf and from the
-# buffer's A to a net above, each to the nearest pin of the net.
-proc nearest {iterm candidates} {
+# buffer's A to a net above, each to the nearest pin of the net. The nets
+# are ranked nearest first, and lsort keeps the order of the tree walk
+# among equal distances.
+proc ranked {iterm candidates} {
     lassign [pin_point $iterm] x y
-    set best {}
+    set ranking {}
     dict for {name points} $candidates {
+        set best {}
         foreach point $points {
             lassign $point pin_x pin_y tap
             set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
@@ -285,16 +288,17 @@ proc nearest {iterm candidates} {
                 set best [list $distance $name $tap]
             }
         }
+        lappend ranking $best
     }
-    return $best
+    return [lsort -integer -index 0 $ranking]
 }
 
 set choices {}
 dict for {cluster spare} $clusters {
     foreach clock [all_clocks] {
         set clock_name [get_name $clock]
-        dict set choices $cluster $clock_name leaf [nearest [dict get $spare clock_pin] [dict get $leaves $clock_name]]
-        dict set choices $cluster $clock_name upper [nearest [dict get $spare input] [dict get $uppers $clock_name]]
+        dict set choices $cluster $clock_name leaf [lindex [ranked [dict get $spare clock_pin] [dict get $leaves $clock_name]] 0]
+        dict set choices $cluster $clock_name uppers [ranked [dict get $spare input] [dict get $uppers $clock_name]]
     }
 }
 
@@ -329,8 +333,18 @@ dict for {cluster by_clock} $choices {
             dict set results $cluster $clock_name leaf_arrival \
                 [tcl::mathfunc::max {*}[lmap pin $flops {arrival $pin max}]]
         }
-        set tap [lindex [dict get $choice upper] 2]
-        dict set results $cluster $clock_name tap [list [arrival $tap min] [arrival $tap max]]
+    }
+}
+
+# Any pin of a net above can be a tap
+set taps {}
+dict for {clock_name candidates} $uppers {
+    dict for {name points} $candidates {
+        foreach point $points {
+            set tap [lindex $point 2]
+            dict set taps $tap net $name
+            dict set taps $tap spef [list [arrival $tap min] [arrival $tap max]]
+        }
     }
 }
 
@@ -345,14 +359,10 @@ dict for {cluster by_clock} $choices {
 # The netlist changes are made in memory only and never written.
 source $rc_settings
 estimate_parasitics -placement
-dict for {cluster by_clock} $choices {
-    dict for {clock_name choice} $by_clock {
-        set net [lindex [dict get $choice upper] 1]
-        set reference [dict get $nets $net reference]
-        set tap [lindex [dict get $choice upper] 2]
-        dict set results $cluster $clock_name base [list [expr {[arrival $tap min] - [arrival $reference min]}] \
-            [expr {[arrival $tap max] - [arrival $reference max]}]]
-    }
+dict for {tap entry} $taps {
+    set reference [dict get $nets [dict get $entry net] reference]
+    dict set taps $tap base [list [expr {[arrival $tap min] - [arrival $reference min]}] \
+        [expr {[arrival $tap max] - [arrival $reference max]}]]
 }
 
 dict for {cluster spare} $clusters {
@@ -363,37 +373,90 @@ dict for {cluster spare} $clusters {
     est::estimate_parasitic_net [sta::find_net ${cluster}_whatif]
 }
 
-# Two buffers on one net would load each other's driver, so the clusters
-# that share a net are timed in separate rounds, and a round joins each
-# buffer to one clock only. Each round estimates the joined nets alone.
+# SKEW
+# The new flop is held to the flop skew limit against the flops of its
+# clock, as the larger of the spread of the earliest and of the latest
+# arrivals.
+proc skew {range early late} {
+    lassign $range early_min early_max late_min late_max
+    expr {max(max($early_max, $early) - min($early_min, $early), max($late_max, $late) - min($late_min, $late))}
+}
+
+# SEARCH
+# For each cluster and clock the nets above are tried nearest first. A
+# net already taken in a round is passed over for the next one, so the
+# search of an item ends only when every net nearer than its nearest
+# fitting net has been tried, or every net has been tried without a fit.
+set search {}
+dict for {cluster by_clock} $choices {
+    dict for {clock_name choice} $by_clock {
+        set untried {}
+        for {set index 0} {$index < [llength [dict get $choice uppers]]} {incr index} {
+            lappend untried $index
+        }
+        dict set search $cluster $clock_name [dict create untried $untried fit ""]
+    }
+}
+
+# Two buffers on one net would load each other's driver, and a buffer on
+# a net slows the input slew of every driver below it, which subtracting
+# the arrival at the driver input does not cancel. A round therefore never
+# joins two nets of one line of descent, and joins each buffer to one
+# clock only. Each round estimates the joined nets alone.
 # est::estimate_parasitic_net crashes unless a full estimate has run
 # first, and it leaves the timer's delays in place, so they are
 # invalidated by hand before the arrivals are read.
-set pending {}
-foreach cluster [dict keys $clusters] {
-    foreach clock [all_clocks] {
-        lappend pending [list $cluster [get_name $clock]]
+set ancestors {}
+dict for {name net} $nets {
+    set line {}
+    set reference [dict get $net reference]
+    while {$reference ne "NULL"} {
+        set parent [[$reference getNet] getName]
+        lappend line $parent
+        set reference [dict get $nets $parent reference]
     }
+    dict set ancestors $name $line
 }
+
 set rounds 0
-while {[llength $pending]} {
+set trials 0
+while {1} {
     set round {}
-    set busy {}
     set joined {}
-    set rest {}
-    foreach item $pending {
-        lassign $item cluster clock_name
-        set net [lindex [dict get $choices $cluster $clock_name upper] 1]
-        if {$cluster in $busy || $net in $joined} {
-            lappend rest $item
-        } else {
-            lappend round [list $cluster $clock_name $net]
-            lappend busy $cluster
-            lappend joined $net
+    set covered {}
+    dict for {cluster by_clock} $search {
+        dict for {clock_name state} $by_clock {
+            set fit [dict get $state fit]
+            foreach index [dict get $state untried] {
+                if {$fit ne "" && $index > $fit} {
+                    break
+                }
+                set net [lindex [dict get $choices $cluster $clock_name uppers] $index 1]
+                set line [dict get $ancestors $net]
+                set clash [dict exists $covered $net]
+                foreach parent $line {
+                    set clash [expr {$clash || [dict exists $joined $parent]}]
+                }
+                if {!$clash} {
+                    lappend round [list $cluster $clock_name $index $net]
+                    dict set joined $net 1
+                    foreach name [list $net {*}$line] {
+                        dict set covered $name 1
+                    }
+                    break
+                }
+            }
+            if {[llength $round] && [lindex $round end 0] eq $cluster} {
+                break
+            }
         }
     }
+    if {![llength $round]} {
+        break
+    }
+
     foreach item $round {
-        lassign $item cluster clock_name net
+        lassign $item cluster clock_name index net
         set input [dict get $clusters $cluster input]
         $input disconnect
         $input connect [$block findNet $net]
@@ -401,45 +464,60 @@ while {[llength $pending]} {
     }
     sta::delays_invalid
     incr rounds
+    incr trials [llength $round]
 
     foreach item $round {
-        lassign $item cluster clock_name net
+        lassign $item cluster clock_name index net
         set spare [dict get $clusters $cluster]
         set clock_pin [dict get $spare clock_pin]
         if {$clock_name ni [lmap other [get_property [sta_pin $clock_pin] clocks] {get_name $other}]} {
             verdict "FAIL, $clock_name does not reach [[dict get $spare flop] getName] through $net" 1
         }
         set reference [dict get $nets $net reference]
-        lassign [dict get $results $cluster $clock_name tap] tap_early tap_late
-        lassign [dict get $results $cluster $clock_name base] base_early base_late
-        dict set results $cluster $clock_name buffer [list \
-            [expr {$tap_early + [arrival $clock_pin min] - [arrival $reference min] - $base_early}] \
-            [expr {$tap_late + [arrival $clock_pin max] - [arrival $reference max] - $base_late}]]
+        set tap [lindex [dict get $choices $cluster $clock_name uppers] $index 2]
+        lassign [dict get $taps $tap spef] tap_early tap_late
+        lassign [dict get $taps $tap base] base_early base_late
+        set early [expr {$tap_early + [arrival $clock_pin min] - [arrival $reference min] - $base_early}]
+        set late [expr {$tap_late + [arrival $clock_pin max] - [arrival $reference max] - $base_late}]
+        set skew [skew [dict get $ranges $clock_name] $early $late]
+        dict set results $cluster $clock_name trials $index [list $early $late $skew]
+
+        set state [dict get $search $cluster $clock_name]
+        dict set state untried [lsearch -all -inline -not -exact [dict get $state untried] $index]
+        set fit [dict get $state fit]
+        if {$skew <= $clock_skew_limit && ($fit eq "" || $index < $fit)} {
+            dict set state fit $index
+        }
+        dict set search $cluster $clock_name $state
     }
 
     # Back to the tie cells
     foreach item $round {
-        lassign $item cluster clock_name net
+        lassign $item cluster clock_name index net
         set input [dict get $clusters $cluster input]
         $input disconnect
         $input connect [dict get $clusters $cluster tie]
         est::estimate_parasitic_net [sta::find_net $net]
     }
-    set pending $rest
 }
 
-# SKEW
-# The new flop is held to the flop skew limit against the flops of its
-# clock, as the larger of the spread of the earliest and of the latest
-# arrivals. The offset is how far its latest arrival lies outside the
-# present range.
+# TABLE
+# The offset is how far the latest arrival on the nearest net lies outside
+# the present range.
+proc net_columns {nets name distance} {
+    list $name [dict get $nets $name loads] [format %.2f [ord::dbu_to_microns $distance]] \
+        [expr {[dict get $nets $name gated] ? "yes" : "no"}]
+}
+
 set lines {}
 dict for {cluster by_clock} $choices {
     set spare [dict get $clusters $cluster]
     dict for {clock_name choice} $by_clock {
         lassign [dict get $ranges $clock_name] early_min early_max late_min late_max
-        lassign [dict get $results $cluster $clock_name buffer] early late
-        set skew [expr {max(max($early_max, $early) - min($early_min, $early), max($late_max, $late) - min($late_min, $late))}]
+        if {![dict exists $results $cluster $clock_name trials 0]} {
+            verdict "FAIL, the nearest net above was never timed for $cluster on $clock_name" 1
+        }
+        lassign [dict get $results $cluster $clock_name trials 0] early late skew
         set offset [expr {$late > $late_max ? $late - $late_max : ($late < $late_min ? $late - $late_min : 0.0)}]
         set fits [expr {$skew <= $clock_skew_limit ? "yes" : "no"}]
         dict set results $cluster $clock_name offset $offset
@@ -453,19 +531,29 @@ dict for {cluster by_clock} $choices {
                 [format %.3f [dict get $results $cluster $clock_name leaf_arrival]] \
                 [expr {[dict get $nets $leaf_net gated] ? "yes" : "no"}]]
         }
-        lassign [dict get $choice upper] upper_distance upper_net
+        lassign [lindex [dict get $choice uppers] 0] upper_distance upper_net
+        set upper [net_columns $nets $upper_net $upper_distance]
+
+        set fit [dict get $search $cluster $clock_name fit]
+        if {$fit eq ""} {
+            set found [list none - - - - -]
+        } else {
+            lassign [lindex [dict get $choice uppers] $fit] fit_distance fit_net
+            lassign [dict get $results $cluster $clock_name trials $fit] fit_early fit_late fit_skew
+            set found [list {*}[net_columns $nets $fit_net $fit_distance] [format %.3f $fit_late] [format %.3f $fit_skew]]
+            dict set results $cluster $clock_name fit_um [ord::dbu_to_microns $fit_distance]
+        }
         lappend lines [list $cluster [format %.2f [dict get $spare grid_x]] [format %.2f [dict get $spare grid_y]] \
             [format %.2f [dict get $spare centre_x]] [format %.2f [dict get $spare centre_y]] \
-            [format %.2f [dict get $spare apart]] $clock_name {*}$leaf \
-            $upper_net [dict get $nets $upper_net loads] [format %.2f [ord::dbu_to_microns $upper_distance]] \
-            [expr {[dict get $nets $upper_net gated] ? "yes" : "no"}] \
-            [format %.3f $late] [format %+.3f $offset] [format %.3f $skew] $fits]
+            [format %.2f [dict get $spare apart]] $clock_name {*}$leaf {*}$upper \
+            [format %.3f $late] [format %+.3f $offset] [format %.3f $skew] $fits {*}$found]
     }
 }
 
 # REPORT
 set header {cluster grid_x grid_y centre_x centre_y apart clock leaf_net leaf_pins leaf_um leaf_ns leaf_gated
-    upper_net upper_pins upper_um upper_gated buffer_ns offset_ns skew_ns fits}
+    upper_net upper_pins upper_um upper_gated buffer_ns offset_ns skew_ns fits
+    fit_net fit_pins fit_um fit_gated fit_ns fit_skew_ns}
 set widths [lmap column $header {string length $column}]
 foreach line $lines {
     set widths [lmap width $widths value $line {expr {max($width, [string length $value])}}]
@@ -481,6 +569,7 @@ dict for {clock_name range} $ranges {
 }
 puts $report "Distances in um, arrivals in ns (latest rising edge), nets with fewer than $clock_fanout pins only."
 puts $report "buffer_ns is the spare flop's arrival with its sg13g2_buf_4 on upper_net, skew_ns the flop skew of the clock with it."
+puts $report "fit_net is the nearest net above the leaves on which that route keeps the skew within the limit, or none if no such net in the layout does."
 puts $report ""
 puts $report [string trimright [join [lmap column $header width $widths {format %-*s $width $column}] "  "]]
 foreach line $lines {
@@ -496,6 +585,8 @@ dict for {clock_name range} $ranges {
     lassign [dict get $room $clock_name] total open free
     set near 0
     set fitting 0
+    set found_near 0
+    set found 0
     set worst {0.0 -}
     dict for {cluster by_clock} $results {
         set leaf [dict get $choices $cluster $clock_name leaf]
@@ -504,6 +595,12 @@ dict for {clock_name range} $ranges {
         }
         if {[dict get $by_clock $clock_name fits] eq "yes"} {
             incr fitting
+        }
+        if {[dict exists $by_clock $clock_name fit_um]} {
+            incr found
+            if {[dict get $by_clock $clock_name fit_um] <= $reach} {
+                incr found_near
+            }
         }
         set offset [dict get $by_clock $clock_name offset]
         if {abs($offset) > abs([lindex $worst 0])} {
@@ -516,6 +613,8 @@ dict for {clock_name range} $ranges {
         $corner $clock_name $open $total $free $reach $near [dict size $clusters]]
     puts [format "spare_report: %s %s buffer route within %.3f ns skew at %d of %d clusters, worst arrival offset %+.3f ns (%s)" \
         $corner $clock_name $clock_skew_limit $fitting [dict size $clusters] {*}$worst]
+    puts [format "spare_report: %s %s net above with a fitting buffer route within %.0f um at %d of %d clusters, at any distance %d" \
+        $corner $clock_name $reach $found_near [dict size $clusters] $found]
 }
-puts "spare_report: $corner buffer routes timed in $rounds rounds"
+puts "spare_report: $corner $trials buffer routes timed in $rounds rounds"
 verdict "done, [llength $lines] lines in $report_file" 0

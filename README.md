@@ -109,10 +109,11 @@ cluster where its flop can join each clock. The run record is "Spare-cell ECO
   junction of its wiring was lost between the layout tool's DEF and
   sign-off's reading of it. A different tie grouping removed it, but the
   cause is not removed and may return on another net in a later ECO.
-- The spare report offers the nearest clock net above each cluster, which
-  at two clusters is the `clk` root, where a `buf_4` would arrive far too
-  early. It marks whether each route keeps the skew within 0.15 ns, but does
-  not search for a net that does.
+- The spare report's `buf_4` routes are timed from the hand-off parasitics
+  with the changed nets estimated from placement. Routes longer than about
+  150 um fit the skew only by their estimated wire delay, and their slew is
+  not checked. On `reg_clk` no route keeps the skew for the clusters at the
+  east end (13 at the slow corner, 24 at the fast one).
 - The nine mask runs stand as an extra bench at `ibfb_eco1` and
   `ibfb_eco2`, because sign-off's bench check takes twelve runs and the
   release's runs fill them. Sign-off runs them only for coverage and
