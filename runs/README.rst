@@ -204,3 +204,13 @@ without the macros, in um2.
      - 0
      - 553,067
      - Spare-cell ECO (release 1.2)
+   * - release 1.2, clean checkout, --release
+     - c27da76
+     - sign-off, SIGNOFF PASS at ibfb (31), ibfb_eco1 (32) and ibfb_eco2 (32); spare check failed on the flop kind
+     - +0.424
+     - 0
+     - +0.124
+     - 0
+     - 0
+     - 553,067
+     - Spare-cell ECO (release 1.2)

@@ -96,6 +96,24 @@ equivalence of the routed netlist with the patched RTL, four-state check,
 scan shift through the eight chains, datapath sites and the nine mask runs
 on the routed netlist.
 
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran in a clean checkout of commit
+c27da76, with the locked limits beside it and an empty build folder, from
+23:33 to 00:10 by the machine's clock, with CI beside it for its first seven
+minutes. It rebuilt release 1.0, both ECOs and every check::
+
+    SIGNOFF PASS ibfb: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS ibfb_eco1: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS ibfb_eco2: 32 passed; not applicable: levels, faults
+
+The figures equal those of the ``--record`` run, and the release 1.2 DEF is
+the same file; its GDS differs only in the time stamps of its records. Every
+own check passed at every level except the spare check, which failed on the
+flop kind as before. ``make ci`` passed in a clean clone of the same commit
+with an empty HOME (7 steps in 427 s).
+
 Extra DRC rules
 ---------------
 

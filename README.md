@@ -85,7 +85,18 @@ SIGNOFF_FLAGS=--record` on commit 0102627 gave SIGNOFF PASS at `ibfb` (30
 checks), `ibfb_eco1` (31) and `ibfb_eco2` (31, `frozen`, `equiv`, `rtl` and
 `goals` among them), and every own check passed at every level but the spare
 check, which fails on the spare flop's distance alone (open, below). Release
-1.2's figures in the table come from that run and its own checks.
+1.2's figures in the table come from that run and its own checks. The
+release run, `make signoff SIGNOFF_FLAGS=--release` in a clean checkout of
+commit c27da76 with the locked limits beside it and an empty build folder,
+rebuilt all three releases and gave SIGNOFF PASS at `ibfb` (31 checks),
+`ibfb_eco1` (32) and `ibfb_eco2` (32, record against runs/signoff.csv among
+them) with the same figures and the same release 1.2 DEF, and the own checks
+gave the same verdicts (37 minutes). The kit's extra DRC rules passed on the
+release 1.2 GDS in a run of their own (`make eco2-drc-extra`, 862 rules, no
+marker). `make ci` passed in a clean clone of c27da76 with an empty HOME (7
+steps in 427 s). The commits after c27da76 make the spare report name a
+clock net that keeps the skew, regenerate its tables, give the level
+folders' make rules one target each (a make warning), and change documents.
 The spare report (`make spare-report`, committed as
 `doc/spare_report_slow.txt` and `doc/spare_report_fast.txt`) lists for each
 cluster where its flop can join each clock. The run record is "Spare-cell ECO
