@@ -112,7 +112,7 @@ The figures equal those of the ``--record`` run, and the release 1.2 DEF is
 the same file; its GDS differs only in the time stamps of its records. Every
 own check passed at every level except the spare check, which failed on the
 flop kind as before. ``make ci`` passed in a clean clone of the same commit
-with an empty HOME (7 steps in 427 s).
+with an empty HOME (7 steps in 427 s), and again on commit a2397bb (347 s).
 
 Extra DRC rules
 ---------------

@@ -93,8 +93,8 @@ rebuilt all three releases and gave SIGNOFF PASS at `ibfb` (31 checks),
 them) with the same figures and the same release 1.2 DEF, and the own checks
 gave the same verdicts (37 minutes). The kit's extra DRC rules passed on the
 release 1.2 GDS in a run of their own (`make eco2-drc-extra`, 862 rules, no
-marker). `make ci` passed in a clean clone of c27da76 with an empty HOME (7
-steps in 427 s). The commits after c27da76 make the spare report name a
+marker). `make ci` passed in clean clones of c27da76 and a2397bb with an empty
+HOME (7 steps, in 427 s and 347 s). The commits after c27da76 make the spare report name a
 clock net that keeps the skew, regenerate its tables, give the level
 folders' make rules one target each (a make warning), and change documents.
 The spare report (`make spare-report`, committed as
