@@ -17,11 +17,17 @@ What was added
   in the bank gap.
 - 246 tie nets, each from one ``sg13g2_tielo`` to eight spare inputs of its
   own cluster. No spare output is connected.
-- 62 clusters lie within 20 um of their grid points (median 5.3 um). The
-  other 20 stand in the dense columns of the MAC and the inverse transform
-  (columns 7 to 12) and one west of them (``spare_1_2``). The farthest are
-  ``spare_11_4`` (61.4 um), ``spare_9_4`` (54.1 um), ``spare_10_0``
-  (52.7 um), ``spare_9_3`` (51.7 um) and ``spare_8_0`` (50.5 um).
+- 62 clusters lie within 20 um of their grid points (median 5.3 um),
+  measured at the centre of the cluster's bounding box. The other 20 stand in
+  the dense columns of the MAC and the inverse transform (columns 7 to 12)
+  and one west of them, at these distances in um: ``spare_8_0`` 50.5,
+  ``spare_9_0`` 32.9, ``spare_10_0`` 52.7, ``spare_11_0`` 41.8,
+  ``spare_7_1`` 20.5, ``spare_9_1`` 27.5, ``spare_10_1`` 28.0,
+  ``spare_11_1`` 40.7, ``spare_12_1`` 26.9, ``spare_1_2`` 24.6,
+  ``spare_7_2`` 28.5, ``spare_8_2`` 20.7, ``spare_7_3`` 39.4,
+  ``spare_8_3`` 25.4, ``spare_9_3`` 51.7, ``spare_8_4`` 49.8,
+  ``spare_9_4`` 54.1, ``spare_10_4`` 29.5, ``spare_11_4`` 61.4 and
+  ``spare_12_4`` 32.5. The ECO log prints every cluster's place.
 - No start cell was moved, resized or removed, and no repair was needed.
 
 Failing runs and their fixes
