@@ -126,7 +126,7 @@ VIEWS_STAGE := eco
 ROUTED_DB = $(basename $(ROUTED_DEF)).odb
 
 # Every release: release 1.0's views here, each later one's in its ECO's folder.
-handoff: handoff-views eco1-handoff eco2-handoff
+handoff: handoff-views eco1-handoff eco2-handoff eco3-handoff
 
 handoff-views: $(VIEWS)
 
@@ -183,6 +183,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-release || status=1; \
 	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
 	$(MAKE) --no-print-directory signoff-eco2 || status=1; \
+	$(MAKE) --no-print-directory signoff-eco3 || status=1; \
 	exit $$status
 
 signoff-release: $(FLOW_DIR)/ibfb.gds $(HANDOFF_DIR)/ibfb_pins.txt | build/signoff
@@ -248,7 +249,7 @@ SIGNOFF_CHECKS += power-corners
 # CONTINUOUS INTEGRATION
 # Each step runs to its end, and the closing line counts the steps that
 # passed and failed.
-CI_STEPS := ci-bench ci-eco1-bench ci-eco2 ci-flow equivalence ci-early ci-floorplan
+CI_STEPS := ci-bench ci-eco1 ci-eco2 ci-eco3 ci-eco3-bench ci-flow equivalence ci-early ci-floorplan
 
 .PHONY: ci ci-bench ci-early ci-floorplan
 
@@ -275,3 +276,4 @@ include tools/checks.mk
 include eco/eco1.mk
 include eco/levels.mk
 include eco/eco2.mk
+include eco/eco3.mk

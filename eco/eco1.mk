@@ -15,7 +15,7 @@ ECO1_SIGNOFF := $(ECO1_DIR)/signoff
 ECO1_TIMING := $(ECO1_DIR)/signoff-patch
 export ECO1_PARASITICS := $(ECO1_TIMING)/parasitics
 
-.PHONY: eco1-sources eco1-synth eco1-patch eco1 ci-eco1-bench
+.PHONY: eco1-sources eco1-synth eco1-patch eco1 ci-eco1 ci-eco1-bench
 
 $(ECO1_DIR) $(ECO1_FLOW):
 	mkdir -p $@
@@ -78,9 +78,15 @@ eco1-patch: $(ECO1_FLOW)/eco1_patch.odb
 eco1: $(ECO1_FLOW)/eco1.odb
 
 # CONTINUOUS INTEGRATION
-ci-eco1-bench: $(ECO1_DIR)/patched | $(ECO1_SIGNOFF)
-	signoff run $(ECO1_CONFIG) --only lock,design,bench,coverage,mutants --out $(ECO1_SIGNOFF)/ci \
+# CI runs the bench of the newest RTL only, so release 1.1's bench stays a
+# target of its own.
+ci-eco1: $(ECO1_DIR)/patched | $(ECO1_SIGNOFF)
+	signoff run $(ECO1_CONFIG) --only lock,design --out $(ECO1_SIGNOFF)/ci \
 		> $(ECO1_SIGNOFF)/ci.log 2>&1; status=$$?; tail -4 $(ECO1_SIGNOFF)/ci.log; exit $$status
+
+ci-eco1-bench: $(ECO1_DIR)/patched | $(ECO1_SIGNOFF)
+	signoff run $(ECO1_CONFIG) --only lock,design,bench,coverage,mutants --out $(ECO1_SIGNOFF)/ci-bench \
+		> $(ECO1_SIGNOFF)/ci-bench.log 2>&1; status=$$?; tail -4 $(ECO1_SIGNOFF)/ci-bench.log; exit $$status
 
 # PICTURE
 # The patch's own cells are drawn in black over the units.

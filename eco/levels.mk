@@ -3,13 +3,14 @@
 # the DEF and netlist that the same step writes beside it, and is judged by
 # signoff/ibfb_ecoN.toml. Rules depend on the database, whose step has a
 # recipe, so that make sees the DEF's new time.
-# Its GDS, views, sign-off and own checks follow the rules below. The RTL,
-# bench and model of every ECO level are the patched copies in build/eco1.
+# Its GDS, views, sign-off and own checks follow the rules below. A level's
+# RTL, bench and model are the patched copy in ECO<N>_RTL_DIR and their
+# synthesis ECO<N>_SYNTH, or else release 1.1's in build/eco1.
 .SECONDEXPANSION:
 .PRECIOUS: build/eco%/flow/ibfb.gds
 
-ECO_SOURCES := $(ECO1_DIR)
-ECO_SYNTH := $(ECO1_NETLIST)
+ECO_SOURCES = $(or $(ECO$*_RTL_DIR),$(ECO1_DIR))
+ECO_SYNTH = $(or $(ECO$*_SYNTH),$(ECO1_NETLIST))
 ECO_CHAINS := $(ECO1_FLOW)/eco1_patch.log
 ECO_LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(KIT)/sg13g2_sram/lef/$(SRAM).lef
 ECO_OWN_CHECKS = $(addprefix eco$*-,check-floorplan clock-figures power-corners compare-views \
@@ -37,7 +38,7 @@ eco%-handoff: build/eco$$*/flow/ibfb.gds
 		ROUTED_DEF=build/eco$*/flow/eco$*.def FLOW_GDS=$< VIEWS_STAGE=../eco$*/flow/eco$*
 
 # SIGN-OFF
-signoff-eco%: build/eco$$*/flow/ibfb.gds $(ECO_SYNTH) | build/eco$$*/signoff
+signoff-eco%: build/eco$$*/flow/ibfb.gds $$(ECO_SYNTH) | build/eco$$*/signoff
 	$(MAKE) --no-print-directory build/eco$*/handoff/ibfb_pins.txt HANDOFF_DIR=build/eco$*/handoff \
 		ROUTED_DEF=build/eco$*/flow/eco$*.def
 	signoff run signoff/ibfb_eco$*.toml $(SIGNOFF_FLAGS) --out build/eco$*/signoff/full \
@@ -71,10 +72,10 @@ eco%-power-corners: build/eco$$*/flow/ibfb.gds | build/eco$$*/signoff
 		test "$$(cat build/eco$*/signoff/power-$$corner.status)" -eq 0 || status=1; \
 	done; exit $$status
 
-eco%-equivalence: $(ECO_SYNTH) build/eco$$*/flow/eco$$*.odb
-	RTL_ROOT=$(ECO_SOURCES) $(EQUIVALENCE) build/eco$*/checks/eqcheck build/eco$*/flow/eco$*.v $(ECO1_DIR)/synth/stages
+eco%-equivalence: $$(ECO_SYNTH) build/eco$$*/flow/eco$$*.odb
+	RTL_ROOT=$(ECO_SOURCES) $(EQUIVALENCE) build/eco$*/checks/equivalence build/eco$*/flow/eco$*.v $(dir $(ECO_SYNTH))stages
 
-eco%-xcheck: $(ECO_SYNTH) build/eco$$*/flow/eco$$*.odb
+eco%-xcheck: $$(ECO_SYNTH) build/eco$$*/flow/eco$$*.odb
 	tools/simulate.sh build/eco$*/checks/xcheck/rtl $(ECO_SOURCES) ibfb_xcheck_tb "XCHECK PASS" $(ECO_SOURCES)/tb/ibfb_xcheck_tb.sv
 	tools/simulate.sh build/eco$*/checks/xcheck/synth $(ECO_SYNTH) ibfb_xcheck_tb "XCHECK PASS" $(ECO_SOURCES)/tb/ibfb_xcheck_tb.sv
 	tools/simulate.sh build/eco$*/checks/xcheck/final build/eco$*/flow/eco$*.v ibfb_xcheck_tb "XCHECK PASS" \
@@ -93,16 +94,16 @@ eco%-check-sites: build/eco$$*/flow/eco$$*.odb | build/eco$$*/checks
 
 # MASK RUNS
 # Sign-off's bench check takes twelve runs, which the release's runs fill, so
-# it runs the mask's extra bench only for coverage and mutants. These runs
-# repeat them on the routed netlist, and at ECO 1 also on the patched RTL and
-# its synthesis.
+# it runs a level's extra bench only for coverage and mutants. These runs
+# repeat them on the routed netlist, and at a level with new RTL also on the
+# patched RTL and its synthesis.
 ECO_MASK_RUNS := mask_single mask_clear mask_alternate mask_walk_one mask_walk_zero mask_commit_last \
 	mask_resets mask_port_reset_sweep mask_relock
-ECO_BENCH := $(ECO_SOURCES)/model/ibfb_model.sv $(ECO_SOURCES)/tb/ibfb_tb_pkg.sv $(ECO_SOURCES)/tb/ibfb_tb.sv
-ECO1_MASK_DESIGNS := rtl:$(ECO_SOURCES) synth:$(ECO_SYNTH) final:$(ECO1_FLOW)/eco1.v
+ECO_BENCH = $(ECO_SOURCES)/model/ibfb_model.sv $(ECO_SOURCES)/tb/ibfb_tb_pkg.sv $(ECO_SOURCES)/tb/ibfb_tb.sv
+ECO1_MASK_DESIGNS := rtl:$(ECO1_DIR) synth:$(ECO1_NETLIST) final:$(ECO1_FLOW)/eco1.v
 
-eco%-mask-runs: $(ECO_SYNTH) build/eco$$*/flow/eco$$*.odb
-	@status=0; for run in $(ECO_MASK_RUNS); do \
+eco%-mask-runs: $$(ECO_SYNTH) build/eco$$*/flow/eco$$*.odb
+	@status=0; for run in $(or $(ECO$*_MASK_RUNS),$(ECO_MASK_RUNS)); do \
 		for design in $(or $(ECO$*_MASK_DESIGNS),final:build/eco$*/flow/eco$*.v); do \
 			tools/simulate.sh build/eco$*/checks/mask/$${design%%:*}_$$run $${design#*:} ibfb_tb "BENCH PASS" \
 				$(ECO_BENCH) +test=$$run +period_ns=6.944 || status=1; \

@@ -286,6 +286,9 @@ def main():
                         help="LEF files with the size of every master in the DEFs (cells and macros)")
     parser.add_argument("--limit", type=float, default=150.0,
                         help="largest distance, um, from a start cell to a spare of each kind (default 150)")
+    parser.add_argument("--used", action="store_true",
+                        help="a later release may use spares: those with an output on a net are listed and "
+                             "left out of the tie, output and coverage items")
     args = parser.parse_args()
 
     try:
@@ -373,6 +376,16 @@ def main():
         master = spared["components"].get(component, ("",))[0]
         return masters.get(master, {}).get("pins", {}).get(pin)
 
+    # USED SPARES
+    used = set()
+    if args.used:
+        for name, (column, row, kind, index) in spares.items():
+            if kind != TIE_KIND and any((name, pin) in pins_of for pin, pin_direction
+                                        in masters[PREFIX + kind]["pins"].items()
+                                        if pin_direction in ("OUTPUT", "INOUT")):
+                used.add(name)
+        items.report("used", True, f"{len(used)} spares used: {' '.join(sorted(used)) or 'none'}")
+
     tie_problems = list(doubled)
     inputs = 0
     tie_nets = {}  # net: tie
@@ -387,11 +400,14 @@ def main():
         if len(loads) > TIE_FANOUT:
             tie_problems.append(f"{name} drives {len(loads)} loads on {net}, at most {TIE_FANOUT}")
         for component, pin in loads:
+            if component in used:
+                tie_problems.append(f"{name}'s net {net} reaches used {component}/{pin}")
+                continue
             own = spares.get(component)
             if own is None or own[:2] != (column, row) or direction(component, pin) != "INPUT":
                 tie_problems.append(f"{name}'s net {net} reaches {component}/{pin}")
     for name, (column, row, kind, index) in spares.items():
-        if kind == TIE_KIND:
+        if kind == TIE_KIND or name in used:
             continue
         for pin, pin_direction in sorted(masters[PREFIX + kind]["pins"].items()):
             if pin_direction != "INPUT":
@@ -412,7 +428,7 @@ def main():
     connected = []
     outputs = 0
     for name, (column, row, kind, index) in spares.items():
-        if kind == TIE_KIND:
+        if kind == TIE_KIND or name in used:
             continue
         for pin, pin_direction in sorted(masters[PREFIX + kind]["pins"].items()):
             if pin_direction in ("OUTPUT", "INOUT"):
@@ -428,7 +444,7 @@ def main():
              in sorted(start_cells.items())]
     for kind in LOGIC_KINDS:
         points = sorted((centre(masters, *spared["components"][name][:4], dbu), name)
-                        for name, value in spares.items() if value[2] == kind)
+                        for name, value in spares.items() if value[2] == kind and name not in used)
         if not points:
             items.report(f"coverage {kind}", False, "no spare of this kind")
             continue
