@@ -67,9 +67,9 @@ ECO3_RTL_DIR := $(ECO3_DIR)
 ECO3_SYNTH := $(ECO3_NETLIST)
 ECO3_MASK_RUNS := $(ECO_MASK_RUNS) info_revision read_hold
 ECO3_MASK_DESIGNS := rtl:$(ECO3_DIR) synth:$(ECO3_NETLIST) final:$(ECO3_FLOW)/eco3.v
-ECO3_MORE_CHECKS := eco3-check-spares eco3-mask-layers
+ECO3_MORE_CHECKS := eco3-check-spares eco3-mask-layers eco3-endpoints
 
-.PHONY: eco3-check-spares eco3-mask-layers ci-eco3 ci-eco3-bench
+.PHONY: eco3-check-spares eco3-mask-layers eco3-endpoints ci-eco3 ci-eco3-bench
 
 eco3-check-spares: $(ECO3_FLOW)/eco3.odb
 	python3 scripts/check_spares.py --used --start $(ECO1_DEF) --def $(ECO3_DEF) --lef $(ECO_LEFS)
@@ -81,6 +81,23 @@ eco3-mask-layers: $(ECO2_FLOW)/ibfb.gds $(ECO3_FLOW)/ibfb.gds | $(ECO3_DIR)/chec
 	python3 scripts/mask_layers.py --before $(ECO2_FLOW)/ibfb.gds --after $(ECO3_FLOW)/ibfb.gds \
 		--report $(ECO3_DIR)/checks/mask_layers.txt > $(ECO3_DIR)/checks/mask_layers.log 2>&1; status=$$?; \
 	tail -1 $(ECO3_DIR)/checks/mask_layers.log; exit $$status
+
+# CHANGED ENDPOINTS
+# Setup at the slow corner and hold at the fast one, into the two changed
+# registers and through every changed net, on sign-off's own parasitics of
+# release 1.2 and of release 1.3. Each corner runs in a session of its own.
+ECO3_ENDPOINTS := u_inverse.kick_valid u_regport.core_read_data[8]
+ECO3_CORNERS := slow:slow_1p08V_125C fast:fast_1p32V_m40C
+
+eco3-endpoints: $(ECO3_FLOW)/eco3.odb | $(ECO3_DIR)/checks
+	@status=0; for level in eco2 eco3; do for corner in $(ECO3_CORNERS); do \
+		log=$(ECO3_DIR)/checks/endpoints_$${level}_$${corner%%:*}.log; \
+		CORNER=$${corner%%:*} DEF=build/$$level/flow/$$level.def SPEF=build/$$level/signoff/full/parasitics/$${corner#*:}.spef \
+			NETS=$(ECO3_FLOW)/reports/eco3_nets.txt REGISTERS="$(ECO3_ENDPOINTS)" \
+			timeout 600 openroad -no_splash -threads 4 -exit scripts/endpoint_slack.tcl > $$log 2>&1 \
+			&& grep -q "^endpoint_slack: PASS" $$log || status=1; \
+		echo "$$level $${corner%%:*}:"; grep "^endpoint_slack:" $$log || tail -5 $$log; \
+	done; done; exit $$status
 
 # CONTINUOUS INTEGRATION
 ci-eco3: $(ECO3_DIR)/patched | $(ECO3_DIR)/signoff

@@ -103,10 +103,10 @@ proc wire_items {net} {
     return [lsort $items]
 }
 
-proc grid_items {items} {
-    global eco3_grid_layers
+proc fixed_items {items} {
+    global eco3_fixed_layers
     lmap item $items {
-        if {[lindex $item 0] ni $eco3_grid_layers} {
+        if {[lindex $item 0] ni $eco3_fixed_layers} {
             continue
         }
         set item
@@ -204,10 +204,10 @@ proc cone_inputs {net levels} {
 }
 
 # A net that may take one more load: under the fanout limit and with no
-# wire on the grid's layers, so that it can be routed again below them.
+# wire on the fixed layers, so that it can be routed again below them.
 proc free_net {net} {
     global eco3_max_fanout
-    expr {[fanout $net] < $eco3_max_fanout && [llength [grid_items [wire_items $net]]] == 0}
+    expr {[fanout $net] < $eco3_max_fanout && [llength [fixed_items [wire_items $net]]] == 0}
 }
 
 # SPARES
@@ -431,8 +431,8 @@ if {![free_net $access_net]} {
 }
 puts "eco3: read hold [$hold_net getName], access_start [$access_net getName]"
 
-# Nets below the address registers that carry a product of address bits,
-# with the bits as a mask, bit 0 the lowest.
+# Nets below the address registers that carry a product of address bits
+# or its complement, with the bits as a mask, bit 0 the lowest.
 set address_nets {}
 foreach bit {0 1 2 3} {
     lappend address_nets [[[register "u_regport.held_address\[$bit\]"] findITerm Q] getNet]
@@ -457,113 +457,148 @@ for {set level 0} {$level < $eco3_decode_levels} {incr level} {
     set frontier $next
 }
 set products {}
+set complements {}
 foreach net $reached {
     set table [net_table $net $address_nets [expr {$eco3_decode_levels + 1}]]
     if {$table eq "" || ![free_net $net]} {
         continue
     }
+    set cost [distance [pin_place [driver $net]] $read_pin]
     for {set mask 1} {$mask < 16} {incr mask} {
         set product [lmap code {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {expr {($code & $mask) == $mask}}]
         if {$product eq $table} {
-            lappend products [list $net $mask [distance [pin_place [driver $net]] $read_pin]]
+            lappend products [list $net $mask $cost]
+        } elseif {[lmap value $product {expr {!$value}}] eq $table} {
+            lappend complements [list $net $mask $cost]
         }
     }
 }
-puts "eco3: address products [lmap product $products {format %s:%d [[lindex $product 0] getName] [lindex $product 1]}]"
+puts "eco3: address products [lmap item $products {format %s:%d [[lindex $item 0] getName] [lindex $item 1]}]"
+puts "eco3: complemented products [lmap item $complements {format %s:%d [[lindex $item 0] getName] [lindex $item 1]}]"
 
-# The decode takes the fewest spares: a free net that is the decode itself,
-# else NAND2(p, q) and an inverter over two products, else
-# NOR2(NAND2(p, q), NAND2(r, s)) over four. Each gate takes two different
-# nets, and the nets nearest to the read register win.
-proc decode_inputs {products count} {
+# DECODE
+# The decode of address 0xF takes the fewest spares, then the nets nearest
+# to the read register. A term is a complemented product: a net that
+# carries one, or a NAND2 of two different product nets. The decode is a
+# product net of all four bits, an inverter on one term of all four, or a
+# NOR2 of two terms that cover them.
+set terms {}
+foreach item $complements {
+    lassign $item net mask cost
+    lappend terms [list 0 $mask $cost [list $net]]
+}
+foreach first $products {
+    foreach second $products {
+        lassign $first first_net first_mask first_cost
+        lassign $second second_net second_mask second_cost
+        if {$first_net ne $second_net && [$first_net getName] < [$second_net getName]} {
+            lappend terms [list 1 [expr {$first_mask | $second_mask}] [expr {$first_cost + $second_cost}] \
+                [list $first_net $second_net]]
+        }
+    }
+}
+
+proc room {nets} {
     global eco3_max_fanout
-    set best ""
-    set choices [list {}]
-    for {set index 0} {$index < $count} {incr index} {
-        set longer {}
-        foreach choice $choices {
-            foreach product $products {
-                lappend longer [concat $choice [list $product]]
-            }
-        }
-        set choices $longer
-    }
-    foreach choice $choices {
-        set mask 0
-        set cost 0
-        set nets {}
-        foreach product $choice {
-            lassign $product net product_mask product_cost
-            set mask [expr {$mask | $product_mask}]
-            incr cost $product_cost
-            lappend nets $net
-        }
-        if {$mask != 15} {
-            continue
-        }
-        set usable 1
-        foreach {first second} $nets {
-            if {$second ne "" && $first eq $second} {
-                set usable 0
-            }
-        }
-        foreach net $nets {
-            if {[fanout $net] + [llength [lsearch -all $nets $net]] > $eco3_max_fanout} {
-                set usable 0
-            }
-        }
-        if {$usable && ($best eq "" || $cost < [lindex $best 0])} {
-            set best [list $cost $nets]
+    foreach net $nets {
+        if {[fanout $net] + [llength [lsearch -all $nets $net]] > $eco3_max_fanout} {
+            return 0
         }
     }
-    return [lindex $best 1]
+    return 1
 }
 
-foreach count {1 2 4} {
-    if {[set decode_nets [decode_inputs $products $count]] ne ""} {
-        break
+set decodes {}
+foreach item $products {
+    lassign $item net mask cost
+    if {$mask == 15} {
+        lappend decodes [list 0 $cost [list $item]]
     }
 }
-if {$decode_nets eq ""} {
-    error "eco3: no free products cover address bits 3:0"
+foreach term $terms {
+    lassign $term gates mask cost nets
+    if {$mask == 15 && [room $nets]} {
+        lappend decodes [list [expr {$gates + 1}] $cost [list $term]]
+    }
 }
-puts "eco3: decode over [lmap net $decode_nets {$net getName}]"
+foreach first $terms {
+    foreach second $terms {
+        lassign $first first_gates first_mask first_cost first_nets
+        lassign $second second_gates second_mask second_cost second_nets
+        if {($first_mask | $second_mask) == 15 && $first_nets ne $second_nets
+                && [room [concat $first_nets $second_nets]]} {
+            lappend decodes [list [expr {$first_gates + $second_gates + 1}] [expr {$first_cost + $second_cost}] \
+                [list $first $second]]
+        }
+    }
+}
+if {[llength $decodes] == 0} {
+    error "eco3: no free nets decode address 0xF"
+}
+lassign [lindex [lsort -integer -index 0 [lsort -integer -index 1 $decodes]] 0] gates _ parts
 
-set kinds(1) {a21oi_1_0 inv_2_0}
-set kinds(2) {nand2_1_0 inv_2_1 a21oi_1_0 inv_2_0}
-set kinds(4) {nand2_1_0 nand2_1_1 nor2_1_0 a21oi_1_0 inv_2_0}
+# The spares that the chosen decode takes, then the merge and the output.
+set kinds {}
+set nand_kinds {nand2_1_0 nand2_1_1}
+foreach part $parts {
+    if {[llength $part] == 4 && [lindex $part 0] == 1} {
+        lappend kinds [lindex $nand_kinds 0]
+        set nand_kinds [lrange $nand_kinds 1 end]
+    }
+}
+if {[llength $parts] == 2} {
+    lappend kinds nor2_1_0
+} elseif {[llength [lindex $parts 0]] == 4} {
+    lappend kinds inv_2_1
+}
+lappend kinds a21oi_1_0 inv_2_0
 set points [list $read_pin [pin_place [driver $access_net]]]
-foreach net $decode_nets {
-    lappend points [pin_place [driver $net]]
+proc part_nets {part} {
+    if {[llength $part] == 4} {
+        return [lindex $part 3]
+    }
+    return [list [lindex $part 0]]
 }
-set cells [nearest_cluster [centre $points] $kinds($count)]
-foreach kind $kinds($count) {
+foreach part $parts {
+    foreach net [part_nets $part] {
+        lappend points [pin_place [driver $net]]
+    }
+}
+set cells [nearest_cluster [centre $points] $kinds]
+foreach kind $kinds {
     take_spare [dict get $cells $kind]
 }
-if {$count == 1} {
-    set decode_net [lindex $decode_nets 0]
-} elseif {$count == 2} {
-    set upper [dict get $cells nand2_1_0]
+
+# A term's net: the complemented product itself, or a NAND2's output.
+set nand_kinds {nand2_1_0 nand2_1_1}
+proc term_net {term name} {
+    global cells nand_kinds
+    lassign $term gates mask cost nets
+    if {$gates == 0} {
+        return [lindex $nets 0]
+    }
+    set nand [dict get $cells [lindex $nand_kinds 0]]
+    set nand_kinds [lrange $nand_kinds 1 end]
+    join_pin $nand A [lindex $nets 0]
+    join_pin $nand B [lindex $nets 1]
+    join_pin $nand Y [new_net $name]
+    return [[$nand findITerm Y] getNet]
+}
+
+if {[llength $parts] == 2} {
+    set decode [dict get $cells nor2_1_0]
+    join_pin $decode A [term_net [lindex $parts 0] eco3_info_upper]
+    join_pin $decode B [term_net [lindex $parts 1] eco3_info_lower]
+    join_pin $decode Y [set decode_net [new_net eco3_info_select]]
+} elseif {[llength [lindex $parts 0]] == 4} {
     set decode [dict get $cells inv_2_1]
-    join_pin $upper A [lindex $decode_nets 0]
-    join_pin $upper B [lindex $decode_nets 1]
-    join_pin $upper Y [new_net eco3_info_select_n]
-    join_pin $decode A [[$upper findITerm Y] getNet]
+    join_pin $decode A [term_net [lindex $parts 0] eco3_info_select_n]
     join_pin $decode Y [set decode_net [new_net eco3_info_select]]
 } else {
-    set upper [dict get $cells nand2_1_0]
-    set lower [dict get $cells nand2_1_1]
-    set decode [dict get $cells nor2_1_0]
-    join_pin $upper A [lindex $decode_nets 0]
-    join_pin $upper B [lindex $decode_nets 1]
-    join_pin $upper Y [new_net eco3_info_upper]
-    join_pin $lower A [lindex $decode_nets 2]
-    join_pin $lower B [lindex $decode_nets 3]
-    join_pin $lower Y [new_net eco3_info_lower]
-    join_pin $decode A [[$upper findITerm Y] getNet]
-    join_pin $decode B [[$lower findITerm Y] getNet]
-    join_pin $decode Y [set decode_net [new_net eco3_info_select]]
+    set decode_net [lindex $parts 0 0]
 }
+puts "eco3: decode from [join [lmap part $parts {join [lmap net [part_nets $part] {$net getName}] +}] {, }] with $gates gates"
+
 set merge [dict get $cells a21oi_1_0]
 set output [dict get $cells inv_2_0]
 join_pin $merge A1 $decode_net
@@ -598,15 +633,15 @@ dict for {name net} $left_ties {
 puts "eco3: [llength $used_spares] spares used in [llength $used_clusters] clusters, [dict size $left_ties] tie nets left"
 
 # ROUTE
-# Every net with wire on the grid's layers is held while the router runs
+# Every net with wire on the fixed layers is held while the router runs
 # below them. The touched nets that have none lose their wire and are routed
-# again. A touched net on the grid only lost a pin, and the incremental
+# again. A touched net on those layers only lost a pin, and the incremental
 # global route trims the branch that led to it.
 set held {}
 set rerouted {}
 dict for {name items} $start_wires {
     set net [$block findNet $name]
-    if {[llength [grid_items $items]] == 0} {
+    if {[llength [fixed_items $items]] == 0} {
         if {[dict exists $touched $name]} {
             dict set rerouted $name $net
         }
@@ -622,7 +657,7 @@ dict for {name net} $touched {
         puts "eco3: $name keeps its wire"
     }
 }
-puts "eco3: [llength $held] nets with wire on [join $eco3_grid_layers {, }] held"
+puts "eco3: [llength $held] nets with wire on [join $eco3_fixed_layers {, }] held"
 route_nets_on_layers [dict keys $rerouted] $eco3_route_layers
 eco_route $rerouted eco3
 foreach net $held {
@@ -642,9 +677,9 @@ foreach net [$block getNets] {
 }
 
 # WIRES MOVED
-# No net may gain, lose or move wire on the grid's layers.
+# No net may gain, lose or move wire on the fixed layers.
 set moved {}
-set grid_moved {}
+set fixed_moved {}
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
         continue
@@ -655,13 +690,16 @@ foreach net [$block getNets] {
     if {$items ne $before && ![dict exists $touched $name]} {
         lappend moved $name
     }
-    if {[grid_items $items] ne [grid_items $before]} {
-        lappend grid_moved $name
+    if {[fixed_items $items] ne [fixed_items $before]} {
+        lappend fixed_moved $name
     }
 }
 puts "eco3: [dict size $touched] nets changed, [llength $moved] other nets moved: [join [lrange $moved 0 19]]"
-if {[llength $grid_moved] > 0} {
-    error "eco3: wire on [join $eco3_grid_layers {, }] changed on [llength $grid_moved] nets: [join [lrange $grid_moved 0 19]]"
+set file [open $report_dir/eco3_nets.txt w]
+puts $file [join [lsort [dict keys $touched]] \n]
+close $file
+if {[llength $fixed_moved] > 0} {
+    error "eco3: wire on [join $eco3_fixed_layers {, }] changed on [llength $fixed_moved] nets: [join [lrange $fixed_moved 0 19]]"
 }
 
 set changed 0
