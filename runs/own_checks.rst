@@ -50,6 +50,18 @@ fails when an input is missing.
    * - spare report
      - a copy of the release 1.2 DEF without ``spare_4_2_buf_4_0``; one without any spare; a SPEF copy without the net ``clknet_leaf_30__00204_``; a SPEF cut to half its lines; a SPEF path that does not exist
      - ``spare_report: FAIL, spare_4_2 has no sg13g2_buf_4``; ``FAIL, ... holds no spare clusters``; ``FAIL, ... leaves 1 clock drivers unannotated: clkbuf_leaf_30__00204_/X``; ``FAIL, ... could not be read: STA-1670``; ``FAIL, no ... missing.spef``, each exit 1
+   * - mask layers (release 1.3)
+     - release 1.1's GDS against release 1.2's, whose spares change the base layers
+     - ``mask_layers: FAIL 5 base layers differ: Activ.drawing GatPoly.drawing Cont.drawing pSD.drawing NWell.drawing (16 layers differ in all)``, exit 1, 50 s
+   * - spare check with used spares (release 1.3)
+     - a copy of the release 1.3 DEF whose tie net ``spare_3_3_tie_0`` also reaches the used ``spare_3_3_inv_2_1`` A
+     - ``FAIL ties: spare_3_3_inv_2_1/A on eco3_info_select_n and spare_3_3_tie_0; spare_3_3_tielo_0's net spare_3_3_tie_0 reaches used spare_3_3_inv_2_1/A``, exit 1
+   * - changed endpoints (release 1.3)
+     - a register name that the layout lacks
+     - ``endpoint_slack: FAIL, no register u_inverse.no_such_register``, exit 1
+   * - equivalence at ``ibfb_eco3`` (EM-1)
+     - a copy of the release 1.3 routed netlist whose ``spare_3_3_a21oi_1_0`` takes 1'b1 on A2 in place of ``access_start``, which ORs the decode onto the read register's D after its hold
+     - ``diagnosis: suspect: u_regport.core_read_data[8]$_DFFE_PP_ (sg13g2_sdfrbpq_1) net at its data``, ``Verdict: NOT-EQUIVALENT (exit 1)``, 14 s
 
 The IR-drop script was removed once sign-off's own power and IR checks ran at
 the slow and fast corners (closure record). Its record stays below.

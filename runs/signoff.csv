@@ -44,3 +44,18 @@ ibfb_eco2,setup_slack_ns,0.424315
 ibfb_eco2,synth_cells,26053
 ibfb_eco2,timed_endpoints,23603
 ibfb_eco2,wire_length_um,1.72499e+06
+ibfb_eco3,bench_kick_latency_cycles,15
+ibfb_eco3,bench_kick_slices_per_turn,1024
+ibfb_eco3,cell_area_um2,553067
+ibfb_eco3,core_area_um2,1.33057e+06
+ibfb_eco3,die_area_um2,1.46313e+06
+ibfb_eco3,excepted_endpoints,10224
+ibfb_eco3,exceptions,10
+ibfb_eco3,hold_slack_ns,0.124107
+ibfb_eco3,max_delays_ns,46.944
+ibfb_eco3,period_ns,6.944
+ibfb_eco3,power_mw,30.4237
+ibfb_eco3,setup_slack_ns,0.424315
+ibfb_eco3,synth_cells,26030
+ibfb_eco3,timed_endpoints,23603
+ibfb_eco3,wire_length_um,1.72575e+06
