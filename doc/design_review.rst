@@ -335,3 +335,81 @@ those of the ``--record`` run of commit 0102627 in the ECO record.
      - moderate
      - Names carry an index, ``spare_<column>_<row>_<kind>_<index>``.
      - the ECO script's cell count (1,148 cells in 82 clusters) and ``make eco2-check-spares``
+
+Review of the metal change
+--------------------------
+
+The plan of release 1.3 was reviewed before the ECO script was written. Each
+fault below was fixed in the plan. The covering runs are those of the
+``--record`` run of commit 2738256 in the ECO 3 record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - EM-1
+     - The INFO term was ORed onto the read register's D pin, after its hold. A read of PHASE with bit 8 clear and then a local read of COEF at 0x0F leave ``held_address`` at 0x0F without a forwarded access, and the next ``clk`` edge loads bit 8 = 1 where the RTL holds 0.
+     - serious
+     - The term goes onto the read value ahead of the hold. Synthesis merged the hold into the D cone, so the new D is ``D | (decode & access_start)``, with ``access_start`` found as the input that returns Q whenever it is low.
+     - sign-off ``equiv`` and ``rtl`` at ``ibfb_eco3``; ``make eco3-equivalence``, seen failing (NOT-EQUIVALENT at ``u_regport.core_read_data[8]``) on a copy of the routed netlist whose A21OI takes 1 in place of ``access_start``; bench run ``read_hold``
+   * - EM-2
+     - A second patch in ``eco/`` changes release 1.1's own copy, so releases 1.1 and 1.2 are judged against release 1.3's function, and a patch name that sorts first misses its context.
+     - serious
+     - The patches lie in ``eco/eco3/`` and apply after release 1.1's to ``build/eco3``, with a synthesis of their own. The ECO levels' own checks take sources, synthesis and bench per level.
+     - the ``--record`` run: all four levels SIGNOFF PASS, releases 1.1 and 1.2 with their figures unchanged
+   * - EM-3
+     - Release 1.2 marks every spare logic cell and ``spare_*`` net ``dont_touch``, so the first rewiring stops the script.
+     - moderate
+     - ``dont_touch`` is cleared on the used spares and the tie nets they leave, and set again on every spare after the route. The ``kick_valid`` register is ``dont_touch`` too and is cleared only while its D pin moves.
+     - the ECO log and sign-off ``frozen`` (no cell added, removed, resized or moved)
+
+The read-hold run can't fail on EM-1's form. ``held_address`` loads one
+``reg_clk`` edge before the request level rises, so the OR term is gone by the
+``access_start`` of any forwarded access, and the only forwarded address that
+ends in 0xF is INFO, whose bit 8 is 1. The port never shows the wrong bit,
+and only the equivalence checks see it. The run does fail on a copy of the
+RTL that keeps the decode of 0xF in a flag until the next load, which the
+port shows.
+
+Review of release 1.2
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - G-1
+     - ``eco/levels.mk`` named the equivalence tool in a build folder path outside ``tools/``.
+     - minor
+     - The folder is ``build/eco<N>/checks/equivalence``.
+     - ``make eco3-equivalence``
+   * - G-2
+     - The spare flop kind misses 150 um in the south rows under the inverse transform.
+     - open
+     - Kept, since placement is frozen. Release 1.3 uses no spare flop, and with its five used spares left out the flop kind is at 237.72 um with 978 start cells beyond 150 um, as in release 1.2. Every other kind stays within 133.2 um.
+     - ``make eco3-check-spares``
+   * - G-3
+     - One tie net split between the layout tool's DEF and sign-off's reading in release 1.2's first sign-off.
+     - open
+     - ECO 3 routed 14 nets again, three of them tie nets, and sign-off's ``parasitics`` found every net whole, so no split recurred and no DEF was cut down. The cause is still unknown.
+     - sign-off ``parasitics`` at ``ibfb_eco3``
+   * - G-4
+     - No ``reg_clk`` net keeps the skew for a spare flop at the east end.
+     - open
+     - Kept as listed in the spare report. Release 1.3 uses no flop and leaves the clock trees unchanged.
+     - the spare report in the integration notes
+   * - G-5
+     - Static drop changed by 0.03 to 0.06 mV from release 1.1 to 1.2 with the grid unchanged.
+     - open
+     - Kept as unexplained. Release 1.3 gives 0.96, 1.03 and 1.13 mV at the slow, typical and fast corners, the figures of release 1.2, so its metal change moved none of them.
+     - ``make eco3-power-corners``

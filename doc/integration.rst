@@ -643,3 +643,83 @@ clusters on ``clk`` and 81 on ``reg_clk``, which the tables mark, so a flop
 joined there is clocked only when that gate is enabled. The ``reg_clk`` tree
 stands at the west end, and only clusters within about 410 um of the west
 core edge have one of its leaves within 150 um.
+
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with two functional changes made in the metal and
+via layers alone (Metal change, IBFB block specification): a masked bunch
+keeps ``kick_valid`` low, and INFO reads REVISION = 1 in bits 10:8 (IBFB
+interface). Every cell of release 1.2, fill included, keeps its master and
+place. The figures of this section come from the release 1.3 sign-off run
+and own checks that the README names.
+
+Masks to order. The layer-by-layer comparison of the release 1.2 and 1.3
+GDS files finds these layers changed, and no other:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - GDS layer/datatype
+     - Shapes that differ
+   * - Via1
+     - 19/0
+     - 11
+   * - Metal2
+     - 10/0
+     - 37
+   * - Via2
+     - 29/0
+     - 43
+   * - Metal3
+     - 30/0
+     - 31
+   * - Via3
+     - 49/0
+     - 20
+   * - Metal4
+     - 50/0
+     - 10
+
+Metal1, Via4, Metal5, TopVia1, TopMetal1, TopVia2, TopMetal2 and every base
+layer are unchanged, so six masks are new. The decode of INFO's address needs
+a net that carries address bit 2, and every such net has wire on Metal4, so
+the change could not stop at Metal3.
+
+Spares used and left:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Used for
+   * - ``spare_7_0_inv_2_0``
+     - ``kick_valid`` register's D, the complement of the kick select
+   * - ``spare_3_3_nand2_1_0``, ``spare_3_3_inv_2_1``
+     - decode of address 0xF from two existing address products
+   * - ``spare_3_3_a21oi_1_0``, ``spare_3_3_inv_2_0``
+     - INFO bit 8 onto the core read register's D, ahead of its hold
+
+1,143 spares stay unused, with every input on its tie net and every output
+open: all 82 flops, 815 gates and the 246 tie cells. Cluster ``spare_3_3`` keeps its second
+NAND2, both NOR2, its MUX2, XOR2, ``buf_4`` and flop, and ``spare_7_0`` all
+but one inverter. The three tie nets that lost loads keep 7, 5 and 4.
+
+For the chip team:
+
+- The netlist view changes: five spares now drive logic, and two registers
+  take their D from them. The chip's equivalence run compares against the RTL
+  of release 1.3.
+- Outline, pins, pin order, supply pins, placement and clock tree are those
+  of release 1.2, and the LEF view is the same. ``make eco3-handoff`` writes
+  the views from the release 1.3 layout into ``build/eco3/handoff``, and
+  ``make handoff`` builds all four releases.
+- Timing: setup +0.424 ns and hold +0.124 ns as in release 1.2. The view
+  check held every port figure of the release 1.3 views within 20 ps of flat
+  timing at both corners. Clock insertion and skew are those of release 1.2.
+- Power on the workload: 25.3, 30.4 and 37.4 mW at the slow, typical and fast
+  corners, and static drop 0.96, 1.03 and 1.13 mV, as in release 1.2.
+- Software can read REVISION to tell release 1.3 parts from earlier ones. A
+  kick driver that counted windows with ``kick_valid`` now sees none for a
+  masked bunch.

@@ -7,8 +7,26 @@ and registers. The timing of the pipeline, the runs and the commit window are
 defined in the IBFB block specification.
 
 Release 1.1 adds the kick mask, two registers at 0x44 and 0x45 that leave
-chosen bunch slots unkicked. Everything else is the same in both releases. A
-release 1.1 host that never writes the mask sees the kicks of release 1.0.
+chosen bunch slots unkicked. A release 1.1 host that never writes the mask
+sees the kicks of release 1.0. Release 1.2 adds spare cells and nothing that
+is seen at the ports. Release 1.3, a change in metal alone, keeps
+``kick_valid`` low for a masked bunch and gives INFO a metal revision field.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Masked bunch
+     - INFO
+   * - 1.0
+     - no mask
+     - bits 2:0 MODES
+   * - 1.1, 1.2
+     - 32 slices of 0 with ``kick_valid`` high
+     - bits 2:0 MODES, bits 10:8 read 0
+   * - 1.3
+     - 32 slices of 0 with ``kick_valid`` low
+     - bits 2:0 MODES, bits 10:8 REVISION = 1
 
 Ports
 -----
@@ -202,7 +220,7 @@ Register map
      - INFO
      - read
      - ``clk``
-     - bits 2:0 MODES
+     - bits 2:0 MODES, bits 10:8 REVISION (1.3)
 
 All other addresses, and the coefficient addresses of modes at or above MODES,
 are unmapped. In release 1.0, 0x44 and 0x45 are unmapped too. Bits that no
@@ -262,22 +280,33 @@ STATUS is read as one snapshot of one ``clk`` cycle.
 Writing 1 to bit 1 or 2 clears that bit. Writing 0 leaves it. When a clear and
 a new event fall on the same edge, the bit stays set.
 
-INFO reads MODES.
+INFO reads MODES in bits 2:0 and REVISION in bits 10:8. REVISION is the metal
+revision of the tape-out database: 0 in releases 1.0 to 1.2 and 1 in release
+1.3, and each later metal-only release steps it, so that software can tell the
+revisions apart. Writes to INFO are ignored.
 
 Kick mask
 ~~~~~~~~~
 
 MASK_LOW and MASK_HIGH are written to the shadow set and read back from it, as
 GAIN is. The active mask bit of bunch b is taken at edge 4 of bunch b, together
-with the active GAIN, and holds for that bunch's kick window. A bunch whose bit
-is 0 gives 32 kick slices of value 0, with ``kick_valid`` as for a kicked
-bunch. The masked bunch is still measured, stored in its bank and filtered, so
-its kicks are current as soon as its bit is set again.
+with the active GAIN, and holds for that bunch's kick window. In releases 1.1
+and 1.2 a bunch whose bit is 0 gives 32 kick slices of value 0, with
+``kick_valid`` as for a kicked bunch. From release 1.3 its 32 slices keep
+``kick_valid`` low and ``kick_data`` zero, so the kick driver sees no window
+for it. The masked bunch is still measured, stored in its bank and filtered,
+so its kicks are current as soon as its bit is set again.
+
+Note that in release 1.3 a masked window has no ``kick_valid`` to hold it, so
+it ends at once when a run ends inside it. Its slices are zero and invalid
+either way, so nothing at the ports differs. A kicked window that has started
+when a run ends still runs to its end, as in every release.
 
 A COMMIT during a run changes the mask from bunch 0 of the next turn, as it
 does the coefficients and GAIN. Every bunch therefore takes its taps, its gain
 and its mask bit from one set. Latency and the number of kick slices per turn
-are those of release 1.0.
+are those of release 1.0, and so is the number of windows with ``kick_valid``
+high while the mask has its reset value.
 
 Outcomes where requests meet
 ----------------------------

@@ -553,7 +553,7 @@ Function
   ``kick_blocked``, which holds until edge 4 of the next bunch. Bunch b's kick
   slices load the kick register at edges 15 to 46, all inside that window.
 - A blocked bunch loads zero into the kick register in place of its slices,
-  with ``kick_valid`` unchanged. The forward transform, banks and MAC are not
+  with ``kick_valid`` unchanged (until release 1.3, below). The forward transform, banks and MAC are not
   touched, so the bunch keeps its history.
 - The shadow mask joins the qualified crossing of the shadow set. It is stable
   while a COMMIT waits and is copied after the request synchronizer, so no new
@@ -711,6 +711,80 @@ Only the 246 tie nets are routed. No wire of release 1.1 is ripped up, but
 the router may move neighbouring wires to clear its own spacing faults.
 Timing, slew and hold are then judged again on sign-off's parasitics, and
 no repair was needed. The layout is filled with plain fill cells as before.
+
+Metal change (release 1.3)
+--------------------------
+
+Release 1.3 makes two changes to release 1.2 in the metal and via layers
+alone, on its spare cells. Every cell of release 1.2, fill included, keeps its
+master and its place.
+
+- A masked bunch keeps ``kick_valid`` low: the valid register loads
+  ``kick_next & ~kick_blocked``, the condition that already loads the kick
+  data. ``kick_valid`` feeds ``kick_next``, so a masked window loses the term
+  that holds a window after ``kick_enable`` falls. ``kick_enable`` stays high
+  through every window of a run, and the next window starts from
+  ``kick_enable`` after the 16-cycle gap, so only a run that ends inside a
+  masked window sees it, and that window is zero and invalid either way.
+  ``kick_blocked`` changes at the next bunch's GAIN sample, seven cycles after
+  the window's last slice loads.
+- INFO reads REVISION = 1 in bits 10:8. The core's read register has no reset
+  and loads only on ``access_start``, so its D net is a hold. The revision bit
+  goes onto the read value ahead of that hold: the new D is
+  ``D | (held_address[3:0] == 4'hF & access_start)``. On the D pin itself
+  the OR would load bit 8 at every ``clk`` edge while a local access at an
+  address ending in 0xF leaves ``held_address`` there.
+
+The RTL and bench changes are a second pair of patches in ``eco/eco3/``,
+applied after release 1.1's to a copy of their own in ``build/eco3``, with a
+synthesis of their own as the reference of the equivalence checks. Release
+1.1's copy takes only ``eco/*.patch``, so releases 1.1 and 1.2 keep their own
+function.
+
+Netlist change
+~~~~~~~~~~~~~~
+
+``flow/eco3_metal.tcl`` starts from release 1.2's final routed database and
+finds every object by query. Functions of nets are computed from the cells'
+Liberty functions.
+
+- Kick valid: among the loads of the valid register's D net, the gate whose
+  output is ``kick_next & ~kick_blocked`` (release 1.1's
+  ``eco1_kick_select``). That net has wire on Metal5, so the register takes
+  its complement from the inverter that already drives two loads of it
+  (``net3504``), through one spare inverter.
+- INFO: the hold of the read register of bit 8 is found as the one input of
+  its D cone that returns Q whenever it is low (``access_start``). The decode
+  of address 0xF is built from nets below the address registers whose
+  function is a product of address bits or its complement, with the fewest
+  spares: here one NAND2 and one inverter over ``held_address[3] &
+  held_address[2]`` and ``held_address[1] & held_address[0]``. An A21OI and an
+  inverter then give the new D.
+- Spares: the cluster nearest to the pins that it joins whose cells of the
+  needed kinds are all unused. A used gate keeps no input on its tie net.
+  ``dont_touch`` is cleared on the used spares and on the tie nets that they
+  leave, and set again on every spare after the route.
+
+Five spares in two clusters are used. The flop of every cluster stays
+unused.
+
+Routing
+~~~~~~~
+
+Only the 14 changed nets are routed: the new nets, the nets that gained or
+lost a pin and the three tie nets that lost loads. They are routed on Metal2
+to Metal4, with a layer range of their own, because the detailed router takes
+Metal5 for a long net although its global route lies below. Every other net
+with wire on Metal5 or the top metals is held while the router runs. The
+valid register's old D net has wire on Metal5 and only loses a pin, so it
+keeps its wire and the router trims the branch that led to the pin. The
+script fails if any wire on Metal5, TopMetal1 or TopMetal2 changes or any
+cell is added, moved or resized.
+
+Metal3 as the top layer would leave the masks of Via3 and Metal4 unchanged,
+but every net below the address registers that carries ``held_address[2]``
+has wire on Metal4, and joining a load to such a net moved that wire. The
+change therefore needs the six masks of Via1 to Metal4.
 
 RTL freeze
 ----------

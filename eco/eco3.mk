@@ -114,6 +114,6 @@ ci-eco3-bench: $(ECO3_DIR)/patched | $(ECO3_DIR)/signoff
 doc/layout_eco3.png: $(ECO3_FLOW)/eco3.odb flow/picture.py | $(PICTURE_DIR)
 	used=$$(sed -n 's/^eco3_spare: \([^ ]*\) .*/\1/p' $(ECO3_FLOW)/eco3.log | sort -u | paste -sd'|' -); \
 	test -n "$$used" && klayout -zz -r flow/picture.py -rd routed=$(ECO3_DEF) -rd out=$@ -rd width=2400 \
-		-rd added="^($$used)$$" -rd lefs="$(ECO_LEFS)" \
+		-rd added="^($$used)$$" -rd added_label="spares used by the ECO" -rd lefs="$(ECO_LEFS)" \
 		> $(PICTURE_DIR)/layout_eco3.log 2>&1 || (tail -20 $(PICTURE_DIR)/layout_eco3.log; exit 1)
 	@grep "^picture:" $(PICTURE_DIR)/layout_eco3.log

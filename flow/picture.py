@@ -40,7 +40,7 @@ units = [
 # An ECO's new cells, given as a pattern of names, are drawn over the units.
 added_pattern = globals().get("added", "")
 if added_pattern:
-    units.append(("added", "cells added by the ECO", 0x000000))
+    units.append(("added", globals().get("added_label", "cells added by the ECO"), 0x000000))
 other_colour = 0xc4c4c4
 bank_colour = 0x8fa8bf
 ink = 0x202020

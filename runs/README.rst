@@ -5,7 +5,8 @@ The records of the runs that decided something are in this folder: trial
 synthesis and the mode count, the first complete layout at five modes,
 congestion over the forward columns, the full sign-off of the routed layout,
 the mutant runs, the own checks on bad inputs, the closure at the frozen
-outline, the release 1.0 sign-off and the kick-mask ECO (release 1.1).
+outline, the release 1.0 sign-off, the kick-mask ECO (release 1.1), the
+spare-cell ECO (release 1.2) and the metal-only ECO (release 1.3).
 
 One row for each run that reached a stage. WNS and TNS are at the slow
 corner, hold at the fast corner, in ns. Area is the standard-cell area
@@ -214,3 +215,33 @@ without the macros, in um2.
      - 0
      - 553,067
      - Spare-cell ECO (release 1.2)
+   * - metal ECO, first full sign-off (NAND2 inputs the other way round)
+     - acb18b5
+     - sign-off, every check passed but record
+     - +0.424
+     - 0
+     - +0.124
+     - 0
+     - 0
+     - 553,067
+     - Metal-only ECO (release 1.3)
+   * - metal ECO, full sign-off with --record, four levels
+     - 2738256
+     - sign-off, SIGNOFF PASS at ibfb (30), ibfb_eco1 (31), ibfb_eco2 (31) and ibfb_eco3 (31); spare checks failed on the flop kind
+     - +0.424
+     - 0
+     - +0.124
+     - 0
+     - 0
+     - 553,067
+     - Metal-only ECO (release 1.3)
+   * - metal ECO, extra DRC rules on the release 1.3 GDS
+     - 2738256
+     - sign-off drc with the extra rules, passed in 2,716 s
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - Metal-only ECO (release 1.3)

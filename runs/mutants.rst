@@ -62,3 +62,14 @@ Added to the bench for survivor 8 (the port's copy of the core reset ignoring
 ``scan_mode``): the core-reset run reads GAIN across a core reset with
 ``scan_mode`` at 0 and at 1 and checks that the bypass shortens the wait. It
 catches the mutant.
+
+At release 1.3 (``ibfb_eco3``, the ``--record`` run of commit 2738256) the
+mutants are drawn from the doubly patched RTL and run against its bench with
+the mask, INFO and read-hold runs. They caught 28 of 30 and 16 of 20. The six
+survivors are the six above under new numbers: 9 (forward saturation), 10
+and 99 (bank 2's enable and select), 92 (read during writes), 107
+(``u_inverse.twiddle_index``) and 109 (``u_regport.core_acknowledge``), for
+the same reasons. The draw put no mutant on the lines that release 1.3
+changes. Hand-made copies of the RTL were run instead: REVISION 0 or 3 fails
+every run at bring-up, and a ``kick_next`` without its hold term fails
+``enable_phase``, ``markers`` and ``mask_relock``.
