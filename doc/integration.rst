@@ -712,7 +712,7 @@ For the chip team:
   take their D from them. The chip's equivalence run compares against the RTL
   of release 1.3.
 - Outline, pins, pin order, supply pins, placement and clock tree are those
-  of release 1.2, and the LEF view is the same. ``make eco3-handoff`` writes
+  of release 1.2, and the LEF view is the same file as release 1.2's. ``make eco3-handoff`` writes
   the views from the release 1.3 layout into ``build/eco3/handoff``, and
   ``make handoff`` builds all four releases.
 - Timing: setup +0.424 ns and hold +0.124 ns as in release 1.2. The view

@@ -245,3 +245,13 @@ without the macros, in um2.
      - 0
      - 
      - Metal-only ECO (release 1.3)
+   * - release 1.3, clean checkout, --release
+     - 902d3ff
+     - sign-off, SIGNOFF PASS at ibfb (31), ibfb_eco1 (32), ibfb_eco2 (32) and ibfb_eco3 (32); spare checks failed on the flop kind
+     - +0.424
+     - 0
+     - +0.124
+     - 0
+     - 0
+     - 553,067
+     - Metal-only ECO (release 1.3)

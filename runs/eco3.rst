@@ -189,6 +189,27 @@ spare check, with the used spares left out, failed on the flop kind alone::
 Every other kind stays within 133.2 um of every start cell with the used
 spares left out, as in release 1.2.
 
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran in a clean checkout of commit
+902d3ff, with the locked limits beside it and an empty build folder, from
+03:06 to 04:04 by the machine's clock, with CI beside it for its first eight
+minutes. It rebuilt release 1.0, the three ECOs and every check::
+
+    SIGNOFF PASS ibfb: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS ibfb_eco1: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS ibfb_eco2: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS ibfb_eco3: 32 passed; not applicable: levels, faults
+
+The two ``SIGNOFF FAIL`` lines earlier in its log are the ``slack,electrical``
+runs on the layouts before each repair, which the flow reads and expects to
+fail. The release 1.2 and 1.3 DEFs are the same files as in the main build
+folder, and the own checks gave the same verdicts: every one passed but the
+spare checks of releases 1.2 and 1.3, on the flop kind. ``make handoff``
+then found every view of the four releases in place. ``make ci`` passed in a
+clean clone of the same commit with an empty HOME: 9 steps in 457 s.
+
 Mask layers
 -----------
 

@@ -124,7 +124,14 @@ flop's distance alone. Release 1.3's figures in the table come from that run
 and its own checks. The GDS differs from release 1.2's on Via1, Metal2,
 Via2, Metal3, Via3 and Metal4 alone (`make eco3-mask-layers`), and the kit's
 extra DRC rules passed on it in a run of their own (`make eco3-drc-extra`,
-2,716 s).
+2,716 s). The release run, `make signoff SIGNOFF_FLAGS=--release` in a clean
+checkout of commit 902d3ff with the locked limits beside it and an empty
+build folder, rebuilt all four releases and gave SIGNOFF PASS at `ibfb` (31
+checks), `ibfb_eco1`, `ibfb_eco2` and `ibfb_eco3` (32 each, record against
+runs/signoff.csv among them) with the same figures and the same release 1.2
+and 1.3 DEFs, and the own checks gave the same verdicts (58 minutes). `make
+ci` passed in a clean clone of the same commit with an empty HOME (9 steps in
+457 s). The commits after 902d3ff change documents and run records only.
 
 ## Open, not run, or resting on an estimate
 
@@ -172,6 +179,10 @@ extra DRC rules passed on it in a run of their own (`make eco3-drc-extra`,
   rest on 20,000 random cycles.
 - Six mutants survive the bench at every level, each with its reason in the
   run records ("Mutant runs"); no new test was written for them.
+- The changed-endpoint script repeats the input checks and the loading of
+  one corner's routed layout that the clock-figure script and the spare
+  report also hold. They are left as three copies, since the other two are
+  own checks of released levels.
 - Power and IR drop leave out glitch power, and IR drop assumes ideal
   supplies at the TopMetal1 straps.
 - The SRAM's fast Liberty is characterized at -55 C and the cells' at -40 C.
