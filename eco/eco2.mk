@@ -13,7 +13,7 @@ $(ECO2_FLOW):
 	mkdir -p $@
 
 # SPARES
-ECO2_INPUTS := flow/eco2_spares.tcl flow/eco2_settings.tcl flow/eco_steps.tcl $(FLOW_SETTINGS) $(ECO1_FLOW)/eco1.odb
+ECO2_INPUTS := flow/eco2_spares.tcl flow/spares.tcl flow/eco2_settings.tcl flow/eco_steps.tcl $(FLOW_SETTINGS) $(ECO1_FLOW)/eco1.odb
 
 $(ECO2_FLOW)/eco2.inputs: FORCE | $(ECO2_FLOW)
 	@(sha256sum $(ECO2_INPUTS); echo "$(LAYOUT) $(LAYOUT_FLAGS)") > $@.new

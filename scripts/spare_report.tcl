@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/spares.tcl
 source flow/eco2_settings.tcl
 
 proc verdict {text code} {
