@@ -68,6 +68,12 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $scan_flops} {
         continue
     }
+
+    # A spare flop is clocked from a tie cell and joins no chain. Its name
+    # rule is the floorplan check's.
+    if {[string match spare_*_sdfrbp_1_* [$inst getName]]} {
+        continue
+    }
     set clock [clock_source [[$inst findITerm CLK] getNet]]
     if {![info exists domain($clock)]} {
         error "scan_stitch: [$inst getName] is clocked from '$clock', which has no chain"

@@ -153,7 +153,7 @@ def main():
     args = parser.parse_args()
 
     placed_path = args.placed or os.path.join(args.flow, "detail_place.def")
-    start_path = os.path.join(args.flow, "scan_swap.def")
+    start_path = os.path.join(args.flow, "place_sites.def")
     sites_path = os.path.join(args.flow, "place_sites.tsv")
     kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2")
@@ -185,7 +185,8 @@ def main():
     utilization = used / ((right - left) * (top - bottom))
     target = float(settings["start_utilization"])
     checks.expect("start utilization", abs(utilization - target) <= 0.01,
-                  f"{100 * utilization:.1f}% of the core after the scan swap, target {100 * target:.0f}%")
+                  f"{100 * utilization:.1f}% of the core after the scan swap and the site step, "
+                  f"spare cells included, target {100 * target:.0f}%")
 
     # MACROS
     banks = sorted((name, place) for name, (master, place) in placed["components"].items() if master == sram)

@@ -280,7 +280,7 @@ def sample(things):
 
 def main():
     parser = argparse.ArgumentParser(description="Checks the spare cells of release 1.2 against release 1.1.")
-    parser.add_argument("--start", required=True, help="DEF of the release the spares are added to (1.1)")
+    parser.add_argument("--start", required=True, help="DEF of the release the spares are added to (1.1), or the DEF itself")
     parser.add_argument("--def", dest="spared", required=True, help="DEF with the spares (1.2)")
     parser.add_argument("--lef", nargs="+", required=True,
                         help="LEF files with the size of every master in the DEFs (cells and macros)")
@@ -305,8 +305,11 @@ def main():
         return 1
 
     items = Items()
+    # A layout with its spares placed in the flow is its own start, so the
+    # spares are left out of the start cells.
     start_cells = {name: value for name, value in start["components"].items()
-                   if not value[0].startswith(FILL) and not masters[value[0]]["block"]}
+                   if not value[0].startswith(FILL) and not masters[value[0]]["block"]
+                   and not name.startswith("spare_")}
     items.report("inputs", True,
                  f"{len(start_cells)} start cells in {args.start}; {len(spared['components'])} components, "
                  f"{len(spared['nets'])} nets in {args.spared}")
