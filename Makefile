@@ -277,3 +277,4 @@ include eco/eco1.mk
 include eco/levels.mk
 include eco/eco2.mk
 include eco/eco3.mk
+include m4/m4.mk

@@ -1,0 +1,23 @@
+# RELEASE 2.0
+# The four-mode derivative runs the released stage scripts with these
+# settings read after the released ones, so that release 1.0's own stage
+# inputs stay as they are.
+set netlist build/m4/synth/ibfb.v
+set flow_dir build/m4/flow
+set report_dir build/m4/flow/reports
+
+# FLOORPLAN
+# The outline was frozen with the derivative's RTL. Its width is four
+# heights rounded down to whole tracks, since 135 rows put four heights on
+# half a track, and the floorplan takes the width as the height times the
+# aspect.
+set frozen_die_height 555.66       ;# 2222.40 x 555.66 um
+set die_aspect [expr {floor(4.0 * $frozen_die_height / $track_pitch_x) * $track_pitch_x / $frozen_die_height}]
+
+# SPARE CELLS
+# Release 1.2's cluster on a grid of this outline, placed after the site
+# step and fixed before global placement.
+set spare_field_columns 16
+set spare_field_rows 5
+set spare_gap_columns 3
+set stage_additions {place_sites flow/m4_spares.tcl}
