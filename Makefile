@@ -278,3 +278,4 @@ include eco/levels.mk
 include eco/eco2.mk
 include eco/eco3.mk
 include m4/m4.mk
+include m4/bench.mk

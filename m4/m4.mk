@@ -8,7 +8,7 @@ M4_DIR := build/m4
 M4_FLOW := $(M4_DIR)/flow
 M4_SYNTH := $(M4_DIR)/synth
 M4_CONFIG := signoff/ibfb_m4.toml
-M4_PATCHES := m4/rtl.patch $(wildcard m4/bench.patch)
+M4_PATCHES := m4/rtl.patch m4/bench.patch
 M4_RTL := $(addprefix $(M4_DIR)/,$(RTL_FILES))
 M4_NETLIST := $(M4_SYNTH)/ibfb.v
 
