@@ -4,6 +4,7 @@ LAYOUT := laypnr
 LAYOUT_FLAGS := -no_splash -threads 8
 export LAYOUT_OPTIONS := tools/layout_options.tcl
 export LAYOUT_ECO_OPTIONS := tools/layout_eco_options.tcl
+export LAYOUT_M4_OPTIONS := tools/layout_m4_options.tcl
 
 # Under the strict run the layout tool stops where a constraint matches
 # nothing or a value is guessed, and the run record tells pass or fail.
