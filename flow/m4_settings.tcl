@@ -21,3 +21,16 @@ set spare_field_columns 16
 set spare_field_rows 5
 set spare_gap_columns 3
 set stage_additions {place_sites flow/m4_spares.tcl}
+
+# CLOCK TREE
+# On this outline the tree builder chose sg13g2_buf_2 for most leaves, and
+# such a leaf took 0.215 ns at the slow corner to drive six flops of a
+# bank's register row, so the tree is built from the stronger buffers.
+# Routing then still took the clk flops from the builder's own estimate to
+# 0.170 ns of skew, so the tree is bounded below the limit by what routing
+# adds. The bound is an option of the layout tool in use.
+set clock_route_skew 0.07
+if {[info exists ::env(LAYOUT_M4_OPTIONS)]} {
+    source $::env(LAYOUT_M4_OPTIONS)
+}
+lappend clock_tree_options -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}

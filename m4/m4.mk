@@ -48,7 +48,7 @@ m4-synth: $(M4_NETLIST)
 # The released stage scripts, each run through flow/m4_stage.tcl with the
 # derivative's settings, on its own netlist and into its own folder. The
 # site step also places the spare clusters.
-M4_SETTINGS := $(FLOW_SETTINGS) flow/m4_settings.tcl flow/m4_stage.tcl
+M4_SETTINGS := $(FLOW_SETTINGS) flow/m4_settings.tcl flow/m4_stage.tcl $(LAYOUT_M4_OPTIONS)
 M4_STAGES := floorplan scan_swap pdn place_sites global_place scan_stitch detail_place clock_tree \
 	global_route detail_route final eco
 M4_ECO_SIGNOFF := $(M4_DIR)/signoff-final
