@@ -26,9 +26,10 @@ set stage_additions {place_sites flow/m4_spares.tcl}
 # On this outline the tree builder chose sg13g2_buf_2 for most leaves, and
 # such a leaf took 0.215 ns at the slow corner to drive six flops of a
 # bank's register row, so the tree is built from the stronger buffers.
-# Routing then still took the clk flops from the builder's own estimate to
-# 0.170 ns of skew, so the tree is bounded below the limit by what routing
-# adds. The bound is an option of the layout tool in use.
+# Routing then still took the clk flops to 0.170 ns of skew, so the tree is
+# bounded below the limit. The builder expects routing to add about
+# 0.04 ns, but with 0.05 ns of room the routed skew was 0.146 ns, so the
+# room is 0.07 ns. The bound is an option of the layout tool in use.
 set clock_route_skew 0.07
 if {[info exists ::env(LAYOUT_M4_OPTIONS)]} {
     source $::env(LAYOUT_M4_OPTIONS)
