@@ -125,8 +125,8 @@ FLOW_GDS := $(FLOW_DIR)/ibfb.gds
 VIEWS_STAGE := eco
 ROUTED_DB = $(basename $(ROUTED_DEF)).odb
 
-# Every release: release 1.0's views here, each later one's in its ECO's folder.
-handoff: handoff-views eco1-handoff eco2-handoff eco3-handoff
+# Every release: release 1.0's views here, each later one's in its own folder.
+handoff: handoff-views eco1-handoff eco2-handoff eco3-handoff m4-handoff
 
 handoff-views: $(VIEWS)
 
@@ -177,13 +177,23 @@ SIGNOFF_OUT := build/signoff/full
 SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS += check-floorplan
 
-# Release 1.0 and each ECO are signed off in turn, each with its own checks.
+# Release 1.0, each ECO and the four-mode derivative are signed off in turn,
+# each with its own checks.
+# The derivative's GDS is built first, so that the kit's extra DRC rules run
+# on it beside the other sign-off runs.
 signoff:
 	@status=0; \
+	$(MAKE) --no-print-directory m4-gds || status=1; \
+	rm -f $(M4_DIR)/drc-extra.status; \
+	($(MAKE) --no-print-directory m4-drc-extra -o $(M4_FLOW)/ibfb.gds > $(M4_DIR)/drc-extra.make.log 2>&1; \
+		echo $$? > $(M4_DIR)/drc-extra.status) & \
 	$(MAKE) --no-print-directory signoff-release || status=1; \
 	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
 	$(MAKE) --no-print-directory signoff-eco2 || status=1; \
 	$(MAKE) --no-print-directory signoff-eco3 || status=1; \
+	$(MAKE) --no-print-directory signoff-m4 || status=1; \
+	wait; echo "m4-drc-extra:"; tail -4 $(M4_DIR)/drc-extra.make.log; \
+	test "$$(cat $(M4_DIR)/drc-extra.status 2>/dev/null)" = 0 || status=1; \
 	exit $$status
 
 signoff-release: $(FLOW_DIR)/ibfb.gds $(HANDOFF_DIR)/ibfb_pins.txt | build/signoff
@@ -249,7 +259,8 @@ SIGNOFF_CHECKS += power-corners
 # CONTINUOUS INTEGRATION
 # Each step runs to its end, and the closing line counts the steps that
 # passed and failed.
-CI_STEPS := ci-bench ci-eco1 ci-eco2 ci-eco3 ci-eco3-bench ci-flow equivalence ci-early ci-floorplan
+CI_STEPS := ci-bench ci-eco1 ci-eco2 ci-eco3 ci-eco3-bench ci-flow equivalence ci-early ci-floorplan \
+	ci-m4 ci-m4-early ci-m4-flow
 
 .PHONY: ci ci-bench ci-early ci-floorplan
 
