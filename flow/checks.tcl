@@ -7,9 +7,29 @@ set faults {}
 
 # CONSTRAINTS
 # Every endpoint must be timed and every input and output must have a delay.
+# A spare flop is clocked from a tie cell, so an unclocked clock pin of a
+# spare flop (the floorplan check's name rule) is no fault. Any other
+# warning, or any other pin that a warning lists, is one.
+proc setup_faults {text} {
+    set faults 0
+    set warning ""
+    foreach line [split $text \n] {
+        if {[regexp -nocase {warning} $line]} {
+            set warning $line
+            if {![string match {*unclocked register/latch pins*} $line]} {
+                incr faults
+            }
+        } elseif {[regexp {^\s+(\S+)$} $line -> pin] && [string match {*unclocked register/latch pins*} $warning]
+                && ![string match {spare_*_sdfrbp_1_*/CLK} $pin]} {
+            incr faults
+        }
+    }
+    return $faults
+}
+
 with_output_to_variable text { check_setup -verbose }
 puts $text
-if {[string match -nocase *warning* $text]} {
+if {[setup_faults $text]} {
     lappend faults "check_setup is not clean in mode $mode"
 }
 
