@@ -413,3 +413,78 @@ Review of release 1.2
      - open
      - Kept as unexplained. Release 1.3 gives 0.96, 1.03 and 1.13 mV at the slow, typical and fast corners, the figures of release 1.2, so its metal change moved none of them.
      - ``make eco3-power-corners``
+
+Review of the four-mode derivative
+----------------------------------
+
+The plan of release 2.0 was reviewed against the requirements, the released
+flow, bench and checks, and a floorplan print of the derivative's netlist,
+before its layout was built. Each fault below was fixed in the plan. The
+covering runs are those of the derivative's run record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DM-1
+     - Release 1.3's bench holds REVISION 1 as a constant and checks its model's INFO word against 0x103 and 0x105, so at REVISION 0 every run fails at bring-up ("INFO reads 0x4, expected 0x104").
+     - serious
+     - The derivative's bench takes REVISION from the model's own value and builds every expected INFO word from it (``m4/bench.patch``); ``+revision=N`` overrides it.
+     - sign-off ``bench`` and ``gatesim`` at ``ibfb_m4``; ``make m4-mask-runs`` (23 runs on the RTL, its synthesis and the routed netlist); ``make m4-bench-seen-failing`` (wrong REVISION, wrong tap of mode 3, model with REVISION in the wrong bits)
+   * - DM-2
+     - The scan stitch takes every scan twin, and a spare ``sdfrbp_1`` placed before the stitch has its clock on a tie, so the stitch stops ("clocked from '', which has no chain").
+     - serious
+     - The stitch leaves out flops named ``spare_*_sdfrbp_1_*``, the floorplan check's rule. Release 1.0 has none, and its stitched database rebuilt byte for byte.
+     - ``make ci-m4-flow`` (strict flow through the stitch with the flow's checks), ``make m4-check-floorplan`` (eight chains whole, spare flops on none), ``make m4-scan-sim``
+   * - DM-3
+     - The floorplan prints the solved height and then takes release 1.0's frozen height, so the derivative's netlist gets a die of 2,419.20 x 604.80 um at 44.2%.
+     - serious
+     - The derivative's stages read ``flow/m4_settings.tcl`` after the released settings (netlist, build folder, frozen height 555.66 um, width rule), through ``flow/m4_stage.tcl``. Release 1.0's stage inputs stay as they are.
+     - sign-off ``goals`` (die area) at ``ibfb_m4``; ``make m4-check-floorplan`` (outline, start utilization); release 1.0's DEF unchanged in the release run
+   * - DM-4
+     - The start utilization left out the spares placed before global placement: 133 rows would start at about 55.8%.
+     - moderate
+     - The spares count in the starting utilization, and the floorplan check takes it after the site step. The solve gives 135 rows.
+     - ``make m4-check-floorplan`` (54.2% at the start, spares included); sign-off ``goals``
+   * - DM-5
+     - Four heights of an odd row count put the east edge on half a track (133 rows: east margin 20.40 um against 20.16 um west).
+     - moderate
+     - The width is four heights rounded down to whole tracks: 2,222.40 x 555.66 um, margins 20.16 um.
+     - ``make m4-check-floorplan`` (outline within 0.5% of 4:1); sign-off ``goals``
+
+Review of release 1.3
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - H-1
+     - The README was about 3,100 words, with a section per release and a six-column target table, where a short README is asked for.
+     - moderate
+     - The README keeps what the design is, one picture, the targets against the tape-out database and the derivative, what is open and how to build and test. The release histories moved to the IBFB release notes, each figure with its run and commit.
+     - the README and the IBFB release notes
+   * - H-2
+     - ``flow/eco3_metal.tcl`` compares every wire of the die on the grid layers, which sign-off's ``frozen`` check judges too.
+     - minor
+     - It stays as a guard of the ECO stage, which stops before writing a database that sign-off would fail. No new script repeats it.
+     - the ECO 3 record; sign-off ``frozen`` at ``ibfb_eco3``
+   * - H-3
+     - The per-net layer range of ECO 3 is a command of the layout tool alone.
+     - accepted
+     - Kept as listed, with the command in ``tools/``. Under another layout tool the ECO stops with an error.
+     - the ECO 3 record
+
+G-2 (the spare flop at releases 1.2 and 1.3) stays open, and so do G-3 and
+G-4. The derivative places its spares before global placement, so its spare
+check passes for every kind at 150 um.

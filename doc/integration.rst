@@ -723,3 +723,51 @@ For the chip team:
 - Software can read REVISION to tell release 1.3 parts from earlier ones. A
   kick driver that counted windows with ``kick_valid`` now sees none for a
   masked bunch.
+
+Release 2.0
+-----------
+
+Release 2.0 is the four-mode derivative (Four-mode derivative, IBFB block
+specification): release 1.3's function with four modes and four banks,
+laid out on an outline of its own, with REVISION 0 so that INFO reads 0x004
+(IBFB interface). It is a separate hard macro with its own base layers, not
+a metal revision of release 1.3. The figures of this section come from its
+sign-off and own checks in the ``--record`` run that the release notes name.
+
+What differs for the chip team:
+
+- Outline: die 2,222.40 x 555.66 um, core 2,182.08 x 510.30 um inset
+  20.16 um west and east and 22.68 um south and north. The four banks stand
+  along the north core edge at x = 20.16, 456.96, 1,348.80 and 1,785.60 um.
+  Signals use Metal2 to Metal5, and TopMetal2 stays free.
+- Supply pins: TopMetal1 straps, 4.00 um wide at a pitch of 100 um as
+  before, 22 of VSS from x = 70.16 to 2,170.16 um and 21 of VDD from
+  x = 120.16 to 2,120.16 um.
+- Pins: ``clk`` at x = 1,060.80 um and ``slice_data[n]`` at
+  1,084.80 + 4.80 n um on the north edge (y = 555.66 um), ``kick_valid`` at
+  1,077.60 um and ``kick_data[n]`` at 1,082.40 + 4.80 n um on the south edge,
+  both buses centred on the gap between banks 1 and 2. The west pins run from
+  y = 2.10 to 553.14 um. ``doc/ibfb_m4_pins.txt`` is the pin order, held to
+  the layout by sign-off.
+- Views: ``make m4-handoff`` writes GDS, LEF, Liberty at both corners (each
+  in a session of its own), netlist, SPEF, SDC and pin order into
+  ``build/m4/handoff``, under the same file names as the other releases.
+  The view check held all 354 port figures within 20 ps of flat timing at
+  both corners.
+- Clocks at the slow corner: ``clk`` insertion 1.108 to 1.357 ns (mean
+  1.230 ns) with 0.132 ns of flop skew, ``reg_clk`` 0.885 to 1.042 ns with
+  0.064 ns. At the fast corner ``clk`` 0.441 to 0.544 ns with 0.057 ns and
+  ``reg_clk`` 0.358 to 0.422 ns with 0.027 ns. The banks are clocked 0.027
+  to 0.058 ns before the mean flop arrival at the slow corner.
+- Timing: setup +0.312 ns at the slow corner (an SRAM read path of bank 0)
+  and hold +0.120 ns at the fast one, port skew 0.053 ns on ``clk``. The
+  port budgets and delays of the other releases hold.
+- Power on the workload: 20.4, 24.5 and 30.0 mW at the slow, typical and
+  fast corners, and static drop 1.30, 1.40 and 1.55 mV, under 0.13% of the
+  supply. The drop is higher than release 1.3's (about 1 mV) because the
+  logic stands closer together on the smaller core, and the chip grid may
+  still take the rest of the 3% budget.
+- Spares: 83 clusters of release 1.2's kind, placed before placement, with
+  every kind within 150 um of every cell (flop 136.6 um). Their names follow
+  release 1.2's rule, and the spare report of release 1.2 does not apply to
+  this layout.

@@ -11,6 +11,9 @@ chosen bunch slots unkicked. A release 1.1 host that never writes the mask
 sees the kicks of release 1.0. Release 1.2 adds spare cells and nothing that
 is seen at the ports. Release 1.3, a change in metal alone, keeps
 ``kick_valid`` low for a masked bunch and gives INFO a metal revision field.
+Release 2.0 is a derivative with four modes and release 1.3's function on
+new base layers, so INFO reads 0x004. Its ports are those of every other
+release.
 
 .. list-table::
    :header-rows: 1
@@ -27,6 +30,9 @@ is seen at the ports. Release 1.3, a change in metal alone, keeps
    * - 1.3
      - 32 slices of 0 with ``kick_valid`` low
      - bits 2:0 MODES, bits 10:8 REVISION = 1
+   * - 2.0
+     - 32 slices of 0 with ``kick_valid`` low
+     - bits 2:0 MODES = 4, bits 10:8 REVISION = 0 (0x004)
 
 Ports
 -----
@@ -220,7 +226,7 @@ Register map
      - INFO
      - read
      - ``clk``
-     - bits 2:0 MODES, bits 10:8 REVISION (1.3)
+     - bits 2:0 MODES, bits 10:8 REVISION (1.3 and 2.0)
 
 All other addresses, and the coefficient addresses of modes at or above MODES,
 are unmapped. In release 1.0, 0x44 and 0x45 are unmapped too. Bits that no
@@ -281,9 +287,10 @@ Writing 1 to bit 1 or 2 clears that bit. Writing 0 leaves it. When a clear and
 a new event fall on the same edge, the bit stays set.
 
 INFO reads MODES in bits 2:0 and REVISION in bits 10:8. REVISION is the metal
-revision of the tape-out database: 0 in releases 1.0 to 1.2 and 1 in release
-1.3, and each later metal-only release steps it, so that software can tell the
-revisions apart. Writes to INFO are ignored.
+revision of one set of base layers: 0 in releases 1.0 to 1.2 and 1 in
+release 1.3, and each later metal-only release steps it, so that software can
+tell the revisions apart. Release 2.0 has base layers of its own and starts
+again at 0. Writes to INFO are ignored.
 
 Kick mask
 ~~~~~~~~~

@@ -786,6 +786,108 @@ but every net below the address registers that carries ``held_address[2]``
 has wire on Metal4, and joining a load to such a net moved that wire. The
 change therefore needs the six masks of Via1 to Metal4.
 
+Four-mode derivative (release 2.0)
+----------------------------------
+
+Release 2.0 serves a damper that filters head-tail modes 0 to 3 only. It is
+release 1.3's function at MODES = 4: the kick mask, ``kick_valid`` low for a
+masked bunch and INFO with REVISION. REVISION counts metal revisions of one
+set of base layers, and the derivative's base layers are new, so it reads 0
+and INFO reads 0x004. Nothing else changes, since the mode count is a
+parameter of every unit. The derivative is not an ECO: it is synthesized
+and laid out from scratch with the released flow, and its spare cells are
+placed in the flow before global placement.
+
+- Latency is 10 + MODES = 14 cycles from slice 31 at the input register to
+  kick slice 0 at the kick register. The MAC runs 4 x 8 = 32 complex
+  operations in each 48-cycle frame, 1,024 a turn.
+- Four banks hold the coefficient histories, 197,954 um2 in all.
+- The RTL is release 1.3's with one more patch (``m4/rtl.patch``: MODES = 4,
+  REVISION 0), built with the bench's own patch in a copy of its own,
+  ``build/m4``. The ECO levels' copies take only their own patches.
+
+Outline
+~~~~~~~
+
+The outline follows the rule of release 1.0: 4:1 with the long axis
+east-west, 54% starting utilization with every flop at its scan twin's area,
+rounded to whole rows and tracks. The spares stand in the core before
+global placement, so they count in the starting utilization as the scan
+twins do.
+
+- Synthesis of the derivative's RTL gives 21,440 cells, 389,361 um2 at
+  scan-twin area. The banks take 197,954 um2 and 83 spare clusters
+  15,812 um2.
+- The core height then solves to 511.1 um, 135.2 rows of 3.78 um, so 135
+  rows: core height 510.30 um and die height 555.66 um with the margins of
+  22.68 um.
+- Four heights are 2,222.64 um, which puts the east edge on half a track
+  because each row adds 31.5 tracks. The width is rounded down to whole
+  tracks of 0.48 um: die 2,222.40 x 555.66 um (3.9996:1, 1,234,899 um2),
+  core 2,182.08 x 510.30 um with margins of 20.16 um east and west.
+- The floorplan check finds 54.2% at the start, spares included.
+
+The released settings hold release 1.0's frozen height, so the derivative's
+stages read ``flow/m4_settings.tcl`` after the released settings: netlist,
+build folder, frozen height and an aspect that carries the rounded width.
+The released stage scripts run unchanged through ``flow/m4_stage.tcl``, and
+release 1.0's stage inputs stay as they are.
+
+Floorplan
+~~~~~~~~~
+
+The released rules place everything, and no number in the flow holds five
+banks or the release 1.0 width.
+
+- Banks 0 and 1 are packed from the west core edge and banks 2 and 3 against
+  the east one, 20 um apart within a pair: x = 20.16, 456.96, 1,348.80 and
+  1,785.60 um, flush with the north edge at y = 414.20 um. The gap from
+  873.60 to 1,348.80 um (475.2 um) is centred on the core, so the MAC sits
+  under it with two banks on each side.
+- ``slice_data`` stands north at 4.80 um pitch from x = 1,084.80 um (bit 0) to
+  1,137.60 um, with ``clk`` at 1,060.80 um. ``kick_valid`` and ``kick_data``
+  stand south from 1,077.60 to 1,144.80 um. The register port, marker,
+  resets and scan ports are on the west edge.
+- The datapath registers take bit-ordered sites found by query: the forward
+  accumulators in 25 columns under the banks (28 rows from y = 291.06 um),
+  the MAC in 17 columns (32 rows from y = 166.32 um) and the inverse adder
+  tree in 18 columns centred on the kick pins at x = 1,111.20 um (32 rows
+  from the south edge). Four modes give 8 forward multipliers and 8
+  accumulators in place of 10.
+- The power grid follows the released rule on the new width: TopMetal1
+  straps every 100 um and Metal5 belts across the banks' supply pins.
+
+Spare cells
+~~~~~~~~~~~
+
+Release 1.2's cluster (a scan flop, eleven gates and three tie cells) is
+placed at each point of a grid of this outline, after the scan swap and the
+datapath site step, and fixed before global placement. Inputs are tied low,
+outputs are open, the gates and ties are ``dont_touch`` and the flop is on
+no chain. The scan stitch leaves the spare flops out by the floorplan
+check's name rule (``spare_*_sdfrbp_1_*``), since their clock is a tie.
+
+Every start cell must lie within 150 um (Manhattan, centre to centre) of a
+spare of each kind, the flop included. The grid is derived from the rows
+and keep-outs by query, as in release 1.2:
+
+- The full-width rows run from y = 22.68 to 400.68 um. Sixteen columns of
+  136.38 um and five rows of 75.60 um put every point of that field within
+  68.19 + 37.80 = 106.0 um of a grid point.
+- The bank gap's rows run from x = 883.68 to 1,338.72 um and y = 400.68 to
+  532.98 um. Two columns would leave its corners 179.9 um from a point, so it
+  has three columns of 151.68 um, with points at y = 466.83 um and the
+  corners 142.0 um away.
+- That is 83 clusters and 1,162 cells.
+
+Each cell takes the free stretch nearest its point, and before placement
+only the datapath columns and the setting copies hold sites. The flop is
+18.24 um wide, wider than the 12 um left between datapath columns, so in the
+inverse band it lands in the nearest stretch that holds it, for the six
+points in the band 1 to 66 um (Manhattan) from the point, mostly north of
+it in rows that the band leaves free. The spare check on the routed layout finds the flop within
+136.6 um of every start cell and every other kind within 112.2 um.
+
 RTL freeze
 ----------
 

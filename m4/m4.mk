@@ -204,17 +204,8 @@ m4-xcheck: $(M4_NETLIST) $(M4_FLOW)/eco.odb
 m4-scan-sim: $(M4_FLOW)/eco.odb
 	tools/scan_sim.sh $(M4_DIR)/checks/scan $(M4_FLOW)/eco.v $(M4_FLOW)/scan_stitch.log
 
-m4-check-sites: $(M4_FLOW)/eco.odb | $(M4_DIR)/checks
-	@status=0; \
-	for def in $(M4_FLOW)/detail_place.def $(M4_DEF); do \
-		log=$(M4_DIR)/checks/check_sites_$$(basename $$def .def).log; \
-		echo "SITES=$(M4_FLOW)/place_sites.tsv DEF=$$def openroad -exit scripts/check_sites.tcl"; \
-		SITES=$(M4_FLOW)/place_sites.tsv DEF=$$def \
-			timeout 600 openroad -no_splash -threads $(CHECK_THREADS) -exit scripts/check_sites.tcl > $$log 2>&1 \
-			&& grep -q "^check_sites: PASS" $$log || status=1; \
-		grep "^check_sites:" $$log || tail -5 $$log; \
-	done; \
-	exit $$status
+m4-check-sites: $(M4_FLOW)/eco.odb
+	$(MAKE) --no-print-directory check-sites FLOW_DIR=$(M4_FLOW) ROUTED_DEF=$(M4_DEF) CHECKS_DIR=$(M4_DIR)/checks
 
 # The bench's runs, the mask runs among them, on the RTL, its synthesis
 # and the routed netlist.

@@ -6,7 +6,8 @@ synthesis and the mode count, the first complete layout at five modes,
 congestion over the forward columns, the full sign-off of the routed layout,
 the mutant runs, the own checks on bad inputs, the closure at the frozen
 outline, the release 1.0 sign-off, the kick-mask ECO (release 1.1), the
-spare-cell ECO (release 1.2) and the metal-only ECO (release 1.3).
+spare-cell ECO (release 1.2), the metal-only ECO (release 1.3), and the
+four-mode derivative (release 2.0) with its bench.
 
 One row for each run that reached a stage. WNS and TNS are at the slow
 corner, hold at the fast corner, in ns. Area is the standard-cell area
@@ -255,3 +256,83 @@ without the macros, in um2.
      - 0
      - 553,067
      - Metal-only ECO (release 1.3)
+   * - derivative, synthesis at MODES 4
+     - 61f5523
+     - synthesis, 21,440 cells
+     - -0.86
+     - 
+     - 
+     - 
+     - 
+     - 389,361 at scan-twin area
+     - Four-mode derivative (release 2.0)
+   * - derivative, first layout, released clock settings
+     - 61f5523
+     - sign-off, 29 passed (rebuilt and record failed); clk flop skew 0.188 ns slow
+     - +0.536
+     - 0
+     - +0.066
+     - 
+     - 0
+     - 454,788
+     - Four-mode derivative (release 2.0)
+   * - derivative, strong clock buffers (trial)
+     - uncommitted
+     - clock figures, clk flop skew 0.170 ns slow
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Four-mode derivative (release 2.0)
+   * - derivative, clock buffers every 100 um (trial)
+     - uncommitted
+     - clock figures, clk flop skew 0.207 ns slow, insertion doubled
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Four-mode derivative (release 2.0)
+   * - derivative, tree bound 0.05 ns below the limit (trial)
+     - uncommitted
+     - clock figures, clk flop skew 0.146 ns slow
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Four-mode derivative (release 2.0)
+   * - derivative, tree bound 0.07 ns below the limit
+     - 79dae16
+     - sign-off slack before the timing ECO; clk flop skew 0.132 ns slow
+     - +0.312
+     - 0
+     - +0.068
+     - 32 tracks
+     - 0
+     - 455,480
+     - Four-mode derivative (release 2.0)
+   * - derivative, full sign-off with --record, five levels
+     - 82b4504
+     - sign-off, SIGNOFF PASS at ibfb (30), ibfb_eco1, ibfb_eco2, ibfb_eco3 (31 each) and ibfb_m4 (30); spare checks of 1.2 and 1.3 failed on the flop kind
+     - +0.312
+     - 0
+     - +0.120
+     - 
+     - 0
+     - 456,585
+     - Four-mode derivative (release 2.0)
+   * - derivative, extra DRC rules on the release 2.0 GDS
+     - 82b4504
+     - sign-off drc with the extra rules, passed in 2,309 s
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - Four-mode derivative (release 2.0)

@@ -56,7 +56,10 @@ only lost the register's pin and keeps its wire and its Metal5 segment),
 ``eco3_read_revision``, ``eco3_read_revision_n``, ``net3504``,
 ``spare_3_3_tie_0``, ``spare_3_3_tie_2`` and ``spare_7_0_tie_2``. No other
 net's wire moved, as the script's comparison of every net's wire before and
-after shows, and sign-off's ``frozen`` check agrees.
+after shows, and sign-off's ``frozen`` check agrees. The script's comparison
+repeats on the grid layers what ``frozen`` judges. It stays as a guard of
+the stage, which then stops before writing a database that sign-off would
+fail, and no later script repeats it.
 
 Failing runs and their fixes
 ----------------------------

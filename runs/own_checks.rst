@@ -62,6 +62,18 @@ fails when an input is missing.
    * - equivalence at ``ibfb_eco3`` (EM-1)
      - a copy of the release 1.3 routed netlist whose ``spare_3_3_a21oi_1_0`` takes 1'b1 on A2 in place of ``access_start``, which ORs the decode onto the read register's D after its hold
      - ``diagnosis: suspect: u_regport.core_read_data[8]$_DFFE_PP_ (sg13g2_sdfrbpq_1) net at its data``, ``Verdict: NOT-EQUIVALENT (exit 1)``, 14 s
+   * - flow constraint check with spare flops (release 2.0)
+     - sample ``check_setup -verbose`` reports given to ``setup_faults`` of ``flow/checks.tcl`` in tclsh: unclocked pins of two spare flops; one spare flop and ``u_regport.phase[0]``; an unconstrained endpoint
+     - 0, 1 and 1 faults; the strict CI run of commit 82b4504 had failed on the 83 spare flops with ``checks: FAIL check_setup is not clean in mode func``
+   * - spare check on a layout that is its own start (release 2.0)
+     - a copy of the derivative's routed DEF of commit 82b4504 with ``spare_8_0_sdfrbp_1_0`` renamed
+     - ``FAIL clusters: spare_8_0 lacks sdfrbp_1_0``; ``FAIL coverage sdfrbp_1: worst 152.52 um ... 2 of 26855 start cells over 150 um (82 spares)``, exit 1
+   * - floorplan check, start utilization with spares (release 2.0)
+     - the derivative's placed layout with its scan-swap DEF, which has no spares, in place of the site step's
+     - ``FAIL start utilization: 52.7% of the core after the scan swap and the site step, spare cells included, target 54%``, exit 1
+   * - bench at four modes (release 2.0)
+     - ``make m4-bench-seen-failing``: an RTL copy with tap 5 of mode 3 taking tap 4's coefficient; ``+revision=1`` and ``+revision=7`` on the good RTL; a model with REVISION in bits 11:9
+     - ``kick mismatch at clk edge 8914``; ``INFO reads 0x4, expected 0x104``; ``expected 0x704``; ``model INFO word 0x203 for REVISION 1 and MODES 3``, each ending in ``BENCH FAIL`` (four-mode bench record)
 
 The IR-drop script was removed once sign-off's own power and IR checks ran at
 the slow and fast corners (closure record). Its record stays below.

@@ -59,3 +59,18 @@ ibfb_eco3,setup_slack_ns,0.424315
 ibfb_eco3,synth_cells,26030
 ibfb_eco3,timed_endpoints,23603
 ibfb_eco3,wire_length_um,1.72575e+06
+ibfb_m4,bench_kick_latency_cycles,14
+ibfb_m4,bench_kick_slices_per_turn,1024
+ibfb_m4,cell_area_um2,456585
+ibfb_m4,core_area_um2,1.11352e+06
+ibfb_m4,die_area_um2,1.2349e+06
+ibfb_m4,excepted_endpoints,8260
+ibfb_m4,exceptions,10
+ibfb_m4,hold_slack_ns,0.119968
+ibfb_m4,max_delays_ns,46.944
+ibfb_m4,period_ns,6.944
+ibfb_m4,power_mw,24.4834
+ibfb_m4,setup_slack_ns,0.311901
+ibfb_m4,synth_cells,21436
+ibfb_m4,timed_endpoints,19197
+ibfb_m4,wire_length_um,1.44578e+06

@@ -1,0 +1,678 @@
+IBFB release notes
+==================
+
+``ibfb`` is the intra-bunch mode feedback block of the transverse damper ASIC,
+laid out flat on IHP SG13G2. Releases 1.0 to 1.3 are the five-mode block and
+three ECOs, each on the routed database of the release before it. Release
+2.0 is a four-mode derivative laid out from scratch. Every ``make signoff``
+rebuilds and signs off all five. Every figure below names the run and the
+commit that gave it. Timing is at the slow corner (1.08 V, 125 C) and the fast
+corner with extracted parasitics and 5% OCV. Power and IR drop are given at
+slow, typical and fast.
+
+Release 2.0
+-----------
+
+Release 2.0 is ``ibfb_m4``, release 1.3's function at MODES = 4 with
+REVISION 0, so INFO reads 0x004. Its RTL, bench and model are release 1.0's
+with the patches of releases 1.1 and 1.3 and then its own, built in a folder
+of their own. It is synthesized and laid out from scratch on an outline of
+its own, die 2,222.40 x 555.66 um, and the spare cells are placed in the flow
+before global placement instead of by an ECO.
+
+The figures below come from ``make signoff SIGNOFF_FLAGS=--record`` on
+commit 82b4504, which signed off all five levels in one run (67 minutes):
+SIGNOFF PASS at ``ibfb_m4`` with 30 checks passed, and at ``ibfb`` (30),
+``ibfb_eco1``, ``ibfb_eco2`` and ``ibfb_eco3`` (31 each) with their DEFs
+unchanged. @RELEASE@
+
+- The own checks as at release 1.0 passed on its layout: floorplan and
+  chains, clock insertion and skew, power and IR at slow and fast, the
+  Liberty views against the layout (354 figures within 20 ps), equivalence,
+  the four-state check, scan shift, datapath sites, the 23 bench runs on the
+  RTL, its synthesis and the routed netlist, and the spare check at 150 um
+  for every kind, the flop included.
+- The kit's extra DRC rules ran on its GDS in a target of their own, started
+  once the GDS existed, and passed with no marker in 2,309 s.
+- ``make m4-handoff`` writes its views into ``build/m4/handoff``.
+- CI adds the derivative's lock, design and bench, the early check on its
+  synthesized netlist and its strict flow through the scan stitch. @CI@
+
+The layout runs, the clock-skew fix and the sign-off lines are in the
+derivative's run record, and the bench at four modes in its own record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Figure
+     - From
+   * - Core clock, setup at slow (1.08 V, 125 C, 5% OCV)
+     - 6.944 ns, 0.21 ns uncertainty
+     - WNS +0.312 ns (an SRAM read path of bank 0)
+     - sign-off ``slack``
+   * - Register-port clock, setup at slow
+     - 20 ns, 0.6 ns uncertainty
+     - met, worst setup over both clocks +0.312 ns
+     - sign-off ``slack``
+   * - Hold at every corner
+     - 0.05 ns uncertainty
+     - +0.120 ns (fast), +0.327 ns (slow)
+     - sign-off ``slack``
+   * - Scan shift at 25 MHz
+     - 40 ns
+     - setup +26.906 ns, hold +0.132 ns
+     - sign-off ``slack``
+   * - Full scan and clock gating
+     - 8 chains
+     - 8 chains of 425 to 438 flops, each shifted through, spare flops on none
+     - scan shift simulation
+   * - Port budgets
+     - 2.8 ns slices and kicks, 3.5 ns marker, 10 ns register port
+     - met, port skew 0.053 ns (``clk``, slow) and 0.018 ns (``reg_clk``)
+     - sign-off ``sdc``, ``clocks``, ``slack``
+   * - Slew and fanout
+     - 0.595 ns data, 0.15 ns clock paths, fanout 8
+     - met, worst data slew 0.574 ns at slow
+     - sign-off ``electrical``
+   * - Clock skew
+     - 0.15 ns among the flops of a clock
+     - 0.132 ns (``clk``, slow), 0.057 ns (fast), ``reg_clk`` 0.064 ns
+     - clock figures
+   * - Outline and starting utilization
+     - 4:1, 54%, die 2,222.40 x 555.66 um
+     - die 2,222.40 x 555.66 um (1,234,899 um2), 54.2% after the site step with the spares, 59.1% final
+     - sign-off ``goals``, ``placement``, floorplan check
+   * - Pin edges and buses
+     - slices and clock north, kicks south, the rest west
+     - as required, buses in bit order at 4.80 um centred on the bank gap
+     - floorplan check
+   * - Layers
+     - signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free
+     - signals Metal2 to Metal5, grid Metal1, Metal5 and TopMetal1
+     - sign-off ``routing``, ``grid``
+   * - Static IR drop per rail
+     - 3% (32.4, 36, 39.6 mV)
+     - 1.30 mV slow, 1.40 mV typical, 1.55 mV fast
+     - sign-off ``ir`` at slow and fast
+   * - Latency
+     - 16 cycles
+     - 14 cycles
+     - bench ``kick_latency_cycles``
+   * - Throughput
+     - one kick slice a cycle in each window
+     - 1,024 kick slices a turn
+     - bench ``kick_slices_per_turn``
+   * - Datapath registers on their sites
+     - 5 um, bit order
+     - 1,469 registers, largest distance 0.00 um
+     - datapath site check
+   * - DRC and LVS
+     - no marker
+     - 0 markers (main rules; extra rules in 2,309 s), LVS clean
+     - sign-off ``drc``, ``lvs``, extra DRC rules
+   * - Size
+     - at most 55,400 cells (27,700 planned)
+     - 28,016 placed (1,162 spares), 21,440 synthesized
+     - sign-off ``placement``, ``size``
+   * - Power on the workload
+     -
+     - 20.39 mW slow, 24.48 mW typical, 30.00 mW fast
+     - sign-off ``power``
+   * - Spares of each kind within 150 um of every start cell
+     - 150 um for every kind
+     - flop 136.56 um, every other kind 112.20 um or less
+     - spare check
+
+Release 2.0 has no row in ``signoff/pending``. Open or not run:
+
+- The global route left 32 tracks of overflow on 25 gcell edges under bank
+  2's address and control pins, which the detailed router cleared.
+- 366 of 3,427 registers' next states rest on 64 random runs of 20,000
+  cycles in sign-off's ``rtl`` check.
+- The bench's six mutant survivors are release 1.0's, read again at four
+  modes.
+- The kit's density rules were not run.
+
+Release 1.3
+-----------
+
+Release 1.3 is the metal-only ECO on release 1.2's routed database, and so
+the tape-out database at metal revision 1. A masked bunch keeps
+``kick_valid`` low, and INFO reads REVISION 1. ``eco/eco3/``
+holds its RTL and bench patches, which ``make`` applies after release 1.1's
+to a copy under ``build/eco3``. ``flow/eco3_metal.tcl`` finds the registers,
+the kick select and an address decode by query and rewires five spares (an
+inverter for ``kick_valid``, and a NAND2, two inverters and an A21OI for
+INFO bit 8). It routes the 14 changed nets on Metal2 to Metal4 with every net
+on the grid layers held. ``signoff/ibfb_eco3.toml`` judges the result
+against release 1.2 with ports, base layers, placement, pins, pin order,
+outline, clock tree and the grid layers frozen and no cell added, removed,
+resized or moved.
+
+``make signoff SIGNOFF_FLAGS=--record`` on commit 2738256 gave SIGNOFF PASS
+at ``ibfb`` (30 checks), ``ibfb_eco1`` (31), ``ibfb_eco2`` (31) and
+``ibfb_eco3`` (31, ``frozen``, ``equiv``, ``rtl`` and ``goals`` among them).
+Every own check passed at every level but the spare checks of releases 1.2
+and 1.3, which fail on the spare flop's distance alone. The figures below
+come from that run and its own checks. The GDS differs from release 1.2's on
+Via1, Metal2, Via2, Metal3, Via3 and Metal4 alone (``make eco3-mask-layers``),
+and the kit's extra DRC rules passed on it in a run of their own
+(``make eco3-drc-extra``, 2,716 s).
+
+The release run, ``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout
+of commit 902d3ff with the locked limits beside it and an empty build folder,
+rebuilt all four releases in 58 minutes. It gave SIGNOFF PASS at ``ibfb``
+(31 checks), ``ibfb_eco1``, ``ibfb_eco2`` and ``ibfb_eco3`` (32 each, record
+against runs/signoff.csv among them) with the same figures and the same
+release 1.2 and 1.3 DEFs, and the own checks gave the same verdicts.
+``make ci`` passed in a clean clone of the same commit with an empty HOME
+(9 steps in 457 s). The commits after 902d3ff change documents and run
+records only. The run record is "Metal-only ECO (release 1.3)".
+
+``make signoff-eco3`` signs the release off with its own checks, among them
+the mask runs on its netlists, the spare check, the INFO and read-hold runs,
+the mask layers against release 1.2 and the changed endpoints. ``make
+handoff`` writes its views to ``build/eco3/handoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Figure
+     - From
+   * - Core clock, setup at slow (1.08 V, 125 C, 5% OCV)
+     - 6.944 ns, 0.21 ns uncertainty
+     - WNS +0.424 ns
+     - sign-off ``slack``
+   * - Register-port clock, setup at slow
+     - 20 ns, 0.6 ns uncertainty
+     - met, worst setup over both clocks +0.424 ns
+     - sign-off ``slack``
+   * - Hold at every corner
+     - 0.05 ns uncertainty
+     - +0.124 ns (fast), +0.312 ns (slow)
+     - sign-off ``slack``
+   * - Scan shift at 25 MHz
+     - 40 ns
+     - setup +26.5 ns, hold +0.125 ns
+     - sign-off ``slack``
+   * - Full scan and clock gating
+     - 8 chains
+     - the same 8 chains as release 1.1
+     - ``make eco3-scan-sim``
+   * - Port budgets
+     - 2.8 ns slices and kicks, 3.5 ns marker, 10 ns register port
+     - met, port skew 0.061 ns
+     - sign-off ``sdc``, ``clocks``, ``slack``
+   * - Slew and fanout
+     - 0.595 ns data, 0.15 ns clock paths, fanout 8
+     - met at every corner
+     - sign-off ``electrical``
+   * - Clock skew
+     - 0.15 ns among the flops of a clock
+     - as release 1.2
+     - ``make eco3-clock-figures``
+   * - Outline and starting utilization
+     - 4:1, 54%, die area 1,463,000 to 1,463,300 um2 (locked)
+     - same outline, 60.2% final
+     - sign-off ``goals``, ``placement``, ``make check-floorplan``
+   * - Pin edges and buses
+     - slices and clock north, kicks south, the rest west
+     - unchanged (sign-off ``frozen``)
+     - ``make check-floorplan``
+   * - Layers
+     - signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free
+     - as release 1.0, the change on Via1 to Metal4 alone
+     - sign-off ``routing``, ``grid``, ``frozen``, ``make eco3-mask-layers``
+   * - Static IR drop per rail
+     - 3% (32.4, 36, 39.6 mV)
+     - 0.96 mV slow, 1.03 mV typical, 1.13 mV fast
+     - sign-off ``ir``, ``make power-corners``
+   * - Latency
+     - 16 cycles
+     - 15 cycles
+     - bench ``kick_latency_cycles``
+   * - Throughput
+     - one kick slice a cycle in each window
+     - 1,024 kick slices a turn with the reset mask
+     - bench ``kick_slices_per_turn``
+   * - Datapath registers on their sites
+     - 5 um, bit order
+     - as release 1.0
+     - ``make check-sites``
+   * - DRC and LVS
+     - no marker
+     - 0 markers (main and extra rules), LVS clean
+     - sign-off ``drc``, ``lvs``, ``make eco3-drc-extra``
+   * - Size
+     - about 31,000 cells
+     - 33,327 placed (5 spares used)
+     - sign-off ``placement``, ``size``
+   * - Power on the workload
+     -
+     - 25.3 mW slow, 30.4 mW typical, 37.4 mW fast
+     - sign-off ``power``
+   * - ECO, start cells moved and cells added
+     - 0 moved, 0 added
+     - 0 added, moved, resized or removed, 14 nets rerouted
+     - sign-off ``frozen``, ``goals``
+   * - Spares of each kind within 150 um of every start cell
+     - 150 um
+     - unused spares: logic kinds 133.2 um or less, flop 237.7 um (open)
+     - ``make eco3-check-spares``
+
+Release 1.2
+-----------
+
+Release 1.2 is the spare-cell ECO on release 1.1's routed database and the
+tape-out database at metal revision 0. It adds 82 clusters of 14 spare cells (a scan flop, eleven
+gates and three tie cells) on a grid derived in the IBFB block specification
+("Spare cells (release 1.2)"), with every input tied low and every output
+open. ``flow/eco2_spares.tcl`` adds and places them with the start cells
+locked and routes only their tie nets. ``signoff/ibfb_eco2.toml`` judges the
+result against release 1.1 with ports, netlist, pins, pin order, outline,
+placement and clock tree frozen.
+
+``make signoff SIGNOFF_FLAGS=--record`` on commit 0102627 gave SIGNOFF PASS
+at ``ibfb`` (30 checks), ``ibfb_eco1`` (31) and ``ibfb_eco2`` (31,
+``frozen``, ``equiv``, ``rtl`` and ``goals`` among them). Every own check
+passed at every level but the spare check, which fails on the spare flop's
+distance alone. The figures below come from that run and its own checks.
+
+The release run, ``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout
+of commit c27da76 with the locked limits beside it and an empty build folder,
+rebuilt all three releases in 37 minutes. It gave SIGNOFF PASS at ``ibfb``
+(31 checks), ``ibfb_eco1`` (32) and ``ibfb_eco2`` (32, record against
+runs/signoff.csv among them) with the same figures and the same release 1.2
+DEF, and the own checks gave the same verdicts. The kit's extra DRC rules
+passed on the release 1.2 GDS in a run of their own
+(``make eco2-drc-extra``, 862 rules, no marker). ``make ci`` passed in clean
+clones of c27da76 and a2397bb with an empty HOME (7 steps, in 427 s and
+347 s).
+
+The commits after c27da76 make the spare report name a clock net that keeps
+the skew, regenerate its tables, give the level folders' make rules one
+target each (a make warning), and change documents. The spare report
+(``make spare-report``, committed as ``doc/spare_report_slow.txt`` and
+``doc/spare_report_fast.txt``) lists for each cluster where its flop can join
+each clock. The run record is "Spare-cell ECO (release 1.2)".
+
+``make signoff-eco2`` signs the release off with its own checks, among them
+the mask runs on its routed netlist and the spare check. ``make handoff``
+writes its views to ``build/eco2/handoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Figure
+     - From
+   * - Core clock, setup at slow (1.08 V, 125 C, 5% OCV)
+     - 6.944 ns, 0.21 ns uncertainty
+     - WNS +0.424 ns
+     - sign-off ``slack``
+   * - Register-port clock, setup at slow
+     - 20 ns, 0.6 ns uncertainty
+     - met, worst setup over both clocks +0.424 ns
+     - sign-off ``slack``
+   * - Hold at every corner
+     - 0.05 ns uncertainty
+     - +0.124 ns (fast), +0.312 ns (slow)
+     - sign-off ``slack``
+   * - Scan shift at 25 MHz
+     - 40 ns
+     - setup +26.5 ns, hold +0.125 ns
+     - sign-off ``slack``
+   * - Full scan and clock gating
+     - 8 chains
+     - the same 8 chains as release 1.1, the 82 spare flops on none, their inputs tied
+     - ``make eco2-scan-sim``, ``make eco2-check-floorplan``
+   * - Port budgets
+     - 2.8 ns slices and kicks, 3.5 ns marker, 10 ns register port
+     - met, port skew 0.061 ns
+     - sign-off ``sdc``, ``clocks``, ``slack``
+   * - Slew and fanout
+     - 0.595 ns data, 0.15 ns clock paths, fanout 8
+     - met at every corner
+     - sign-off ``electrical``
+   * - Clock skew
+     - 0.15 ns among the flops of a clock
+     - 0.136 ns (``clk``, slow), 0.078 ns (fast), ``reg_clk`` 0.100 ns
+     - ``make eco2-clock-figures``
+   * - Outline and starting utilization
+     - 4:1, 54%, die area 1,463,000 to 1,463,300 um2 (locked)
+     - same outline, 60.2% final
+     - sign-off ``goals``, ``placement``, ``make check-floorplan``
+   * - Pin edges and buses
+     - slices and clock north, kicks south, the rest west
+     - unchanged (sign-off ``frozen``)
+     - ``make check-floorplan``
+   * - Layers
+     - signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free
+     - as release 1.0
+     - sign-off ``routing``, ``grid``
+   * - Static IR drop per rail
+     - 3% (32.4, 36, 39.6 mV)
+     - 0.96 mV slow, 1.03 mV typical, 1.13 mV fast
+     - sign-off ``ir``, ``make power-corners``
+   * - Latency
+     - 16 cycles
+     - 15 cycles
+     - bench ``kick_latency_cycles``
+   * - Throughput
+     - one kick slice a cycle in each window
+     - 1,024 kick slices a turn with the reset mask
+     - bench ``kick_slices_per_turn``
+   * - Datapath registers on their sites
+     - 5 um, bit order
+     - as release 1.0
+     - ``make check-sites``
+   * - DRC and LVS
+     - no marker
+     - 0 markers (main and extra rules), LVS clean
+     - sign-off ``drc``, ``lvs``, ``make eco2-drc-extra``
+   * - Size
+     - about 31,000 cells
+     - 33,327 placed (1,148 spares)
+     - sign-off ``placement``, ``size``
+   * - Power on the workload
+     -
+     - 25.3 mW slow, 30.4 mW typical, 37.4 mW fast
+     - sign-off ``power``
+   * - ECO, start cells moved and cells added
+     - 0 moved, at most 1,848 added
+     - 0 moved, resized or removed, 1,148 added
+     - sign-off ``frozen``, ``goals``
+   * - Spares of each kind within 150 um of every start cell
+     - 150 um
+     - logic kinds 133.2 um or less, flop 237.7 um (open)
+     - ``make eco2-check-spares``
+
+Release 1.1
+-----------
+
+Release 1.1 is the kick-mask ECO at commit 1c671bb. It adds a per-bunch kick
+mask (two registers, IBFB interface, "Kick mask") on release 1.0's routed
+database. ``eco/`` holds its RTL and bench change as patches, which ``make``
+applies to a copy under ``build/eco1``. The ECO is the scripts
+``flow/eco1_patch.tcl`` and ``flow/eco1_repair.tcl``, judged by
+``signoff/ibfb_eco1.toml`` with its ``[frozen]`` table.
+
+``make signoff SIGNOFF_FLAGS=--record`` on commit 5d3fd0a gave SIGNOFF PASS
+at ``ibfb`` (30 checks) and at ``ibfb_eco1`` (31 checks, ``frozen``,
+``equiv`` and ``rtl`` among them), and every own check passed on both
+layouts. The figures below come from that run (run records, "Kick-mask ECO
+(release 1.1)").
+
+The release run, ``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout
+of commit 1c671bb with the locked limits beside it, rebuilt release 1.0 and
+the ECO from an empty build folder. It gave SIGNOFF PASS at ``ibfb``
+(31 checks) and at ``ibfb_eco1`` (32 checks, record against runs/signoff.csv
+among them) with the same figures, and every own check passed on both
+layouts. ``make handoff`` and ``make eco1-handoff`` built every view there,
+and ``make ci`` passed in a clean clone of the same commit with an empty HOME
+(6 passed).
+
+The commits after 1c671bb add the mask run ``mask_relock`` to the bench
+patch, change documents and run records, and let ``make handoff`` build both
+releases' views (it built both in the main checkout). They also give each
+entry of the ECO's frozen except list its reason as a comment, and sign-off's
+``frozen`` check passed with it.
+
+``make signoff-eco1`` signs the release off with its own checks, among them
+the mask runs on its netlists. Release 1.1's bench, which releases 1.1 and
+1.2 share, runs there and in ``make ci-eco1-bench``. ``make handoff`` writes
+its views to ``build/eco1/handoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Figure
+     - From
+   * - Core clock, setup at slow (1.08 V, 125 C, 5% OCV)
+     - 6.944 ns, 0.21 ns uncertainty
+     - WNS +0.428 ns
+     - sign-off ``slack``
+   * - Register-port clock, setup at slow
+     - 20 ns, 0.6 ns uncertainty
+     - met, worst setup over both clocks +0.428 ns
+     - sign-off ``slack``
+   * - Hold at every corner
+     - 0.05 ns uncertainty
+     - +0.124 ns (fast), +0.312 ns (slow)
+     - sign-off ``slack``
+   * - Scan shift at 25 MHz
+     - 40 ns
+     - setup +26.5 ns, hold +0.126 ns
+     - sign-off ``slack``
+   * - Full scan and clock gating
+     - 8 chains
+     - 8 chains of 522 to 534 flops, each shifted through
+     - ``make eco1-scan-sim``
+   * - Port budgets
+     - 2.8 ns slices and kicks, 3.5 ns marker, 10 ns register port
+     - met, port skew 0.061 ns
+     - sign-off ``sdc``, ``clocks``, ``slack``
+   * - Slew and fanout
+     - 0.595 ns data, 0.15 ns clock paths, fanout 8
+     - met at every corner
+     - sign-off ``electrical``
+   * - Clock skew
+     - 0.15 ns among the flops of a clock
+     - 0.136 ns (``clk``, slow), 0.078 ns (fast), ``reg_clk`` 0.100 ns
+     - ``make eco1-clock-figures``
+   * - Outline and starting utilization
+     - 4:1, 54%, die area 1,463,000 to 1,463,300 um2 (locked)
+     - same outline, 59.0% final
+     - sign-off ``goals``, ``placement``, ``make check-floorplan``
+   * - Pin edges and buses
+     - slices and clock north, kicks south, the rest west
+     - unchanged (sign-off ``frozen``)
+     - ``make check-floorplan``
+   * - Layers
+     - signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free
+     - as release 1.0
+     - sign-off ``routing``, ``grid``
+   * - Static IR drop per rail
+     - 3% (32.4, 36, 39.6 mV)
+     - 1.01 mV slow, 1.09 mV typical, 1.16 mV fast
+     - sign-off ``ir``, ``make power-corners``
+   * - Latency
+     - 16 cycles
+     - 15 cycles
+     - bench ``kick_latency_cycles``
+   * - Throughput
+     - one kick slice a cycle in each window
+     - 1,024 kick slices a turn with the reset mask
+     - bench ``kick_slices_per_turn``
+   * - Datapath registers on their sites
+     - 5 um, bit order
+     - as release 1.0
+     - ``make check-sites``
+   * - DRC and LVS
+     - no marker
+     - 0 markers (main rules), LVS clean
+     - sign-off ``drc``, ``lvs``
+   * - Size
+     - about 31,000 cells
+     - 32,179 placed
+     - sign-off ``placement``, ``size``
+   * - Power on the workload
+     -
+     - 25.3 mW slow, 30.4 mW typical, 37.3 mW fast
+     - sign-off ``power``
+   * - ECO, start cells moved and cells added
+     - 0 moved, at most 600 added
+     - 0 moved, resized or removed, 347 added
+     - sign-off ``frozen``, ``goals``
+
+Release 1.0
+-----------
+
+Release 1.0 is the block as laid out, at commit b65871b. The release run
+there, ``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout with the
+locked limits beside it, rebuilt every stage to GDS and gave SIGNOFF PASS with
+31 checks passed, lock, goals, rebuilt and record among them. Every own check
+of the project passed on the same layout. The figures below come from that
+run and its own checks, except the extra DRC rules, which passed in a run of
+their own on the same layout (run records, "Release 1.0 sign-off").
+
+``make signoff-release`` signs the release off and runs the own checks:
+floorplan, clock insertion and skew, sign-off's power and IR checks at the
+slow and fast corners, the Liberty views against the layout, equivalence,
+four-state reset check, scan shift and datapath sites. ``make drc-extra``
+runs the extra DRC rules, and ``make handoff`` writes the views to
+``build/handoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Figure
+     - From
+   * - Core clock, setup at slow (1.08 V, 125 C, 5% OCV)
+     - 6.944 ns, 0.21 ns uncertainty
+     - WNS +0.428 ns
+     - sign-off ``slack``
+   * - Register-port clock, setup at slow
+     - 20 ns, 0.6 ns uncertainty
+     - met, worst setup over both clocks +0.428 ns
+     - sign-off ``slack``
+   * - Hold at every corner
+     - 0.05 ns uncertainty
+     - +0.110 ns (fast), +0.309 ns (slow)
+     - sign-off ``slack``
+   * - Scan shift at 25 MHz
+     - 40 ns
+     - setup +26.9 ns, hold +0.119 ns
+     - sign-off ``slack``
+   * - Full scan and clock gating
+     - 8 chains
+     - 8 chains of 517 to 520 flops, each shifted through
+     - ``make scan-sim``
+   * - Port budgets
+     - 2.8 ns slices and kicks, 3.5 ns marker, 10 ns register port
+     - met, port skew 0.030 ns
+     - sign-off ``sdc``, ``clocks``, ``slack``
+   * - Slew and fanout
+     - 0.595 ns data, 0.15 ns clock paths, fanout 8
+     - met at every corner
+     - sign-off ``electrical``
+   * - Clock skew
+     - 0.15 ns among the flops of a clock
+     - 0.136 ns (``clk``, slow), 0.079 ns (fast)
+     - ``make clock-figures``
+   * - Outline and starting utilization
+     - 4:1, 54%, die area 1,463,000 to 1,463,300 um2 (locked)
+     - die 2,419.20 x 604.80 um (1,463,132 um2), 53.9% at the floorplan, 58.4% final
+     - sign-off ``goals``, ``placement``, ``make check-floorplan``
+   * - Pin edges and buses
+     - slices and clock north, kicks south, the rest west
+     - as required, both buses in bit order at 4.80 um
+     - ``make check-floorplan``
+   * - Layers
+     - signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free
+     - signals on Metal2 to Metal5, nothing on TopMetal2
+     - sign-off ``routing``, ``grid``
+   * - Static IR drop per rail
+     - 3% (32.4, 36, 39.6 mV)
+     - 1.01 mV slow, 1.09 mV typical, 1.16 mV fast
+     - sign-off ``ir``, ``make power-corners``
+   * - Latency
+     - 16 cycles
+     - 15 cycles
+     - bench ``kick_latency_cycles``
+   * - Throughput
+     - one kick slice a cycle in each window
+     - 1,024 kick slices a turn
+     - bench ``kick_slices_per_turn``
+   * - Datapath registers on their sites
+     - 5 um, bit order
+     - 1,799 registers, largest distance 0.00 um
+     - ``make check-sites``
+   * - DRC and LVS
+     - no marker
+     - 0 markers (main and extra rules), LVS clean
+     - sign-off ``drc``, ``lvs``, ``make drc-extra``
+   * - Size
+     - about 31,000 cells
+     - 31,832 placed, 25,648 synthesized
+     - sign-off ``placement``, ``size``
+   * - Power on the workload
+     -
+     - 25.0 mW slow, 30.0 mW typical, 36.9 mW fast
+     - sign-off ``power``
+
+Open items and caveats
+----------------------
+
+These hold for releases 1.0 to 1.3 as noted. Release 2.0 lists its own
+above.
+
+- The spare flop misses the 150 um distance at releases 1.2 and 1.3. No free
+  stretch as wide as the flop (18.24 um) lies within 150 um of the south rows
+  under the inverse transform (the nearest is 222.8 um away), and placement
+  is frozen since release 1.0. 978 start cells therefore lie over 150 um from
+  the nearest spare flop, the worst at (1,640.16, 32.13) um and 237.72 um
+  away. Release 1.3 uses no spare flop, so its figure is the same.
+  ``make eco2-check-spares`` and ``make eco3-check-spares`` fail on this item
+  alone, and it stands in ``signoff/pending`` at both levels. Every other
+  kind is within 133.2 um, with release 1.3's used spares left out.
+- The density rules of the kit were not run. The extra DRC rules ran to the
+  end on the release 1.0, 1.2 and 1.3 layouts with no marker, but not on the
+  release 1.1 layout alone, which release 1.2 holds unchanged.
+- Release 1.3's changed nets keep below Metal5 by a layer range that only
+  the layout tool in use sets (``tools/layout_eco_options.tcl``). Under
+  OpenROAD alone the ECO script stops. Its other wires stay by holding every
+  net on the grid layers, and the router trims the old D net of
+  ``kick_valid`` without moving its Metal5 segment.
+- The read-hold run cannot fail on EM-1's form (the OR on the read register's
+  D after its hold), because the port never shows the wrong bit. The
+  equivalence checks catch it (Design review, "Review of the metal change",
+  EM-1).
+- Release 1.2's router moved the wires of 259 nets of release 1.1, 12 of
+  them clock leaves, while it routed the 246 tie nets. Sign-off judged timing
+  again on its own parasitics. Setup fell by 3.5 ps and clock insertion rose
+  by 1 ps (run records, "Spare-cell ECO (release 1.2)").
+- Release 1.2's first sign-off found one tie net in two parts, because a
+  junction of its wiring was lost between the layout tool's DEF and
+  sign-off's reading of it. A different tie grouping removed it, but the
+  cause is not removed. Release 1.3 routed 14 nets again, three of them tie
+  nets, and every net was whole, so no smaller case could be cut.
+- The spare report's ``buf_4`` routes are timed from the hand-off parasitics
+  with the changed nets estimated from placement. Routes longer than about
+  150 um fit the skew only by their estimated wire delay, and their slew is
+  not checked. On ``reg_clk`` no route keeps the skew for the clusters at the
+  east end (13 at the slow corner, 24 at the fast one).
+- The nine mask runs stand as an extra bench at ``ibfb_eco1`` to
+  ``ibfb_eco3``, with the INFO and read-hold runs at ``ibfb_eco3``, because
+  sign-off's bench check takes twelve runs and the release's runs fill them.
+  Sign-off runs them only for coverage and mutants. ``make eco1-mask-runs``
+  and ``make eco3-mask-runs`` run them on the patched RTL, its synthesis and
+  the routed netlist, and ``make eco2-mask-runs`` on release 1.2's routed
+  netlist.
+- The ``rtl`` check proves every output, clock, reset and macro input equal
+  to the RTL, and the next states of all registers but some forward products,
+  which rest on 20,000 random cycles. These are 480 at release 1.0, 479 at
+  releases 1.1 and 1.2, and 480 at release 1.3.
+- Six mutants survive the bench at every level, each with its reason in the
+  run records ("Mutant runs"). No new test was written for them.
+- The changed-endpoint script repeats the input checks and the loading of
+  one corner's routed layout that the clock-figure script and the spare
+  report also hold. They are left as three copies, because the other two are
+  own checks of released levels.
+- Power and IR drop leave out glitch power, and IR drop assumes ideal
+  supplies at the TopMetal1 straps (Integration notes, "Figures that rest on
+  estimates").
+- The SRAM's fast Liberty is characterized at -55 C and the cells' at -40 C
+  (Integration notes, "Figures that rest on estimates").
+- The reset ports' arcs in the Liberty views lie below the block's bound by
+  the clock latency to the synchronizers. The integration notes give the flat
+  figures to time them by (Integration notes, "Port timing").
