@@ -24,7 +24,7 @@ The figures below come from ``make signoff SIGNOFF_FLAGS=--record`` on
 commit 82b4504, which signed off all five levels in one run (67 minutes):
 SIGNOFF PASS at ``ibfb_m4`` with 30 checks passed, and at ``ibfb`` (30),
 ``ibfb_eco1``, ``ibfb_eco2`` and ``ibfb_eco3`` (31 each) with their DEFs
-unchanged. @RELEASE@
+unchanged.
 
 - The own checks as at release 1.0 passed on its layout: floorplan and
   chains, clock insertion and skew, power and IR at slow and fast, the
@@ -36,7 +36,7 @@ unchanged. @RELEASE@
   once the GDS existed, and passed with no marker in 2,309 s.
 - ``make m4-handoff`` writes its views into ``build/m4/handoff``.
 - CI adds the derivative's lock, design and bench, the early check on its
-  synthesized netlist and its strict flow through the scan stitch. @CI@
+  synthesized netlist and its strict flow through the scan stitch.
 
 The layout runs, the clock-skew fix and the sign-off lines are in the
 derivative's run record, and the bench at four modes in its own record.

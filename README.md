@@ -64,7 +64,7 @@ run on commit 82b4504, in the same `make signoff` as the four other levels,
 whose DEFs kept their checksums. Its own checks passed there as at release
 1.0, with the spare check at 150 um for every kind, and the kit's extra DRC
 rules passed on its GDS (2,309 s). `make m4-handoff` writes its views into
-`build/m4/handoff`. @RELEASE@
+`build/m4/handoff`.
 
 ## Building and testing
 
