@@ -830,8 +830,10 @@ twins do.
 The released settings hold release 1.0's frozen height, so the derivative's
 stages read ``flow/m4_settings.tcl`` after the released settings: netlist,
 build folder, frozen height and an aspect that carries the rounded width.
-The released stage scripts run unchanged through ``flow/m4_stage.tcl``, and
-release 1.0's stage inputs stay as they are.
+The released stage scripts run through ``flow/m4_stage.tcl``, and release
+1.0's settings stay as they are. The one released script that changed is
+the scan stitch, which leaves the spare flops out (below). Release 1.0 has
+no spare flop, and its stitched database rebuilt byte for byte.
 
 Floorplan
 ~~~~~~~~~
