@@ -831,9 +831,11 @@ The released settings hold release 1.0's frozen height, so the derivative's
 stages read ``flow/m4_settings.tcl`` after the released settings: netlist,
 build folder, frozen height and an aspect that carries the rounded width.
 The released stage scripts run through ``flow/m4_stage.tcl``, and release
-1.0's settings stay as they are. The one released script that changed is
-the scan stitch, which leaves the spare flops out (below). Release 1.0 has
-no spare flop, and its stitched database rebuilt byte for byte.
+1.0's settings stay as they are. Two released scripts changed. The scan
+stitch leaves the spare flops out (below), and release 1.0, which has none,
+rebuilt its stitched database byte for byte. ECO 2's cluster steps moved
+into ``flow/spares.tcl``, which the derivative shares, and release 1.2's
+DEF rebuilt with its checksum.
 
 Floorplan
 ~~~~~~~~~
