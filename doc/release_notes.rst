@@ -26,6 +26,13 @@ SIGNOFF PASS at ``ibfb_m4`` with 30 checks passed, and at ``ibfb`` (30),
 ``ibfb_eco1``, ``ibfb_eco2`` and ``ibfb_eco3`` (31 each) with their DEFs
 unchanged.
 
+The release run, ``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout
+of commit 0e1cf7d with the locked limits beside it and an empty build folder,
+gave SIGNOFF PASS at ``ibfb`` (31), ``ibfb_eco1``, ``ibfb_eco2``,
+``ibfb_eco3`` (32 each) and ``ibfb_m4`` (31) in 72 minutes, with the same
+five DEF checksums and the same figures. ``make handoff`` built the views of
+every release there. Later commits change documents and run records only.
+
 - The own checks as at release 1.0 passed on its layout: floorplan and
   chains, clock insertion and skew, power and IR at slow and fast, the
   Liberty views against the layout (354 figures within 20 ps), equivalence,
@@ -33,10 +40,12 @@ unchanged.
   RTL, its synthesis and the routed netlist, and the spare check at 150 um
   for every kind, the flop included.
 - The kit's extra DRC rules ran on its GDS in a target of their own, started
-  once the GDS existed, and passed with no marker in 2,309 s.
+  once the GDS existed, and passed with no marker in 2,309 s (2,326 s in the release run).
 - ``make m4-handoff`` writes its views into ``build/m4/handoff``.
 - CI adds the derivative's lock, design and bench, the early check on its
-  synthesized netlist and its strict flow through the scan stitch.
+  synthesized netlist and its strict flow through the scan stitch. The 12
+  steps passed in a clean clone of commit 0e1cf7d with an empty HOME in
+  550 s.
 
 The layout runs, the clock-skew fix and the sign-off lines are in the
 derivative's run record, and the bench at four modes in its own record.

@@ -336,3 +336,13 @@ without the macros, in um2.
      - 0
      - 
      - Four-mode derivative (release 2.0)
+   * - release 2.0, clean checkout, --release, five levels
+     - 0e1cf7d
+     - sign-off, SIGNOFF PASS at ibfb (31), ibfb_eco1, ibfb_eco2, ibfb_eco3 (32 each) and ibfb_m4 (31); extra DRC rules passed in 2,326 s; spare checks of 1.2 and 1.3 failed on the flop kind
+     - +0.312
+     - 0
+     - +0.120
+     - 
+     - 0
+     - 456,585
+     - Four-mode derivative (release 2.0)

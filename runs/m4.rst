@@ -220,6 +220,29 @@ levels and passed::
 
 The whole run took 67 minutes.
 
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran in a clean checkout of commit
+0e1cf7d, with the locked limits beside it and an empty build folder, and
+rebuilt every level from its sources::
+
+    SIGNOFF PASS ibfb: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS ibfb_eco1: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS ibfb_eco2: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS ibfb_eco3: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS ibfb_m4: 31 passed; not applicable: frozen, levels, faults
+    m4-drc-extra: PASS  drc          3 of 3 items passed, 2326 s
+
+The five DEFs have the checksums of the table above, the derivative's
+figures are those of the ``--record`` run, and every own check gave the
+same verdict (the spare checks of releases 1.2 and 1.3 failed on the flop
+kind alone). The run took 72 minutes, and ``make handoff`` then built the
+views of all five releases, the derivative's into ``build/m4/handoff``.
+
+``make ci`` (12 steps) passed in a clean clone of the same commit with an
+empty HOME in 550 s.
+
 What was not run or stays open
 ------------------------------
 

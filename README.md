@@ -14,8 +14,8 @@ Releases 1.0 to 1.3, all signed off, are the five-mode block and three ECOs
 on its routed database (1.1 kick mask, 1.2 spare cells, 1.3 a metal-only
 change). Release 1.3 is the tape-out database at metal revision 1. Release
 2.0 (`ibfb_m4`, INFO 0x004) is a four-mode derivative laid out from scratch
-on its own outline, with spares placed before global placement, and is not
-signed off yet. The IBFB release notes give each release with the run and
+on its own outline, with spares placed before global placement, and is
+signed off too. The IBFB release notes give each release with the run and
 commit of every figure.
 
 ## Targets and results
@@ -55,9 +55,9 @@ which signed off all five levels in one run.
 - Caveats stand in the IBFB release notes ("Open items and caveats").
 - Release 2.0 has no row in `signoff/pending`. Its global route left 32
   tracks of overflow under bank 2's address pins to the detailed router,
-  which cleared them; 366 of its 3,427 registers' next states rest on
-  random cycles in the `rtl` check; the bench's six mutant survivors are
-  release 1.0's.
+  which cleared them. 366 of its 3,427 registers' next states rest on
+  random cycles in the `rtl` check, and the bench's six mutant survivors
+  are release 1.0's.
 
 Release 2.0 gave SIGNOFF PASS at `ibfb_m4` (30 checks) in the `--record`
 run on commit 82b4504, in the same `make signoff` as the four other levels,
@@ -65,6 +65,15 @@ whose DEFs kept their checksums. Its own checks passed there as at release
 1.0, with the spare check at 150 um for every kind, and the kit's extra DRC
 rules passed on its GDS (2,309 s). `make m4-handoff` writes its views into
 `build/m4/handoff`.
+
+The release run, `make signoff SIGNOFF_FLAGS=--release` in a clean checkout
+of commit 0e1cf7d with the locked limits beside it and an empty build
+folder, gave SIGNOFF PASS at `ibfb` (31), `ibfb_eco1`, `ibfb_eco2`,
+`ibfb_eco3` (32 each) and `ibfb_m4` (31) in 72 minutes, with the same five
+DEF checksums and the same figures. The extra DRC rules passed there in
+2,326 s and `make handoff` built every release's views. Release 2.0 is
+commit 0e1cf7d, and the commits after it change documents and run records
+only.
 
 ## Building and testing
 
@@ -75,15 +84,16 @@ The test command, which CI runs, is
 It runs the sign-off command on the lock, the design description, the
 testbench, coverage and mutants at `ibfb`, on the lock and design at
 `ibfb_eco1`, `ibfb_eco2` and `ibfb_eco3`, and on the testbench, coverage and
-mutants of the newest RTL, release 1.3's, at `ibfb_eco3`. Release 1.1's bench,
-which releases 1.1 and 1.2 share, runs in `make ci-eco1-bench` and in every
-`make signoff`, not in CI. Then come the layout flow through global placement and scan
-stitching with its constraint, macro and supply checks, the equivalence
-check of that netlist against the RTL, the early sign-off run on the placed
-DEF and the floorplan check. Last come the derivative's lock, design and
-testbench at `ibfb_m4`, the early sign-off run on its synthesized netlist,
-and its layout flow through scan stitching under the strict layout run with
-the same constraint, macro and supply checks (twelve steps in all).
+mutants of release 1.3's RTL at `ibfb_eco3`. Release 1.1's
+bench, which releases 1.1 and 1.2 share, runs in `make ci-eco1-bench` and in
+every `make signoff`, not in CI. Then come the layout flow through global
+placement and scan stitching with its constraint, macro and supply checks,
+the equivalence check of that netlist against the RTL, the early sign-off
+run on the placed DEF and the floorplan check. Last come the derivative's
+lock, design and testbench at `ibfb_m4`, the early sign-off run on its
+synthesized netlist, and its layout flow through scan stitching under the
+strict layout run with the same constraint, macro and supply checks (twelve
+steps in all, 550 s in a clean clone of commit 0e1cf7d).
 
 `make signoff` rebuilds every level from a clean checkout to GDS and runs
 sign-off and the own checks on each, with the kit's extra DRC rules on the
