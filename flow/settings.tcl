@@ -298,3 +298,12 @@ proc check_names {} {
         error "[llength $clashes] nets are named like instances, such as [lrange $clashes 0 4]"
     }
 }
+
+# LEVEL SETTINGS
+# A level synthesized and laid out on its own reads its own settings after
+# these, from the file that LEVEL_SETTINGS names. Such a level may add a
+# script to a stage in stage_additions, which flow/level_stage.tcl runs.
+set stage_additions {}
+if {[info exists ::env(LEVEL_SETTINGS)]} {
+    source $::env(LEVEL_SETTINGS)
+}

@@ -45,10 +45,10 @@ $(M4_NETLIST): $(M4_SYNTH)/synth.inputs
 m4-synth: $(M4_NETLIST)
 
 # LAYOUT STAGES
-# The released stage scripts, each run through flow/m4_stage.tcl with the
+# The released stage scripts, each run through flow/level_stage.tcl with the
 # derivative's settings, on its own netlist and into its own folder. The
 # site step also places the spare clusters.
-M4_SETTINGS := $(FLOW_SETTINGS) flow/m4_settings.tcl flow/m4_stage.tcl $(LAYOUT_M4_OPTIONS)
+M4_SETTINGS := $(FLOW_SETTINGS) flow/m4_settings.tcl flow/level_stage.tcl $(LAYOUT_M4_OPTIONS)
 M4_STAGES := floorplan scan_swap pdn place_sites global_place scan_stitch detail_place clock_tree \
 	global_route detail_route final eco
 M4_ECO_SIGNOFF := $(M4_DIR)/signoff-final
@@ -79,8 +79,8 @@ $(foreach stage,$(M4_STAGES),$(if $(M4_BEFORE_$(stage)),$(eval $(M4_FLOW)/$(stag
 $(M4_FLOW)/eco.inputs: $(M4_ECO_SIGNOFF)/report.json
 
 $(M4_FLOW)/%.odb: $(M4_FLOW)/%.inputs
-	STAGE=$* ECO_PARASITICS=$(M4_ECO_SIGNOFF)/parasitics ECO_TIMING=$(M4_ECO_SIGNOFF)/timing \
-		$(LAYOUT) $(LAYOUT_FLAGS) -exit flow/m4_stage.tcl > $(M4_FLOW)/$*.log 2>&1 \
+	STAGE=$* LEVEL_SETTINGS=flow/m4_settings.tcl ECO_PARASITICS=$(M4_ECO_SIGNOFF)/parasitics \
+		ECO_TIMING=$(M4_ECO_SIGNOFF)/timing $(LAYOUT) $(LAYOUT_FLAGS) -exit flow/level_stage.tcl > $(M4_FLOW)/$*.log 2>&1 \
 		|| (tail -20 $(M4_FLOW)/$*.log; exit 1)
 	@grep -E "^($*|spares|spare_grid):|^worst slack|^tns" $(M4_FLOW)/$*.log || true
 
@@ -116,8 +116,9 @@ $(M4_FLOW)/checks.inputs: $(M4_FLOW)/scan_stitch.odb
 
 $(M4_FLOW)/checks.done: $(M4_FLOW)/checks.inputs
 	@for mode in func shift; do \
-		echo "STAGE=checks STAGE_SCRIPT=tools/checks_hook.tcl MODE=$$mode flow/m4_stage.tcl"; \
-		STAGE=checks STAGE_SCRIPT=tools/checks_hook.tcl MODE=$$mode $(LAYOUT) $(LAYOUT_FLAGS) -exit flow/m4_stage.tcl \
+		echo "STAGE=checks STAGE_SCRIPT=tools/checks_hook.tcl LEVEL_SETTINGS=flow/m4_settings.tcl MODE=$$mode flow/level_stage.tcl"; \
+		STAGE=checks STAGE_SCRIPT=tools/checks_hook.tcl LEVEL_SETTINGS=flow/m4_settings.tcl MODE=$$mode \
+			$(LAYOUT) $(LAYOUT_FLAGS) -exit flow/level_stage.tcl \
 			> $(M4_FLOW)/checks_$$mode.log 2>&1 || { grep -E "checks:|ERROR" $(M4_FLOW)/checks_$$mode.log; exit 1; }; \
 		grep "^checks:" $(M4_FLOW)/checks_$$mode.log; \
 	done
