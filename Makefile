@@ -260,7 +260,7 @@ SIGNOFF_CHECKS += power-corners
 # Each step runs to its end, and the closing line counts the steps that
 # passed and failed.
 CI_STEPS := ci-bench ci-eco1 ci-eco2 ci-eco3 ci-eco3-bench ci-flow equivalence ci-early ci-floorplan \
-	ci-m4 ci-m4-early ci-m4-flow
+	ci-m4 ci-m4-early ci-m4-flow ci-f160 ci-f160-early
 
 .PHONY: ci ci-bench ci-early ci-floorplan
 
@@ -290,3 +290,4 @@ include eco/eco2.mk
 include eco/eco3.mk
 include m4/m4.mk
 include m4/bench.mk
+include f160/f160.mk

@@ -1,0 +1,104 @@
+# RELEASE 3.0: THE 160 MHZ SPEED GRADE
+# Release 1.3's function at five modes with REVISION 0 and the base-layer
+# field, timed at 6.25 ns, synthesized and laid out from scratch on an
+# outline of its own. Its RTL, bench and model are release 1.0's copies with
+# release 1.1's and 1.3's patches, release 2.0's bench patch and then the
+# grade's own, in a folder of their own. The grade's patches lie in f160/,
+# outside the patterns that build the other levels' copies.
+F160_DIR := build/f160
+F160_SYNTH := $(F160_DIR)/synth
+F160_CONFIG := signoff/ibfb_f160.toml
+F160_PATCHES := $(ECO1_PATCHES) $(ECO3_PATCHES) m4/bench.patch f160/rtl.patch
+F160_RTL := $(addprefix $(F160_DIR)/,$(RTL_FILES))
+F160_NETLIST := $(F160_SYNTH)/ibfb.v
+F160_FUNC_SDC := constraints/ibfb_f160_func.sdc
+F160_CONSTRAINTS := $(F160_FUNC_SDC) constraints/ibfb_f160_flow.sdc constraints/ibfb_shift.sdc constraints/ibfb_common.sdc
+
+.PHONY: f160-sources f160-synth
+
+$(F160_DIR) $(F160_SYNTH) $(F160_DIR)/signoff $(F160_DIR)/checks:
+	mkdir -p $@
+
+# PATCHED SOURCES
+$(F160_DIR)/sources.inputs: FORCE | $(F160_DIR)
+	@sha256sum $(F160_PATCHES) $(ECO1_SOURCES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(F160_DIR)/patched: $(F160_DIR)/sources.inputs
+	rm -rf $(F160_DIR)/rtl $(F160_DIR)/tb $(F160_DIR)/model
+	cp -r rtl tb model $(F160_DIR)/
+	for patch in $(F160_PATCHES); do patch -s -d $(F160_DIR) -p1 < $$patch || exit 1; done
+	touch $@
+
+f160-sources: $(F160_DIR)/patched
+
+# SYNTHESIS
+# Rerun only when the patched RTL's content changes.
+$(F160_SYNTH)/synth.inputs: $(F160_DIR)/patched FORCE | $(F160_SYNTH)
+	@sha256sum tools/synth.tcl $(F160_CONSTRAINTS) $(F160_RTL) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(F160_NETLIST): $(F160_SYNTH)/synth.inputs
+	$(SYNTHESIS) tools/synth.tcl $(F160_SYNTH) $(F160_FUNC_SDC) $(F160_RTL) > $(F160_SYNTH)/synth.log 2>&1 \
+		|| (tail -20 $(F160_SYNTH)/synth.log; exit 1)
+	@grep -E "^cells|^area|^worst" $(F160_SYNTH)/synth.log
+
+f160-synth: $(F160_NETLIST)
+
+# LAYOUT STAGES
+# The released stage scripts, each run through flow/level_stage.tcl with a
+# level's settings, on the grade's netlist and into the level's own folder.
+# Arguments: the flow folder, the level's settings, and the netlist with
+# any further files that every stage there reads.
+LEVEL_STAGES := floorplan scan_swap pdn place_sites global_place scan_stitch detail_place clock_tree global_route
+LEVEL_BEFORE_scan_swap := floorplan
+LEVEL_BEFORE_pdn := scan_swap
+LEVEL_BEFORE_place_sites := pdn
+LEVEL_BEFORE_global_place := place_sites
+LEVEL_BEFORE_scan_stitch := global_place
+LEVEL_BEFORE_detail_place := scan_stitch
+LEVEL_BEFORE_clock_tree := detail_place
+LEVEL_BEFORE_global_route := clock_tree
+
+define level_flow
+$(1):
+	mkdir -p $$@
+
+$(1)/%.inputs: FORCE | $(1)
+	@(sha256sum flow/$$*.tcl flow/level_stage.tcl $(FLOW_SETTINGS) $(2) $(3) \
+		$$(addprefix $(1)/,$$(addsuffix .odb,$$(LEVEL_BEFORE_$$*))); echo "$(LAYOUT) $(LAYOUT_FLAGS)") > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(1)/floorplan.inputs: $(F160_NETLIST)
+$(foreach stage,$(LEVEL_STAGES),$(if $(LEVEL_BEFORE_$(stage)),$(1)/$(stage).inputs: $(1)/$(LEVEL_BEFORE_$(stage)).odb
+))
+
+$(1)/%.odb: $(1)/%.inputs
+	STAGE=$$* LEVEL_SETTINGS=$(2) $(LAYOUT) $(LAYOUT_FLAGS) -exit flow/level_stage.tcl > $(1)/$$*.log 2>&1 \
+		|| (tail -20 $(1)/$$*.log; exit 1)
+	@grep -E "^($$*|spares|bank_registers):|^worst slack|^tns" $(1)/$$*.log || true
+endef
+
+# TRIAL
+# The grade's netlist on release 1.0's floorplan, through the clock tree,
+# to read where the shorter period fails.
+F160_TRIAL := $(F160_DIR)/trial
+
+$(eval $(call level_flow,$(F160_TRIAL),flow/f160_trial_settings.tcl,$(F160_NETLIST)))
+
+.PHONY: f160-trial
+
+f160-trial: $(F160_TRIAL)/clock_tree.odb
+
+# CONTINUOUS INTEGRATION
+# The grade's lock, design and bench, and the early check on its
+# synthesized netlist.
+.PHONY: ci-f160 ci-f160-early
+
+ci-f160: $(F160_DIR)/patched | $(F160_DIR)/signoff
+	signoff run $(F160_CONFIG) --only lock,design,bench --out $(F160_DIR)/signoff/ci \
+		> $(F160_DIR)/signoff/ci.log 2>&1; status=$$?; tail -4 $(F160_DIR)/signoff/ci.log; exit $$status
+
+ci-f160-early: $(F160_NETLIST) | $(F160_DIR)/signoff
+	signoff run $(F160_CONFIG) --early $(F160_NETLIST) --out $(F160_DIR)/signoff/ci-early \
+		> $(F160_DIR)/signoff/ci-early.log 2>&1; status=$$?; tail -4 $(F160_DIR)/signoff/ci-early.log; exit $$status
