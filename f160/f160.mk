@@ -8,7 +8,7 @@
 F160_DIR := build/f160
 F160_SYNTH := $(F160_DIR)/synth
 F160_CONFIG := signoff/ibfb_f160.toml
-F160_PATCHES := $(ECO1_PATCHES) $(ECO3_PATCHES) m4/bench.patch f160/rtl.patch
+F160_PATCHES := $(ECO1_PATCHES) $(ECO3_PATCHES) m4/bench.patch f160/rtl.patch f160/bench.patch
 F160_RTL := $(addprefix $(F160_DIR)/,$(RTL_FILES))
 F160_NETLIST := $(F160_SYNTH)/ibfb.v
 F160_FUNC_SDC := constraints/ibfb_f160_func.sdc
@@ -89,6 +89,19 @@ $(eval $(call level_flow,$(F160_TRIAL),flow/f160_trial_settings.tcl,$(F160_NETLI
 .PHONY: f160-trial
 
 f160-trial: $(F160_TRIAL)/clock_tree.odb
+
+# Endpoint slack by unit and path class, at global placement and after the
+# clock tree, on placement parasitics.
+.PHONY: f160-trial-slack
+
+f160-trial-slack: $(F160_TRIAL)/clock_tree.odb
+	@mkdir -p $(F160_TRIAL)/slack
+	@for stage in global_place clock_tree; do \
+		STAGE=slack_by_unit STAGE_SCRIPT=scripts/slack_by_unit.tcl LEVEL_SETTINGS=flow/f160_trial_settings.tcl \
+			SLACK_STAGE=$$stage $(LAYOUT) $(LAYOUT_FLAGS) -exit flow/level_stage.tcl \
+			> $(F160_TRIAL)/slack/$$stage.log 2>&1 || { tail -5 $(F160_TRIAL)/slack/$$stage.log; exit 1; }; \
+		grep "^slack_by_unit" $(F160_TRIAL)/slack/$$stage.log | head -60; \
+	done
 
 # CONTINUOUS INTEGRATION
 # The grade's lock, design and bench, and the early check on its

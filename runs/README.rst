@@ -7,7 +7,8 @@ congestion over the forward columns, the full sign-off of the routed layout,
 the mutant runs, the own checks on bad inputs, the closure at the frozen
 outline, the release 1.0 sign-off, the kick-mask ECO (release 1.1), the
 spare-cell ECO (release 1.2), the metal-only ECO (release 1.3), and the
-four-mode derivative (release 2.0) with its bench.
+four-mode derivative (release 2.0) with its bench, and the 160 MHz speed
+grade's trial (release 3.0).
 
 One row for each run that reached a stage. WNS and TNS are at the slow
 corner, hold at the fast corner, in ns. Area is the standard-cell area
@@ -346,3 +347,23 @@ without the macros, in um2.
      - 0
      - 456,585
      - Four-mode derivative (release 2.0)
+   * - speed grade, synthesis at 6.25 ns
+     - 18840df
+     - synthesis, 26,497 cells
+     - -0.74
+     - 
+     - 
+     - 
+     - 
+     - 480,687 at scan-twin area
+     - 160 MHz trial (release 3.0)
+   * - speed grade trial, release 1.0 floorplan
+     - 18840df
+     - clock tree; global placement +0.152 ns, no endpoint below 0.125 ns
+     - +0.198
+     - 0
+     - +0.100
+     - 
+     - 
+     - 536,057
+     - 160 MHz trial (release 3.0)
