@@ -15,9 +15,10 @@ parasitics (``make f160-trial-slack``).
 Synthesis
 ---------
 
-::
+The synthesis script reports 4,216 registers and::
 
-    [FLOW-040] 26497 cells, 4216 of them registers, area 666816.5; the clock of 6.25 ns is met with 0.09 ns to spare, by an estimate of the layout
+    cells 26497
+    area 666816.524
     worst slack -0.7436   (ideal clocks, wires by fan-out, before any repair)
 
 The floorplan step solves 608.58 um of die height for this netlist at 54%

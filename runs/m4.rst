@@ -15,7 +15,8 @@ Synthesis and outline
 The released synthesis script on the derivative's RTL (``make m4-synth``,
 commit 61f5523) gives::
 
-    [FLOW-040] 21440 cells, 3427 of them registers, area 537475.8; the clock of 6.94 ns is met with 0.11 ns to spare, by an estimate of the layout
+    cells 21440
+    area 537475.752
     worst slack -0.8567   (ideal clocks, wires by fan-out, before any repair)
 
 .. list-table::
