@@ -444,7 +444,7 @@ covering runs are those of the derivative's run record.
    * - DM-3
      - The floorplan prints the solved height and then takes release 1.0's frozen height, so the derivative's netlist gets a die of 2,419.20 x 604.80 um at 44.2%.
      - serious
-     - The derivative's stages read ``flow/m4_settings.tcl`` after the released settings (netlist, build folder, frozen height 555.66 um, width rule), through ``flow/m4_stage.tcl``. Release 1.0's settings stay as they are.
+     - The derivative's stages read ``flow/m4_settings.tcl`` after the released settings (netlist, build folder, frozen height 555.66 um, width rule), through ``flow/level_stage.tcl`` and the hook at the end of the released settings. Release 1.0's settings stay as they are.
      - sign-off ``goals`` (die area) at ``ibfb_m4``; ``make m4-check-floorplan`` (outline, start utilization); release 1.0's DEF unchanged in the release run
    * - DM-4
      - The start utilization left out the spares placed before global placement: 133 rows would start at about 55.8%.
