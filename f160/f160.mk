@@ -115,3 +115,11 @@ ci-f160: $(F160_DIR)/patched | $(F160_DIR)/signoff
 ci-f160-early: $(F160_NETLIST) | $(F160_DIR)/signoff
 	signoff run $(F160_CONFIG) --early $(F160_NETLIST) --out $(F160_DIR)/signoff/ci-early \
 		> $(F160_DIR)/signoff/ci-early.log 2>&1; status=$$?; tail -4 $(F160_DIR)/signoff/ci-early.log; exit $$status
+
+# RTL FREEZE
+# The synthesized netlist against the grade's patched RTL, with the scan
+# controls held at 0.
+.PHONY: f160-equivalence-synth
+
+f160-equivalence-synth: $(F160_NETLIST) | $(F160_DIR)/checks
+	RTL_ROOT=$(F160_DIR) $(EQUIVALENCE) $(F160_DIR)/checks/equivalence-synth $(F160_NETLIST) $(F160_SYNTH)/stages

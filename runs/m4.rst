@@ -201,6 +201,17 @@ the derivative's sign-off report::
     rtl     3061 of 3427 registers' next states proved equal to the RTL; 0 differences in 64 random runs of 20000 cycles
     mutants 28 of 30 caught; control 16 of 20 caught
 
+The worst setup path and the worst slew are one net, bank 0's ``A_DOUT[7]``
+to its read-data register. No stage places the read-data registers at the
+bank's pins, so global placement pulls each of them toward the MAC that
+reads it, and the macro's output pin drives the whole wire down to it. With a
+short wire the path would keep about 1.0 ns at 6.944 ns (the macro's clock
+to output of 5.41 ns with the late derate and 0.32 ns of setup at a sharp
+edge, as the 160 MHz trial reads them), so about 0.7 ns is lost on that
+wire and on the slow edge that it leaves at the flop's D pin. The speed
+grade reserves the first rows under each bank for that bank's registers
+(specification, "Bank-register rows").
+
 The derivative's own checks in the same run all passed: floorplan and
 chains (38 items, on the placed and on the routed layout), clock figures
 (``clk`` 0.132 ns slow, 0.057 ns fast), power and drop at slow and fast
