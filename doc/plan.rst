@@ -833,9 +833,10 @@ build folder, frozen height and an aspect that carries the rounded width.
 The released stage scripts run through ``flow/level_stage.tcl``. The
 released settings end in a hook that reads the file named by
 ``LEVEL_SETTINGS``, which may also add a script to a stage
-(``stage_additions``), so release 1.0's settings stay as they are. Two released scripts changed. The scan
-stitch leaves the spare flops out (below), and release 1.0, which has none,
-rebuilt its stitched database byte for byte. ECO 2's cluster steps moved
+(``stage_additions``), so release 1.0's settings stay as they are. Two
+released scripts changed. The scan stitch leaves the spare flops out
+(below), and release 1.0, which has none, rebuilt its stitched database
+byte for byte. ECO 2's cluster steps moved
 into ``flow/spares.tcl``, which the derivative shares, and release 1.2's
 DEF rebuilt with its checksum.
 
