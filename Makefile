@@ -291,3 +291,4 @@ include eco/eco3.mk
 include m4/m4.mk
 include m4/bench.mk
 include f160/f160.mk
+include f160/bench.mk
