@@ -63,16 +63,246 @@ foreach inst [$block getInsts] {
 # BANDS
 # A unit's band is as many rows high as its longest word, shrunk alike when
 # the units do not fit between the banks and the south edge.
-set free_rows [expr {int(($bank_bottom - $core_bottom) / $row_height) - 2 * [llength $datapath_units]}]
+set free_rows [expr {int(($bank_bottom - $core_bottom) / $row_height) - 2 * [llength $datapath_units] - $bank_register_rows}]
 set wanted_rows 0
 foreach unit $datapath_units {
     incr wanted_rows $longest($unit)
 }
 set scale [expr {min(1.0, double($free_rows) / $wanted_rows)}]
-set band_top [expr {$core_bottom + floor(($bank_bottom - $core_bottom) / $row_height) * $row_height}]
+set band_top [expr {$core_bottom + (floor(($bank_bottom - $core_bottom) / $row_height) - $bank_register_rows) * $row_height}]
 set core_left [expr {double([$core xMin]) / $dbu}]
 set sites_file [open $flow_dir/place_sites.tsv w]
 puts $sites_file "instance\tx_um\ty_um\torient"
+
+# BANK REGISTERS
+# The rows just under each bank's keep-out hold that bank's pin registers,
+# so the read data reaches its register on a short wire. The read-data
+# registers take the upper half of the rows in bit order, each under its
+# own A_DOUT pin, and the registers of the input pins take the lower half,
+# under those pins. Neighbouring pins lie closer than a flop is wide, so
+# the bits alternate between the rows of a half. The trial placement above
+# sees no blockage there, since it only orders the datapath words, and
+# their bands start below these rows.
+
+# Registers that a net reaches (loads) or comes from (driver), through
+# repeaters and at most two gates.
+proc pin_registers {net toward {gates 2}} {
+    set found {}
+    if {$net eq "NULL" || [$net isSpecial]} {
+        return $found
+    }
+    foreach iterm [$net getITerms] {
+        if {$toward eq "loads" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            continue
+        }
+        if {[$master isSequential]} {
+            if {$toward eq "driver" || [[$iterm getMTerm] getName] eq "D"} {
+                lappend found $inst
+            }
+            continue
+        }
+        set cost [expr {[repeater_output $inst] eq "NULL" ? 1 : 0}]
+        if {$cost > $gates} {
+            continue
+        }
+        foreach next [$inst getITerms] {
+            if {$toward eq "loads" ? [$next isOutputSignal] : [$next isInputSignal]} {
+                lappend found {*}[pin_registers [$next getNet] $toward [expr {$gates - $cost}]]
+            }
+        }
+    }
+    return [lsort -unique $found]
+}
+
+# Cells in the order of their wanted left edges are packed into one row
+# between two bounds with the least total shift, as clusters that merge
+# where they would overlap. Edges and widths are in sites.
+proc pack_row {wanted widths low high} {
+    set clusters {}
+    foreach x $wanted width $widths {
+        set cluster [list 0 $width 1 $x]
+        while 1 {
+            lassign $cluster left size count sum
+            set left [expr {min(max(round(double($sum) / $count), $low), $high - $size)}]
+            set cluster [list $left $size $count $sum]
+            if {[llength $clusters] == 0} {
+                break
+            }
+            lassign [lindex $clusters end] before_left before_size before_count before_sum
+            if {$before_left + $before_size <= $left} {
+                break
+            }
+            set cluster [list $before_left [expr {$before_size + $size}] [expr {$before_count + $count}] \
+                [expr {$before_sum + $sum - $count * $before_size}]]
+            set clusters [lrange $clusters 0 end-1]
+        }
+        lappend clusters $cluster
+    }
+    set lefts {}
+    set index 0
+    foreach cluster $clusters {
+        lassign $cluster left size count
+        for {set member 0} {$member < $count} {incr member} {
+            lappend lefts $left
+            incr left [lindex $widths $index]
+            incr index
+        }
+    }
+    return $lefts
+}
+
+if {$bank_register_rows > 0} {
+    if {$bank_register_rows < 2} {
+        error "bank_register_rows is $bank_register_rows, but the read data and the input registers need a row each"
+    }
+    set read_rows [expr {($bank_register_rows + 1) / 2}]
+    set row_step [expr {round($row_height * $dbu)}]
+    set site_step [expr {round($site_width * $dbu)}]
+    set bank_insts {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $sram_master} {
+            dict set bank_insts [string map {\\ {}} [$inst getName]] $inst
+        }
+    }
+    foreach bank_name [lsort -dictionary [dict keys $bank_insts]] {
+        set bank [dict get $bank_insts $bank_name]
+
+        # PIN QUERY
+        set kinds {}
+        set registers {}
+        set pin_x {}
+        set read_bits {}
+        set address_pins 0
+        foreach iterm [$bank getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            regexp {^([A-Z_]+?)(?:\[(\d+)\])?$} [$mterm getName] -> port bit
+            set kind control
+            if {[dict exists {A_DOUT read A_DIN write A_ADDR address} $port]} {
+                set kind [dict get {A_DOUT read A_DIN write A_ADDR address} $port]
+            }
+            if {$kind eq "address"} {
+                incr address_pins
+            }
+            set toward [expr {[$mterm getIoType] eq "OUTPUT" ? "loads" : "driver"}]
+            set box [$iterm getBBox]
+            foreach inst [pin_registers [$iterm getNet] $toward] {
+                set name [$inst getName]
+                if {[dict exists $kinds $name] && [dict get $kinds $name] ne $kind} {
+                    error "bank_registers: $name serves both [dict get $kinds $name] and $kind pins of $bank_name"
+                }
+                dict set kinds $name $kind
+                dict set registers $name $inst
+                dict lappend pin_x $name [expr {([$box xMin] + [$box xMax]) / 2}]
+                if {$kind eq "read"} {
+                    dict lappend read_bits $name $bit
+                }
+            }
+        }
+        set counts {read 0 write 0 address 0 control 0}
+        dict for {name kind} $kinds {
+            dict incr counts $kind
+        }
+        set shared [dict filter $read_bits script {name bits} {expr {[llength $bits] != 1}}]
+        set width [dict get $counts read]
+        set controls [lsort -dictionary [dict keys [dict filter $kinds value control]]]
+        puts [format "bank_registers: %s %d read data, %d write data, %d address, %d select and write (%s), %d in all" \
+            $bank_name $width [dict get $counts write] [dict get $counts address] [dict get $counts control] \
+            [join [lmap name $controls {string map {\\ {}} $name}] ", "] [dict size $kinds]]
+        if {$width == 0 || [dict get $counts write] != $width || [dict get $counts address] != $address_pins
+                || [dict get $counts control] != 2 || [dict size $shared]} {
+            error "bank_registers: $bank_name should give as many read-data as write-data registers, one for each of\
+                its $address_pins address pins, one for select and one for write, and one read-data bit to a register"
+        }
+
+        # ROWS
+        set box [$bank getBBox]
+        set keepout [expr {[$box yMin] - round($macro_halo * $dbu)}]
+        set top [expr {[$core yMin] + ($keepout - [$core yMin]) / $row_step * $row_step}]
+        set bank_rows {}
+        for {set index 0} {$index < $bank_register_rows} {incr index} {
+            set y [expr {$top - ($index + 1) * $row_step}]
+            set found NULL
+            foreach row $rows {
+                set row_box [$row getBBox]
+                if {[$row_box yMin] == $y && [$row_box xMin] <= [$box xMin] && [$row_box xMax] >= [$box xMax]} {
+                    set found $row
+                }
+            }
+            if {$found eq "NULL"} {
+                error [format "bank_registers: no row spans %s at y %.2f um" $bank_name [expr {double($y) / $dbu}]]
+            }
+            lappend bank_rows $found
+            set members($index) {}
+        }
+
+        # Read data by bit into the upper rows, the rest by pin place into
+        # the lower ones.
+        set others {}
+        foreach name [dict keys $kinds] {
+            set x [expr {[tcl::mathop::+ {*}[dict get $pin_x $name]] / double([llength [dict get $pin_x $name]])}]
+            if {[dict get $kinds $name] eq "read"} {
+                set bit [dict get $read_bits $name]
+                lappend members([expr {$bit % $read_rows}]) [list $name $x]
+            } else {
+                lappend others [list $name $x]
+            }
+        }
+        set index 0
+        foreach entry [lsort -real -index 1 $others] {
+            lappend members([expr {$read_rows + $index % ($bank_register_rows - $read_rows)}]) $entry
+            incr index
+        }
+
+        # SITES
+        set largest {read 0.0 other 0.0}
+        for {set index 0} {$index < $bank_register_rows} {incr index} {
+            set row [lindex $bank_rows $index]
+            set row_box [$row getBBox]
+            set origin [$row_box xMin]
+            set low [expr {([$box xMin] - $origin + $site_step - 1) / $site_step}]
+            set high [expr {([$box xMax] - $origin) / $site_step}]
+            set names {}
+            set wanted {}
+            set widths {}
+            foreach entry [lsort -real -index 1 $members($index)] {
+                lassign $entry name x
+                set size [expr {[[[dict get $registers $name] getMaster] getWidth] / $site_step}]
+                lappend names $name
+                lappend wanted [expr {round(($x - $origin) / $site_step - $size / 2.0)}]
+                lappend widths $size
+            }
+            if {[tcl::mathop::+ 0 {*}$widths] > $high - $low} {
+                error [format "bank_registers: %d registers of %s need %d sites, and the row under it has %d" \
+                    [llength $names] $bank_name [tcl::mathop::+ {*}$widths] [expr {$high - $low}]]
+            }
+            foreach name $names left [pack_row $wanted $widths $low $high] want $wanted {
+                set inst [dict get $registers $name]
+                set x [expr {$origin + $left * $site_step}]
+                $inst setOrient [$row getOrient]
+                $inst setLocation $x [$row_box yMin]
+                $inst setPlacementStatus FIRM
+                set kind [expr {[dict get $kinds $name] eq "read" ? "read" : "other"}]
+                dict set largest $kind [expr {max([dict get $largest $kind], abs($left - $want) * $site_width)}]
+                puts $sites_file [format "%s\t%.3f\t%.3f\t%s" $name [expr {double($x) / $dbu}] \
+                    [expr {double([$row_box yMin]) / $dbu}] [$row getOrient]]
+            }
+        }
+        puts [format "bank_registers: %s rows from y %.2f to %.2f um, read data in the upper %d,\
+            largest shift from the pin %.2f um for read data and %.2f um for the rest" \
+            $bank_name [expr {double([[[lindex $bank_rows end] getBBox] yMin]) / $dbu}] \
+            [expr {double([[[lindex $bank_rows 0] getBBox] yMin]) / $dbu}] $read_rows \
+            [dict get $largest read] [dict get $largest other]]
+    }
+}
+
 foreach unit $datapath_units {
     set band_rows [expr {max(1, int(floor($longest($unit) * $scale)))}]
     if {$unit eq [lindex $datapath_units end]} {

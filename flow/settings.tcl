@@ -75,6 +75,7 @@ set datapath_anchors {u_inverse kick_*}   ;# unit centred over the pins it drive
 set setting_copies {u_sequencer.phase_copy* u_forward}   ;# copy and the unit that reads it
 set column_gap 12.0                ;# least room for logic between datapath columns
 set site_tolerance 5.0
+set bank_register_rows 0           ;# rows under each bank's keep-out held for its pin registers
 set place_density 0.65
 
 # CLOCK TREE
