@@ -15,10 +15,12 @@ SPARE_TIE = "sg13g2_tielo"
 
 # READERS
 
-def read_settings(path):
+def read_settings(path, plain=False):
+    """Settings by name. With plain, values that Tcl computes are left out."""
     with open(path) as handle:
         text = handle.read()
-    return {name: value.strip("{}") for name, value in re.findall(r"^set (\w+) (\{[^}]*\}|\S+)", text, re.M)}
+    return {name: value.strip("{}") for name, value in re.findall(r"^set (\w+) (\{[^}]*\}|\S+)", text, re.M)
+            if not (plain and value.startswith("["))}
 
 
 def read_lef_pins(paths):
@@ -150,6 +152,7 @@ def main():
     parser.add_argument("--flow", default="build/flow")
     parser.add_argument("--def", dest="placed", help="placed DEF (default: FLOW/detail_place.def)")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--level-settings", help="a level's own settings, read after the released ones")
     args = parser.parse_args()
 
     placed_path = args.placed or os.path.join(args.flow, "detail_place.def")
@@ -158,6 +161,12 @@ def main():
     kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2")
     settings = read_settings(args.settings) if os.path.exists(args.settings) else {}
+    if args.level_settings:
+        if not os.path.isfile(args.level_settings):
+            print(f"FAIL inputs: missing {args.level_settings}")
+            print("0 passed, 1 failed")
+            return 1
+        settings.update(read_settings(args.level_settings, plain=True))
     sram = settings.get("sram_master", "")
     lefs = [os.path.join(platform, "lef", "sg13g2_stdcell.lef"),
             os.path.join(kit, "sg13g2_sram", "lef", sram + ".lef")]
@@ -408,6 +417,73 @@ def main():
                   f"{len(spare_flops)} spare flops ({SPARE_FLOPS}); " + ("; ".join(untied[:3]) if untied else
                   f"none on a chain, {' '.join(SPARE_FLOP_PINS)} each driven by {SPARE_TIE}" if spare_flops else
                   "none to check"))
+
+    # BANK REGISTERS
+    # A level with bank-register rows keeps each bank's pin registers in
+    # the rows just under its keep-out and within its width. They are found
+    # as the site step finds them: the loads of the bank's outputs and the
+    # drivers of its inputs, through repeaters and at most two gates.
+    bank_rows = int(settings.get("bank_register_rows", "0"))
+
+    def register(master):
+        pins = masters.get(master, {}).get("pins", {})
+        return "CLK" in pins and ("Q" in pins or "Q_N" in pins)
+
+    def pin_registers(net, toward, gates=2):
+        found = set()
+        for component, pin in placed["nets"].get(net, []):
+            if component == "PIN":
+                continue
+            master = placed["components"][component][0]
+            info = masters.get(master, {"pins": {}, "block": False})
+            if info["block"] or info["pins"].get(pin) != ("INPUT" if toward == "loads" else "OUTPUT"):
+                continue
+            if register(master):
+                if toward == "driver" or pin == "D":
+                    found.add(component)
+                continue
+            cost = 0 if repeater(component) else 1
+            if cost > gates:
+                continue
+            for other, other_net in pins_of.get(component, {}).items():
+                if info["pins"].get(other) == ("OUTPUT" if toward == "loads" else "INPUT"):
+                    found |= pin_registers(other_net, toward, gates - cost)
+        return found
+
+    for name, place in banks if bank_rows > 0 else []:
+        kinds = {}
+        for pin, net in pins_of.get(name, {}).items():
+            direction = masters[sram]["pins"].get(pin)
+            if direction not in ("INPUT", "OUTPUT"):
+                continue
+            port = pin.split("[")[0]
+            kind = {"A_DOUT": "read", "A_DIN": "write", "A_ADDR": "address"}.get(port, "control")
+            for component in pin_registers(net, "loads" if direction == "OUTPUT" else "driver"):
+                kinds.setdefault(component, set()).add(kind)
+        counts = {kind: sum(1 for found in kinds.values() if kind in found)
+                  for kind in ("read", "write", "address", "control")}
+        addresses = sum(1 for pin in pins_of.get(name, {}) if pin.startswith("A_ADDR["))
+        keepout = place[1] - halo
+        under = sorted({row[1] for row in placed["rows"] if row[0] <= place[0] + 0.005
+                        and row[2] >= place[0] + bank_width - 0.005 and row[1] + row_height <= keepout + 0.005},
+                       reverse=True)[:bank_rows]
+        wrong = [f"{component} serves {' and '.join(sorted(found))} pins" for component, found in kinds.items()
+                 if len(found) > 1]
+        if not kinds or counts["read"] != counts["write"] or counts["address"] != addresses or counts["control"] != 2:
+            wrong.append(f"{counts['read']} read data, {counts['write']} write data, {counts['address']} address "
+                         f"and {counts['control']} select and write registers")
+        for component in sorted(kinds):
+            master, at = placed["components"][component]
+            width = masters[master]["size"][0] if master in masters else 0.0
+            inside = at is not None and len(under) == bank_rows and any(abs(at[1] - y) < 0.005 for y in under) \
+                and at[0] >= place[0] - 0.005 and at[0] + width <= place[0] + bank_width + 0.005
+            if not inside:
+                wrong.append(f"{component} at {at[0]:.2f} {at[1]:.2f}" if at else f"{component} unplaced")
+        rows_text = f"the {len(under)} rows from y {min(under):.2f} to {max(under):.2f} um" if under else "no rows"
+        checks.expect(f"bank rows {name}", not wrong,
+                      "; ".join(wrong[:3]) or f"{len(kinds)} registers ({counts['read']} read data, "
+                      f"{counts['write']} write data, {counts['address']} address, {counts['control']} select "
+                      f"and write) in {rows_text} under the bank")
 
     # ASSIGNED SITES
     tolerance = float(settings["site_tolerance"])

@@ -3,6 +3,7 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set sites_file [expr {[info exists ::env(SITES)] ? $::env(SITES) : "build/flow/place_sites.tsv"}]
 set def_file [expr {[info exists ::env(DEF)] ? $::env(DEF) : "build/flow/detail_place.def"}]
 set tolerance 5.0                  ;# um, from the site to the placed origin
+set bank_rows [expr {[info exists ::env(BANK_ROWS)] ? $::env(BANK_ROWS) : 0}]
 
 proc verdict {text code} {
     puts "check_sites: $text"
@@ -40,9 +41,92 @@ read_def $def_file
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# DISTANCE
+# BANK REGISTERS
+# The registers at each bank's pins, found as the site step finds them: the
+# loads of its outputs and the drivers of its inputs, through repeaters and
+# at most two gates. Where the level keeps rows for them, each must have a
+# site.
+# Without timing libraries a register is told by its pins.
+proc register {master} {
+    expr {[$master findMTerm CLK] ne "NULL" && ([$master findMTerm Q] ne "NULL" || [$master findMTerm Q_N] ne "NULL")}
+}
+
+proc repeater {inst} {
+    expr {[llength [$inst getITerms]] <= 4 && [$inst findITerm A] ne "NULL"
+        && ([$inst findITerm X] ne "NULL" || [$inst findITerm Y] ne "NULL")}
+}
+
+proc pin_registers {net toward gates} {
+    set found {}
+    if {$net eq "NULL" || [$net isSpecial]} {
+        return $found
+    }
+    foreach iterm [$net getITerms] {
+        if {$toward eq "loads" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            continue
+        }
+        if {[register $master]} {
+            if {$toward eq "driver" || [[$iterm getMTerm] getName] eq "D"} {
+                lappend found $inst
+            }
+            continue
+        }
+        set cost [expr {[repeater $inst] ? 0 : 1}]
+        if {$cost > $gates} {
+            continue
+        }
+        foreach next [$inst getITerms] {
+            if {$toward eq "loads" ? [$next isOutputSignal] : [$next isInputSignal]} {
+                lappend found {*}[pin_registers [$next getNet] $toward [expr {$gates - $cost}]]
+            }
+        }
+    }
+    return [lsort -unique $found]
+}
+
+set bank_registers {}
+foreach bank [$block getInsts] {
+    if {![[$bank getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$bank getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set toward [expr {[$mterm getIoType] eq "OUTPUT" ? "loads" : "driver"}]
+        foreach inst [pin_registers [$iterm getNet] $toward 2] {
+            dict set bank_registers [$inst getName] [$bank getName]
+        }
+    }
+}
+set listed 0
+set unlisted {}
+dict for {name bank} $bank_registers {
+    if {[dict exists $sites $name]} {
+        incr listed
+    } else {
+        lappend unlisted $name
+    }
+}
 set misses {}
+if {$bank_rows > 0} {
+    foreach name [lsort -dictionary $unlisted] {
+        lappend misses "$name is at the pins of [dict get $bank_registers $name] but has no site"
+    }
+    if {[dict size $bank_registers] == 0} {
+        lappend misses "no register was found at the bank pins, with $bank_rows rows for them"
+    }
+}
+
+# DISTANCE
 set largest 0.0
+set bank_largest 0.0
 set placed {}
 dict for {name site} $sites {
     set inst [$block findInst $name]
@@ -57,6 +141,9 @@ dict for {name site} $sites {
     lassign $site site_x site_y
     set distance [expr {hypot($x - $site_x, $y - $site_y)}]
     set largest [expr {max($largest, $distance)}]
+    if {[dict exists $bank_registers $name]} {
+        set bank_largest [expr {max($bank_largest, $distance)}]
+    }
     if {$distance > $tolerance} {
         lappend misses [format "%s is %.2f um from its site (%.2f %.2f), at (%.2f %.2f)" \
             $name $distance $site_x $site_y $x $y]
@@ -100,7 +187,11 @@ foreach line [lrange [concat $misses $disorders] 0 19] {
 }
 set summary [format "%d registers, %d words, largest distance %.2f um" \
     [dict size $sites] [dict size $words] $largest]
+if {$listed > 0 || $bank_rows > 0} {
+    append summary [format "; %d of the %d registers at the bank pins listed, largest distance %.2f um" \
+        $listed [dict size $bank_registers] $bank_largest]
+}
 if {[llength $misses] || [llength $disorders]} {
-    verdict "FAIL, [llength $misses] registers off site and [llength $disorders] bit steps out of order ($summary)" 1
+    verdict "FAIL, [llength $misses] registers off site or without one and [llength $disorders] bit steps out of order ($summary)" 1
 }
 verdict "PASS, every register within $tolerance um of its site and in bit order ($summary)" 0
