@@ -103,6 +103,96 @@ f160-trial-slack: $(F160_TRIAL)/clock_tree.odb
 		grep "^slack_by_unit" $(F160_TRIAL)/slack/$$stage.log | head -60; \
 	done
 
+# BANK ROWS
+# The trial with the registers of each bank in the four rows under it.
+F160_BANKS := $(F160_DIR)/banks
+
+$(eval $(call level_flow,$(F160_BANKS),flow/f160_banks_settings.tcl,$(F160_NETLIST) $(F160_CONSTRAINTS) \
+	flow/f160_trial_settings.tcl))
+
+.PHONY: f160-banks
+
+f160-banks: $(F160_BANKS)/clock_tree.odb
+
+# GRADE LAYOUT
+# The grade on its own outline, with bank-register rows, the spare grid and
+# release 2.0's clock tree options.
+F160_FLOW := $(F160_DIR)/flow
+F160_SETTINGS := flow/f160_settings.tcl
+F160_BANK_ROWS := $(shell sed -n 's/^set bank_register_rows \([0-9]*\).*/\1/p' $(F160_SETTINGS))
+F160_CHECKS := $(F160_FLOW)/checks
+
+$(eval $(call level_flow,$(F160_FLOW),$(F160_SETTINGS),$(F160_NETLIST) $(F160_CONSTRAINTS) \
+	flow/m4_spares.tcl flow/spares.tcl $(LAYOUT_M4_OPTIONS)))
+
+.PHONY: f160-floorplan f160-place f160-detail-place f160-clock-tree f160-check-floorplan f160-check-sites \
+	f160-checks-seen-failing
+
+f160-floorplan: $(F160_FLOW)/place_sites.odb
+
+f160-place: $(F160_FLOW)/global_place.odb
+
+f160-detail-place: $(F160_FLOW)/detail_place.odb
+
+f160-clock-tree: $(F160_FLOW)/clock_tree.odb
+
+# PLACEMENT CHECKS
+# There is no routed layout yet, so both checks read the database of the
+# detailed placement, whose DEF the stage writes beside it.
+$(F160_CHECKS): | $(F160_FLOW)
+	mkdir -p $@
+
+f160-check-floorplan: $(F160_FLOW)/detail_place.odb
+	python3 scripts/check_floorplan.py --flow $(F160_FLOW) --level-settings $(F160_SETTINGS)
+
+f160-check-sites: $(F160_FLOW)/detail_place.odb | $(F160_CHECKS)
+	@BANK_ROWS=$(F160_BANK_ROWS) SITES=$(F160_FLOW)/place_sites.tsv DEF=$(F160_FLOW)/detail_place.def \
+		timeout 600 openroad -no_splash -threads $(CHECK_THREADS) -exit scripts/check_sites.tcl \
+		> $(F160_CHECKS)/check_sites_detail_place.log 2>&1; \
+	grep "^check_sites:" $(F160_CHECKS)/check_sites_detail_place.log || tail -5 $(F160_CHECKS)/check_sites_detail_place.log; \
+	grep -q "^check_sites: PASS" $(F160_CHECKS)/check_sites_detail_place.log
+
+# SEEN FAILING
+# Each bank-register check must fail on a bad copy of the placed layout. A
+# read-data register of bank 1 is moved 10 um east in the DEF, the bank
+# registers are left out of the site list, and the register is moved four
+# rows (3,780 dbu each) south in both the DEF and the site list, so that
+# it keeps its site but leaves its bank's rows.
+F160_BAD := $(F160_CHECKS)/seen_failing
+F160_BAD_REGISTER := gen_bank\[1\].u_bank.read_data\[5\]$$_DFF_PP0_
+F160_ROW_STEP := 3780
+
+f160-checks-seen-failing: $(F160_FLOW)/detail_place.odb | $(F160_CHECKS)
+	@rm -rf $(F160_BAD) && mkdir -p $(F160_BAD)
+	@export NAME='$(F160_BAD_REGISTER)'; \
+	awk '$$1 == "-" && $$2 == ENVIRON["NAME"] { $$7 += 10000; found = 1 } { print } END { exit !found }' \
+		$(F160_FLOW)/detail_place.def > $(F160_BAD)/moved.def && \
+	grep -v 'u_bank\.' $(F160_FLOW)/place_sites.tsv > $(F160_BAD)/unlisted.tsv && \
+	cp $(F160_FLOW)/place_sites.def $(F160_BAD)/place_sites.def && \
+	awk '$$1 == "-" && $$2 == ENVIRON["NAME"] { $$8 -= 4 * $(F160_ROW_STEP); found = 1 } { print } END { exit !found }' \
+		$(F160_FLOW)/detail_place.def > $(F160_BAD)/out_of_rows.def && \
+	awk -F '\t' -v OFS='\t' '$$1 == ENVIRON["NAME"] { $$3 = sprintf("%.3f", $$3 - 4 * $(F160_ROW_STEP) / 1000.0); found = 1 } \
+		{ print } END { exit !found }' $(F160_FLOW)/place_sites.tsv > $(F160_BAD)/place_sites.tsv \
+		|| { echo "f160-checks-seen-failing: $$NAME not found in $(F160_FLOW)"; exit 1; }
+	@status=0; \
+	for name in moved unlisted; do \
+		sites=$(F160_FLOW)/place_sites.tsv; def=$(F160_FLOW)/detail_place.def; \
+		if [ $$name = moved ]; then def=$(F160_BAD)/moved.def; else sites=$(F160_BAD)/unlisted.tsv; fi; \
+		BANK_ROWS=$(F160_BANK_ROWS) SITES=$$sites DEF=$$def timeout 600 openroad -no_splash -threads $(CHECK_THREADS) \
+			-exit scripts/check_sites.tcl > $(F160_BAD)/check_sites_$$name.log 2>&1; \
+		if grep -q "^check_sites: FAIL" $(F160_BAD)/check_sites_$$name.log; then \
+			echo "f160-checks-seen-failing: check_sites failed on the $$name copy, as it must"; \
+		else echo "f160-checks-seen-failing: check_sites did not fail on the $$name copy"; status=1; fi; \
+		grep "^check_sites:" $(F160_BAD)/check_sites_$$name.log | tail -1; \
+	done; \
+	python3 scripts/check_floorplan.py --flow $(F160_BAD) --def $(F160_BAD)/out_of_rows.def \
+		--level-settings $(F160_SETTINGS) > $(F160_BAD)/check_floorplan_out_of_rows.log 2>&1; \
+	grep "^FAIL" $(F160_BAD)/check_floorplan_out_of_rows.log; \
+	if grep -q "^FAIL bank rows" $(F160_BAD)/check_floorplan_out_of_rows.log; then \
+		echo "f160-checks-seen-failing: check_floorplan failed on the out_of_rows copy, as it must"; \
+	else echo "f160-checks-seen-failing: check_floorplan did not fail on the out_of_rows copy"; status=1; fi; \
+	exit $$status
+
 # CONTINUOUS INTEGRATION
 # The grade's lock, design and bench, and the early check on its
 # synthesized netlist.
