@@ -895,6 +895,192 @@ points in the band 1 to 66 um (Manhattan) from the point, mostly north of
 it in rows that the band leaves free. The spare check on the routed layout finds the flop within
 136.6 um of every start cell and every other kind within 112.2 um.
 
+160 MHz speed grade (release 3.0)
+---------------------------------
+
+Release 3.0 serves a damper on a ring whose RF is 3.333 MHz, so the core
+clock is 48 x 3.333 = 160 MHz (6.25 ns), 11% faster than release 1.0. The
+grade has release 1.3's function at five modes (the kick mask, and
+``kick_valid`` low for a masked bunch) on new base layers. It is
+synthesized at 6.25 ns and laid out from scratch on an outline of its own,
+solved by the rule of release 1.0 at its own RTL freeze. Its level is
+``ibfb_f160``. Every limit other than the ``clk`` period and the cell
+ceiling is release 1.0's.
+
+Clock and timing budget
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The cycle counts do not change. A turn is 1,536 cycles (9.6 us), a slot 48,
+the latency 10 + MODES = 15 cycles against the bound of 16, and a COMMIT
+waits at most one turn. The 100 ns minimum reset is now 16 ``clk`` cycles.
+The port budgets stay in ns, so the slice input and the kick output keep
+6.25 - 2.8 - 0.21 = 3.24 ns inside the block. The register port, the scan
+shift and ``reg_clk`` are unchanged.
+
+The SRAM read sets the grade's ceiling. The macro's clock to output is
+5.41 to 5.43 ns at the slow corner with the late derate, so with 0.21 ns of
+uncertainty and about 0.32 ns of setup at a sharp edge, about 0.3 ns is
+left for the wire, the clock skew and the capture register. A read cannot
+be pipelined inside one cycle, and a grade much above 160 MHz would need a
+two-cycle read.
+
+.. list-table:: Worst setup slack at the slow corner in ns, by path class
+   :header-rows: 1
+
+   * - Path
+     - Trial, global placement
+     - Grade, global placement
+     - Grade, clock tree
+   * - SRAM read to its capture register
+     - +0.195
+     - +0.307
+     - +0.238
+   * - Forward transform
+     - +0.152
+     - +0.196
+     - +0.248
+   * - Inverse transform
+     - +0.234
+     - +0.311
+     - +0.200
+   * - MAC
+     - +0.280
+     - +0.476
+     - +0.288
+   * - Slice input
+     - +2.467
+     - +2.389
+     - +2.272
+   * - Marker input
+     - +1.838
+     - +1.623
+     - +1.480
+   * - Kick output
+     - +2.075
+     - +2.041
+     - +2.010
+
+The trial places the grade's netlist on release 1.0's floorplan. Global
+placement is read with ideal clocks, ahead of the repair at detailed
+placement, and the clock tree after repair with the tree propagated, both
+on placement parasitics (``make f160-trial-slack`` and
+``make f160-place-slack``, 160 MHz trial record). At release 2.0 the read kept
++0.312 ns at 6.944 ns in sign-off.
+
+Function and sources
+~~~~~~~~~~~~~~~~~~~~
+
+- The RTL is release 1.3's with one more patch (``f160/rtl.patch``):
+  REVISION 0, since the base layers are new, and the base-layer field
+  BASE_LAYERS = 1 in INFO bits 7:4. INFO reads 0x015. Without the field it
+  would read 0x005 like releases 1.1 and 1.2, whose masked bunches keep
+  ``kick_valid`` high.
+- The bench and the model are release 1.3's with release 2.0's bench patch
+  (REVISION from its own value) and the grade's own (``f160/bench.patch``),
+  which gives the model the field and makes the bench build every expected
+  INFO word from REVISION and BASE_LAYERS (``+base_layers=N`` overrides
+  it). The kicks stay bit-exact against the model.
+- The grade's copy is built in ``build/f160``. Its patches lie in ``f160/``,
+  outside the folders whose patterns build the other levels.
+
+No re-cut
+~~~~~~~~~
+
+Release 1.0's netlist would miss 6.25 ns in the forward product by about
+0.27 ns, and a re-cut that keeps 15 cycles was planned for it. A sixteenth
+cycle is not allowed, because the bench fixes the schedule in cycles and
+would fail every run. Synthesis at 6.25 ns sizes the multipliers for the
+period, and the trial on release 1.0's floorplan found no endpoint below
++0.125 ns at global placement and none below 0 after the clock tree (the
+forward product at +0.152 ns, the SRAM reads at +0.195 ns). The RTL is
+therefore frozen with no timing change. The grade's RTL, bench and model
+passed the bench, coverage and mutants at ``ibfb_f160``, and the
+synthesized netlist was proved equal to the grade's RTL.
+
+Bank-register rows
+~~~~~~~~~~~~~~~~~~
+
+The plan captures the read data at the bank's pins (MAC frame and bank
+schedule), but no released stage places the read-data registers there, so
+global placement draws them toward the MAC and the macro drives the whole
+wire. At the grade the first rows under each bank's keep-out belong to that
+bank's pin registers (``bank_register_rows``, 4 at the grade and 0 in the
+released settings).
+
+- The site step finds the registers from the macro's pins, through
+  repeaters and at most two gates: the registers whose D a read-data pin
+  reaches, and those that drive the data, address, select and write pins.
+  It stops unless a bank gives as many read-data as write-data registers,
+  one register for each address pin, one each for select and write, and one
+  register to each read bit. Banks 1 to 4 give 74 registers (32 read data,
+  32 write data, 8 address, select and write). Bank 0 holds mode 0, whose
+  bank is 16 bits wide, and gives 42.
+- The read-data registers take the two rows nearest the bank, in bit order
+  with even bits in the upper row, each centred under its own ``A_DOUT``
+  pin (the pins lie 11.24 um apart and a flop is 16.80 um wide). The other
+  registers take the two rows below, under their pins in pin order.
+- The registers are fixed and listed with the datapath registers before
+  global placement, and the datapath bands start below the four rows.
+- The datapath-site check holds them within 5 um of their sites after
+  detailed placement, and the floorplan check holds each in its bank's
+  rows.
+
+Outline
+~~~~~~~
+
+The outline follows the rule of release 1.0 on the frozen netlist: 4:1
+with the long axis east-west and 54% starting utilization with every flop
+at its scan twin's area, rounded to whole rows and tracks. The spare
+clusters stand in the core before global placement, so they are counted
+as at release 2.0.
+
+- Synthesis of the grade's RTL gives 26,497 cells, 480,687 um2 at scan-twin
+  area. The banks take 247,442 um2, and 105 spare clusters of 190.5 um2
+  take 20,004 um2.
+- The core height solves to 571.15 um, 151.10 rows of 3.78 um, so 151 rows:
+  core height 570.78 um and die height 616.14 um with the margins of
+  22.68 um.
+- Four heights are 2,464.56 um, on half a track, so the width is rounded
+  down to whole tracks of 0.48 um: die 2,464.32 x 616.14 um (3.9996:1,
+  1,518,366 um2), core 2,424.00 x 570.78 um with margins of 20.16 um east
+  and west.
+- The floorplan check finds 54.1% at the start, spares included.
+
+The grade's settings (``flow/f160_settings.tcl``) hold the frozen height
+and the rounded width and are read through the hook at the end of the
+released settings, as the derivative's are.
+
+Floorplan
+~~~~~~~~~
+
+- The five banks stand flush with the north edge at y = 474.68 um, at
+  x = 20.16, 456.96 and 893.76 um from the west and 1,590.72 and
+  2,027.52 um against the east, with the gap from 1,310.40 to 1,590.72 um
+  (280.32 um) between banks 2 and 3.
+- ``slice_data`` stands north at 4.80 um pitch from x = 1,424.16 um (bit 0)
+  to 1,476.96 um, with ``clk`` at 1,400.16 um. ``kick_valid`` and
+  ``kick_data`` stand south from 1,416.96 um. The register port, marker,
+  resets and scan ports are on the west edge.
+- The bank-register rows run from y = 446.04 to 457.38 um under every bank.
+  The datapath bands start below them.
+- The power grid follows the released rule on the new width.
+
+Spare cells
+~~~~~~~~~~~
+
+Release 1.2's cluster is placed at the points of a grid of this outline
+after the site step and fixed before global placement, as at release 2.0.
+
+- The field under the banks runs from y = 22.68 to 461.16 um across the
+  core. Seventeen columns of 142.59 um and six rows of 73.08 um put every
+  point of it within 71.3 + 36.5 = 107.8 um of a grid point.
+- The bank gap runs from x = 1,320.48 to 1,580.64 um and y = 461.16 to
+  593.46 um. Three columns put its corners 109.5 um from a point, where two
+  would leave them 131.2 um away.
+- That is 105 clusters and 1,470 cells. On the grade's detailed placement
+  the spare flop lies within 129.0 um of every start cell and every other
+  kind within 115.2 um, against the 150 um rule.
+
 RTL freeze
 ----------
 

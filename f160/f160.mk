@@ -91,17 +91,22 @@ $(eval $(call level_flow,$(F160_TRIAL),flow/f160_trial_settings.tcl,$(F160_NETLI
 f160-trial: $(F160_TRIAL)/clock_tree.odb
 
 # Endpoint slack by unit and path class, at global placement and after the
-# clock tree, on placement parasitics.
-.PHONY: f160-trial-slack
+# clock tree, on placement parasitics. Arguments: the flow folder and the
+# level's settings.
+define slack_by_unit
+	@mkdir -p $(1)/slack
+	@for stage in global_place clock_tree; do \
+		STAGE=slack_by_unit STAGE_SCRIPT=scripts/slack_by_unit.tcl LEVEL_SETTINGS=$(2) \
+			SLACK_STAGE=$$stage $(LAYOUT) $(LAYOUT_FLAGS) -exit flow/level_stage.tcl \
+			> $(1)/slack/$$stage.log 2>&1 || { tail -5 $(1)/slack/$$stage.log; exit 1; }; \
+		grep "^slack_by_unit" $(1)/slack/$$stage.log | head -60; \
+	done
+endef
+
+.PHONY: f160-trial-slack f160-place-slack
 
 f160-trial-slack: $(F160_TRIAL)/clock_tree.odb
-	@mkdir -p $(F160_TRIAL)/slack
-	@for stage in global_place clock_tree; do \
-		STAGE=slack_by_unit STAGE_SCRIPT=scripts/slack_by_unit.tcl LEVEL_SETTINGS=flow/f160_trial_settings.tcl \
-			SLACK_STAGE=$$stage $(LAYOUT) $(LAYOUT_FLAGS) -exit flow/level_stage.tcl \
-			> $(F160_TRIAL)/slack/$$stage.log 2>&1 || { tail -5 $(F160_TRIAL)/slack/$$stage.log; exit 1; }; \
-		grep "^slack_by_unit" $(F160_TRIAL)/slack/$$stage.log | head -60; \
-	done
+	$(call slack_by_unit,$(F160_TRIAL),flow/f160_trial_settings.tcl)
 
 # BANK ROWS
 # The trial with the registers of each bank in the four rows under it.
@@ -135,6 +140,9 @@ f160-place: $(F160_FLOW)/global_place.odb
 f160-detail-place: $(F160_FLOW)/detail_place.odb
 
 f160-clock-tree: $(F160_FLOW)/clock_tree.odb
+
+f160-place-slack: $(F160_FLOW)/clock_tree.odb
+	$(call slack_by_unit,$(F160_FLOW),$(F160_SETTINGS))
 
 # PLACEMENT CHECKS
 # There is no routed layout yet, so both checks read the database of the
