@@ -488,3 +488,81 @@ Review of release 1.3
 G-2 (the spare flop at releases 1.2 and 1.3) stays open, and so do G-3 and
 G-4. The derivative places its spares before global placement, so its spare
 check passes for every kind at 150 um.
+
+Review of the 160 MHz speed grade
+---------------------------------
+
+The plan of release 3.0 was reviewed against the requirements and the
+released flow before the grade's RTL was frozen, by working its cases and
+budgets through again. Each fault below was fixed in the plan. The runs
+that cover them are in the 160 MHz trial record, the grade's bench record
+and the bank-register record. The grade's routed layout and sign-off come
+later, so the sign-off checks named below have not run on it yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - SG-1
+     - The bench sets the latency to 10 + MODES and predicts every kick from it, so a re-cut of the forward stage that adds a sixteenth cycle fails every run on correct RTL ("kick latency 16, expected 15").
+     - serious
+     - The latency stays 15 cycles. The trial found no endpoint below 0.125 ns at global placement, so no re-cut was made and the RTL was frozen with no timing change.
+     - sign-off ``bench`` at ``ibfb_f160`` (latency 15, 1,024 kick slices a turn); ``make f160-bench-runs`` on the RTL and the synthesized netlist; the routed netlist later
+   * - SG-2
+     - The released site step starts the forward band in the first row under the bank keep-out, where a bank's 74 registers (42 at bank 0) must stand, so they overlap fixed forward flops or land far from their pins and the read margin is lost.
+     - serious
+     - The first four rows under each bank hold its registers, found from the macro's pins and fixed before global placement, the read data under the ``A_DOUT`` pins in bit order. The datapath bands start below them (``bank_register_rows``).
+     - ``make f160-check-sites`` (338 of 338 bank registers on their sites), ``make f160-check-floorplan`` (five bank-row items), ``make f160-checks-seen-failing``; the read paths at +0.307 ns at global placement; sign-off's slack at slow later
+   * - SG-3
+     - Release 1.0's strip would start at about 55.6% with the mask logic and the spares, outside 54% +/- 1%.
+     - serious
+     - The grade's outline is solved by the released rule with the spares counted: 2,464.32 x 616.14 um (1,518,366 um2), 151 rows, 54.1% at the start.
+     - ``make f160-check-floorplan`` (outline and start utilization with spares); sign-off ``goals`` once the die area is locked
+   * - SG-4
+     - At REVISION 0 and five modes the grade would read INFO 0x005, as releases 1.1 and 1.2 do, whose masked bunches keep ``kick_valid`` high.
+     - moderate
+     - INFO bits 7:4 give the base-layer set, 1 at the grade, so INFO reads 0x015. The model and the bench carry the field (``+base_layers=N``).
+     - sign-off ``bench`` at ``ibfb_f160``; ``make f160-bench-seen-failing`` (wrong field 0 and 15, wrong REVISION, wrong tap)
+   * - SG-5
+     - The timing table counted paths with released slack up to 1.118 ns as failing, and failures up to 0.69 ns.
+     - minor
+     - Only paths below +0.694 ns at 6.944 ns fail at 6.25 ns, by at most 0.27 ns. Synthesis at 6.25 ns sized the failing paths, and none failed in the trial.
+     - ``make f160-trial-slack`` (endpoint slack by unit and path class)
+
+Review of release 2.0
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - J-1
+     - The derivative's worst setup path (+0.312 ns) and worst slew (0.574 of 0.595 ns) are one net, bank 0's ``A_DOUT[7]`` to its read-data register, and the record gave no cause.
+     - moderate
+     - The derivative's record now gives it: no stage places the read-data registers at the bank's pins, so the macro drives a long wire. The grade places them there (SG-2).
+     - the derivative's record; the bank-register record (read path +0.195 to +0.307 ns at global placement on the trial outline)
+   * - J-2
+     - A derivative's stages read its settings by replacing Tcl's ``source`` command.
+     - minor
+     - The released settings end in a hook that reads the file named by ``LEVEL_SETTINGS``, and ``flow/level_stage.tcl`` runs a stage with it, for the derivative and the grade. The five released levels were rebuilt from an empty build folder with the same DEF checksums.
+     - the rebuild in the derivative's record
+   * - J-3
+     - Global routing left 32 tracks of overflow under bank 2's address pins, for the detailed router to clear.
+     - minor
+     - The grade's bank-register rows take those rows. Its global route leaves 12 gcell edges of overflow after repair, all with free tracks and none within 21 um of the bank-register rows (the highest at y = 417.6 to 424.8 um, in the forward band under bank 3).
+     - the bank-register record (global route of the grade and of the bank rows on the trial outline)
+   * - J-4
+     - The east quarter of the derivative holds only spares.
+     - minor
+     - Kept, as R-5 is. The placement of the derivative is released and does not change.
+     - the derivative's layout picture
