@@ -221,3 +221,11 @@ ci-f160-early: $(F160_NETLIST) | $(F160_DIR)/signoff
 
 f160-equivalence-synth: $(F160_NETLIST) | $(F160_DIR)/checks
 	RTL_ROOT=$(F160_DIR) $(EQUIVALENCE) $(F160_DIR)/checks/equivalence-synth $(F160_NETLIST) $(F160_SYNTH)/stages
+
+# LAYOUT PICTURE
+# The grade's detailed placement by unit, with the spare clusters in black.
+doc/layout_f160.png: $(F160_FLOW)/detail_place.odb flow/picture.py | $(PICTURE_DIR)
+	klayout -zz -r flow/picture.py -rd routed=$(F160_FLOW)/detail_place.def -rd out=$@ -rd width=2400 \
+		-rd added='^spare_' -rd added_label='spare clusters' -rd lefs="$(ECO_LEFS)" \
+		> $(PICTURE_DIR)/layout_f160.log 2>&1 || (tail -20 $(PICTURE_DIR)/layout_f160.log; exit 1)
+	@grep "^picture:" $(PICTURE_DIR)/layout_f160.log
