@@ -131,7 +131,7 @@ $(eval $(call level_flow,$(F160_FLOW),$(F160_SETTINGS),$(F160_NETLIST) $(F160_CO
 	flow/m4_spares.tcl flow/spares.tcl $(LAYOUT_M4_OPTIONS)))
 
 .PHONY: f160-floorplan f160-place f160-detail-place f160-clock-tree f160-check-floorplan f160-check-sites \
-	f160-checks-seen-failing
+	f160-checks-seen-failing f160-check-spares
 
 f160-floorplan: $(F160_FLOW)/place_sites.odb
 
@@ -159,6 +159,11 @@ f160-check-sites: $(F160_FLOW)/detail_place.odb | $(F160_CHECKS)
 		> $(F160_CHECKS)/check_sites_detail_place.log 2>&1; \
 	grep "^check_sites:" $(F160_CHECKS)/check_sites_detail_place.log || tail -5 $(F160_CHECKS)/check_sites_detail_place.log; \
 	grep -q "^check_sites: PASS" $(F160_CHECKS)/check_sites_detail_place.log
+
+# Spares of every kind within 150 um of every start cell, on the placed
+# layout.
+f160-check-spares: $(F160_FLOW)/detail_place.odb
+	python3 scripts/check_spares.py --start $(F160_FLOW)/detail_place.def --def $(F160_FLOW)/detail_place.def --lef $(ECO_LEFS)
 
 # SEEN FAILING
 # Each bank-register check must fail on a bad copy of the placed layout. A
