@@ -367,3 +367,33 @@ without the macros, in um2.
      - 
      - 536,057
      - 160 MHz trial (release 3.0)
+   * - released levels rebuilt with the settings hook and bank-register setting
+     - 1bb921b
+     - ECO DEFs of all five levels from an empty build folder, the same five checksums
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Four-mode derivative (release 2.0)
+   * - speed grade, bank-register rows on the trial outline
+     - 652aa91 and working tree
+     - global route; global placement +0.307 ns, read paths +0.195 to +0.307 ns
+     - +0.197
+     - 0
+     - +0.100
+     - 1 edge
+     - 
+     - 
+     - Bank-register rows and the speed grade's outline (release 3.0)
+   * - speed grade on its own outline, 2,464.32 x 616.14 um
+     - 1bb921b
+     - global route; global placement +0.196 ns, clock tree +0.200 ns
+     - +0.235
+     - 0
+     - +0.101
+     - 12 edges
+     - 
+     - 560,570
+     - Bank-register rows and the speed grade's outline (release 3.0)

@@ -255,6 +255,52 @@ views of all five releases, the derivative's into ``build/m4/handoff``.
 ``make ci`` (12 steps) passed in a clean clone of the same commit with an
 empty HOME in 550 s.
 
+Settings hook
+-------------
+
+The derivative first read its settings through a stage script that
+replaced Tcl's ``source`` command, so that the released stage scripts
+sourced ``flow/m4_settings.tcl`` after the released settings. The released
+settings now end in a hook that sources the file named by
+``LEVEL_SETTINGS``, and ``flow/level_stage.tcl`` runs a released stage
+script with it and then the level's addition to that stage
+(``stage_additions``). The speed grade uses the same hook, and its
+bank-register rows added one setting (``bank_register_rows``, 0 in the
+released settings) and one branch to the site step.
+
+Both changes alter the stage inputs of every released level, so the five
+levels were rebuilt in a clean clone of commit 1bb921b with an empty build
+folder (``make build/flow/eco.def build/eco1/flow/eco1.def
+build/eco2/flow/eco2.odb build/eco3/flow/eco3.odb build/m4/flow/eco.def``,
+every stage from synthesis, with the ECO stages on sign-off's parasitics,
+in 3.6 minutes). The DEFs kept their checksums:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - DEF
+     - MD5
+   * - ``ibfb`` (release 1.0)
+     - ``build/flow/eco.def``
+     - ``486529ea528c7f12360987694a00cdb0``
+   * - ``ibfb_eco1`` (release 1.1)
+     - ``build/eco1/flow/eco1.def``
+     - ``7ea6fdba0e541e6b1be5cd7df5aee34b``
+   * - ``ibfb_eco2`` (release 1.2)
+     - ``build/eco2/flow/eco2.def``
+     - ``ca8e2f2affc0b3e2ecc78d1b9bd7b1f4``
+   * - ``ibfb_eco3`` (release 1.3)
+     - ``build/eco3/flow/eco3.def``
+     - ``e3923a9dd9966b8f0e6792699f257a15``
+   * - ``ibfb_m4`` (release 2.0)
+     - ``build/m4/flow/eco.def``
+     - ``05288d96e4dc92a5ed924009883be9d9``
+
+The hook alone (commit 652aa91) gave the same five checksums in an
+earlier clean build. Sign-off was not run again on these DEFs, since they
+are the signed-off ones byte for byte.
+
 What was not run or stays open
 ------------------------------
 
