@@ -385,7 +385,7 @@ without the macros, in um2.
      - +0.100
      - 1 edge
      - 
-     - 
+     - 537,413
      - Bank-register rows and the speed grade's outline (release 3.0)
    * - speed grade on its own outline, 2,464.32 x 616.14 um
      - 1bb921b
@@ -395,5 +395,5 @@ without the macros, in um2.
      - +0.101
      - 12 edges
      - 
-     - 560,570
+     - 561,450
      - Bank-register rows and the speed grade's outline (release 3.0)
