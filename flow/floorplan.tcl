@@ -45,10 +45,10 @@ foreach lib [[ord::get_db] getLibs] {
     if {[set site_master [$lib findSite $site]] ne "NULL"} break
 }
 set row_height [expr {double([$site_master getHeight]) / $dbu}]
-set core_target [expr {($cell_area + $macro_area) / $start_utilization}]
+set core_target [expr {($cell_area + $macro_area + $spare_area) / $start_utilization}]
 set linear [expr {2.0 * ($die_aspect * $margin_y - $margin_x)}]
-set core_height [expr {(-$linear + sqrt($linear * $linear + 4.0 * $die_aspect * $core_target)) / (2.0 * $die_aspect)}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
+set solved_height [expr {(-$linear + sqrt($linear * $linear + 4.0 * $die_aspect * $core_target)) / (2.0 * $die_aspect)}]
+set core_height [expr {round($solved_height / $row_height) * $row_height}]
 set start_height [expr {$core_height + 2.0 * $margin_y}]
 
 # The outline was frozen with the RTL at the height that the start
@@ -57,8 +57,13 @@ set die_height $frozen_die_height
 set core_height [expr {$die_height - 2.0 * $margin_y}]
 puts [format "floorplan: die height %.2f um at %.0f%% start utilization, %.2f um frozen" \
     $start_height [expr {100.0 * $start_utilization}] $die_height]
+if {$spare_area > 0} {
+    puts [format "floorplan: spare clusters of %.0f um2 counted, core height %.2f um solved (%.2f rows)" \
+        $spare_area $solved_height [expr {$solved_height / $row_height}]]
+}
 set die_width [expr {$die_aspect * $die_height}]
-set core_width [expr {floor(($die_width - 2.0 * $margin_x) / $track_pitch_x) * $track_pitch_x}]
+# A width on a whole track can come out a hair below it in floating point.
+set core_width [expr {floor(($die_width - 2.0 * $margin_x) / $track_pitch_x + 1e-6) * $track_pitch_x}]
 set core_right [expr {$margin_x + $core_width}]
 set core_top [expr {$margin_y + $core_height}]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.1f%%" \

@@ -33,6 +33,7 @@ set site CoreSite
 set start_utilization 0.54
 set die_aspect 4.0                 ;# width over height
 set frozen_die_height 604.80       ;# outline at RTL freeze, 2419.20 x 604.80 um
+set spare_area 0.0                 ;# spare clusters placed before global placement, um2
 set margin_x 20.16                 ;# whole sites and tracks
 set margin_y 22.68                 ;# whole rows from the die origin
 set track_pitch_x 0.48             ;# site width, vertical layers
