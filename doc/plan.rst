@@ -1037,7 +1037,7 @@ as at release 2.0.
 - Synthesis of the grade's RTL gives 26,497 cells, 480,687 um2 at scan-twin
   area. The banks take 247,442 um2, and 105 spare clusters of 190.5 um2
   take 20,004 um2.
-- The core height solves to 571.15 um, 151.10 rows of 3.78 um, so 151 rows:
+- The core height solves to 571.18 um, 151.10 rows of 3.78 um, so 151 rows:
   core height 570.78 um and die height 616.14 um with the margins of
   22.68 um.
 - Four heights are 2,464.56 um, on half a track, so the width is rounded
@@ -1046,8 +1046,9 @@ as at release 2.0.
   and west.
 - The floorplan check finds 54.1% at the start, spares included.
 
-The grade's settings (``flow/f160_settings.tcl``) hold the frozen height
-and the rounded width and are read through the hook at the end of the
+The grade's settings (``flow/f160_settings.tcl``) hold the frozen height,
+the rounded width and the spare area that the floorplan counts
+(``spare_area``), and are read through the hook at the end of the
 released settings, as the derivative's are.
 
 Floorplan

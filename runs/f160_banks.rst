@@ -26,8 +26,10 @@ settings. This record covers three layouts of that one netlist:
      - its own, 2,464.32 x 616.14 um
      - ``build/f160/flow``
 
-Every figure below comes from these runs on the working tree of commit
-652aa91. Slack is setup at the slow corner. At global placement and
+The trial and the bank-rows run were made on the working tree of commit
+652aa91. The grade's run was made there and again on commit fe383c3,
+after the floorplan took the spare area as a setting, with the same
+databases from the site step on and the same figures. Slack is setup at the slow corner. At global placement and
 detailed placement it is read on placement parasitics with ideal clocks;
 at the clock tree it is read with both corners loaded and the tree
 propagated. The readings were taken on the stage databases, and their logs
@@ -210,11 +212,16 @@ The released floorplan solves the core height h from
 h (4 (h + 2 x 22.68) - 2 x 20.16) = area / 0.54 and rounds it to whole rows
 of 3.78 um. As in release 2.0, the spare clusters stand in the core before
 global placement, so their area joins the cells at scan-twin area and the
-banks. The grade's settings repeat the solve with the spares just before the
-core is made, and the floorplan log reads::
+banks. The floorplan takes the spare area as a setting (``spare_area``, 0
+in the released settings), 105 clusters of 190.5 um2 at the grade, and on
+commit fe383c3 its log reads::
 
-    floorplan: outline at 54%: cells 480687 um2 at scan-twin area, 105 spare clusters of 190.5 um2 (20004 um2), banks 247442 um2
-    floorplan: outline core height 571.15 um, 151.10 rows, so 151 rows: core 2424.00 x 570.78 um, die 2464.32 x 616.14 um (1518366 um2), start utilization 54.1%
+    floorplan: die height 616.14 um at 54% start utilization, 616.14 um frozen
+    floorplan: spare clusters of 20004 um2 counted, core height 571.18 um solved (151.10 rows)
+    floorplan: cells 480687 um2, macros 247442 um2, core 2424.00 x 570.78 um, die 2464.32 x 616.14 um, utilization 52.6%
+
+The last line's utilization leaves the spares out. The floorplan check,
+which counts the spares that the site step has placed, finds 54.1%.
 
 .. list-table::
    :header-rows: 1
@@ -228,7 +235,7 @@ core is made, and the floorplan log reads::
    * - Banks
      - 247,442 um2 (five)
    * - Core height
-     - 571.15 um solved, 151.10 rows, so 151 rows (570.78 um)
+     - 571.18 um solved, 151.10 rows, so 151 rows (570.78 um)
    * - Die height
      - 616.14 um
    * - Die width
@@ -250,9 +257,9 @@ The width is carried to the floorplan as an aspect. Four heights lie on
 half a track (each row adds 31.5 tracks), so the width is rounded down to
 whole tracks as in release 2.0. The product of that aspect and the height
 then comes out a hair below 2,464.32 um in floating point, and the
-floorplan's rounding would cut the core to 2,423.52 um. The aspect is
-raised by a part in 10^12, which gives the core its 2,424.00 um and moves
-no coordinate.
+floorplan rounded the core down to 2,423.52 um. The floorplan's rounding
+now allows for that, which moves no released coordinate (the five
+released DEFs rebuilt with their checksums, derivative's record).
 
 Spare grid
 ~~~~~~~~~~
