@@ -29,7 +29,7 @@ settings. This record covers three layouts of that one netlist:
 The trial and the bank-rows run were made on the working tree of commit
 652aa91. The grade's run was made there and again on commit fe383c3,
 after the floorplan took the spare area as a setting, with the same
-databases from the site step on and the same figures. Slack is setup at the slow corner. At global placement and
+outline, stage figures, check results and layout picture. Slack is setup at the slow corner. At global placement and
 detailed placement it is read on placement parasitics with ideal clocks;
 at the clock tree it is read with both corners loaded and the tree
 propagated. The readings were taken on the stage databases, and their logs
