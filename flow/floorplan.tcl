@@ -62,8 +62,7 @@ if {$spare_area > 0} {
         $spare_area $solved_height [expr {$solved_height / $row_height}]]
 }
 set die_width [expr {$die_aspect * $die_height}]
-# A width on a whole track can come out a hair below it in floating point.
-set core_width [expr {floor(($die_width - 2.0 * $margin_x) / $track_pitch_x + 1e-6) * $track_pitch_x}]
+set core_width [expr {floor(($die_width - 2.0 * $margin_x) / $track_pitch_x) * $track_pitch_x}]
 set core_right [expr {$margin_x + $core_width}]
 set core_top [expr {$margin_y + $core_height}]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.1f%%" \
