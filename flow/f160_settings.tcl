@@ -11,10 +11,14 @@ set report_dir build/f160/flow/reports
 # FLOORPLAN
 # The outline was frozen with the grade's RTL, at 54% with the spare
 # clusters of the grid below counted (105 of 190.5 um2). Its width is four
-# heights rounded down to whole tracks, as in release 2.0.
+# heights rounded down to whole tracks, as in release 2.0. The floorplan
+# takes the width as aspect times height, which falls a hair short of that
+# track in floating point and would lose a core track, so the aspect is
+# raised by a part in 10^12.
 set frozen_die_height 616.14       ;# 2464.32 x 616.14 um
 set spare_area 20004.0
-set die_aspect [expr {floor(4.0 * $frozen_die_height / $track_pitch_x) * $track_pitch_x / $frozen_die_height}]
+set die_aspect [expr {floor(4.0 * $frozen_die_height / $track_pitch_x) * $track_pitch_x / $frozen_die_height \
+    * (1.0 + 1e-12)}]
 
 # PLACEMENT
 set bank_register_rows 4

@@ -257,9 +257,13 @@ The width is carried to the floorplan as an aspect. Four heights lie on
 half a track (each row adds 31.5 tracks), so the width is rounded down to
 whole tracks as in release 2.0. The product of that aspect and the height
 then comes out a hair below 2,464.32 um in floating point, and the
-floorplan rounded the core down to 2,423.52 um. The floorplan's rounding
-now allows for that, which moves no released coordinate (the five
-released DEFs rebuilt with their checksums, derivative's record).
+floorplan rounded the core down to 2,423.52 um. The grade's aspect is
+raised by a part in 10^12, which gives the core its 2,424.00 um. A
+tolerance in the floorplan's own rounding was tried instead on commit
+fec9c9a, and it moved release 1.0's core edge by a track (release 1.0's
+width, 4,956 tracks less the margins, also comes out a hair below in
+floating point and was frozen at 4,955), so the released DEFs changed
+their checksums and that tolerance was taken out again.
 
 Spare grid
 ~~~~~~~~~~
