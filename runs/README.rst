@@ -367,9 +367,19 @@ without the macros, in um2.
      - 
      - 536,057
      - 160 MHz trial (release 3.0)
-   * - released levels rebuilt with the settings hook and bank-register setting
-     - 1bb921b
+   * - released levels rebuilt with the settings hook and the grade's settings
+     - 6af8e5d
      - ECO DEFs of all five levels from an empty build folder, the same five checksums
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Four-mode derivative (release 2.0)
+   * - released levels rebuilt with a track tolerance in the floorplan
+     - fec9c9a
+     - releases 1.0 to 1.2 changed their DEF checksums and release 1.3's ECO stopped, so the tolerance was taken out
      - 
      - 
      - 

@@ -264,16 +264,17 @@ sourced ``flow/m4_settings.tcl`` after the released settings. The released
 settings now end in a hook that sources the file named by
 ``LEVEL_SETTINGS``, and ``flow/level_stage.tcl`` runs a released stage
 script with it and then the level's addition to that stage
-(``stage_additions``). The speed grade uses the same hook, and its
-bank-register rows added one setting (``bank_register_rows``, 0 in the
-released settings) and one branch to the site step.
+(``stage_additions``). The speed grade uses the same hook. It added two
+settings, each 0 in the released settings: ``bank_register_rows``, with
+one branch of the site step, and ``spare_area``, which the floorplan adds
+to the area that it solves the outline for.
 
-Both changes alter the stage inputs of every released level, so the five
-levels were rebuilt in a clean clone of commit 1bb921b with an empty build
+These changes alter the stage inputs of every released level, so the five
+levels were rebuilt in a clean clone of commit 6af8e5d with an empty build
 folder (``make build/flow/eco.def build/eco1/flow/eco1.def
 build/eco2/flow/eco2.odb build/eco3/flow/eco3.odb build/m4/flow/eco.def``,
 every stage from synthesis, with the ECO stages on sign-off's parasitics,
-in 3.6 minutes). The DEFs kept their checksums:
+in 4.0 minutes). The DEFs kept their checksums:
 
 .. list-table::
    :header-rows: 1
@@ -297,8 +298,12 @@ in 3.6 minutes). The DEFs kept their checksums:
      - ``build/m4/flow/eco.def``
      - ``05288d96e4dc92a5ed924009883be9d9``
 
-The hook alone (commit 652aa91) gave the same five checksums in an
-earlier clean build. Sign-off was not run again on these DEFs, since they
+The hook alone (commit 652aa91) and the hook with the bank-register rows
+(commit 1bb921b) gave the same five checksums in earlier clean builds. A
+track tolerance in the floorplan's width (commit fec9c9a) widened release
+1.0's core by a track and changed the first three DEFs (release 1.0
+``a2358bf4``, 1.1 ``701bab4c``, 1.2 ``d4ea1d0f``, and release 1.3's ECO
+stopped), so it was taken out (commit d290cce). Sign-off was not run again on these DEFs, since they
 are the signed-off ones byte for byte.
 
 What was not run or stays open

@@ -18,6 +18,11 @@ on its own outline, with spares placed before global placement, and is
 signed off too. The IBFB release notes give each release with the run and
 commit of every figure.
 
+Release 3.0 (`ibfb_f160`, INFO 0x015) is in progress: a 160 MHz speed grade
+with release 1.3's function at five modes, synthesized at 6.25 ns and laid
+out from scratch on its own outline. Its RTL is frozen and its placement is
+timed; its routed layout and sign-off are still to come.
+
 ## Targets and results
 
 Release 1.3's figures come from `make signoff SIGNOFF_FLAGS=--record` on
@@ -74,6 +79,37 @@ DEF checksums and the same figures. The extra DRC rules passed there in
 2,326 s and `make handoff` built every release's views. Release 2.0 is
 commit 0e1cf7d, and the commits after it change documents and run records
 only.
+
+## Release 3.0 in progress
+
+The grade's figures come from commit 6af8e5d and the runs named in the
+160 MHz trial, bank-register and grade bench records. What is closed:
+
+- RTL freeze: sign-off's lock, design, bench, coverage and mutants pass at
+  `ibfb_f160` (lines 100%, branches 99.4%, latency 15 cycles, 1,024 kick
+  slices a turn), and the synthesized netlist (26,497 cells) is proved
+  equal to the grade's RTL. No re-cut was needed, since the trial on
+  release 1.0's floorplan left no endpoint below +0.125 ns at global
+  placement.
+- Outline by the released rule with the spares counted: die 2,464.32 x
+  616.14 um (1,518,366 um2), 151 rows, 54.1% at the start.
+- Placement through global placement with each bank's 74 pin registers
+  (42 at bank 0) in the four rows under it and 105 spare clusters fixed
+  before it: setup WNS +0.196 ns at the slow corner (forward products and
+  SRAM reads at +0.307 ns), +0.200 ns after the clock tree. The floorplan,
+  site and spare checks pass on the detailed placement.
+
+What is open:
+
+- The grade's routed layout, timing ECO, GDS, sign-off, hand-off views and
+  the die-area goal in its locked limits.
+- The SRAM reads lose up to 0.069 ns after the clock tree (bank 3, to
+  +0.238 ns), to the derated clock paths of the macro and its read
+  registers.
+- The east end under bank 4 holds few cells besides spares, as in the
+  earlier releases.
+
+![Placement of the 160 MHz grade by unit](doc/layout_f160.png)
 
 ## Building and testing
 
