@@ -113,7 +113,7 @@ f160-trial-slack: $(F160_TRIAL)/clock_tree.odb
 F160_BANKS := $(F160_DIR)/banks
 
 $(eval $(call level_flow,$(F160_BANKS),flow/f160_banks_settings.tcl,$(F160_NETLIST) $(F160_CONSTRAINTS) \
-	flow/f160_trial_settings.tcl))
+	flow/f160_trial_settings.tcl flow/bank_registers.tcl))
 
 .PHONY: f160-banks
 
@@ -128,7 +128,7 @@ F160_BANK_ROWS := $(shell sed -n 's/^set bank_register_rows \([0-9]*\).*/\1/p' $
 F160_CHECKS := $(F160_FLOW)/checks
 
 $(eval $(call level_flow,$(F160_FLOW),$(F160_SETTINGS),$(F160_NETLIST) $(F160_CONSTRAINTS) \
-	flow/m4_spares.tcl flow/spares.tcl $(LAYOUT_M4_OPTIONS)))
+	flow/bank_registers.tcl flow/m4_spares.tcl flow/spares.tcl $(LAYOUT_M4_OPTIONS)))
 
 .PHONY: f160-floorplan f160-place f160-detail-place f160-clock-tree f160-check-floorplan f160-check-sites \
 	f160-checks-seen-failing f160-check-spares

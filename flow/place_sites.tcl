@@ -84,41 +84,6 @@ puts $sites_file "instance\tx_um\ty_um\torient"
 # sees no blockage there, since it only orders the datapath words, and
 # their bands start below these rows.
 
-# Registers that a net reaches (loads) or comes from (driver), through
-# repeaters and at most two gates.
-proc pin_registers {net toward {gates 2}} {
-    set found {}
-    if {$net eq "NULL" || [$net isSpecial]} {
-        return $found
-    }
-    foreach iterm [$net getITerms] {
-        if {$toward eq "loads" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        if {[$master isBlock]} {
-            continue
-        }
-        if {[$master isSequential]} {
-            if {$toward eq "driver" || [[$iterm getMTerm] getName] eq "D"} {
-                lappend found $inst
-            }
-            continue
-        }
-        set cost [expr {[repeater_output $inst] eq "NULL" ? 1 : 0}]
-        if {$cost > $gates} {
-            continue
-        }
-        foreach next [$inst getITerms] {
-            if {$toward eq "loads" ? [$next isOutputSignal] : [$next isInputSignal]} {
-                lappend found {*}[pin_registers [$next getNet] $toward [expr {$gates - $cost}]]
-            }
-        }
-    }
-    return [lsort -unique $found]
-}
-
 # Cells in the order of their wanted left edges are packed into one row
 # between two bounds with the least total shift, as clusters that merge
 # where they would overlap. Edges and widths are in sites.
@@ -157,6 +122,7 @@ proc pack_row {wanted widths low high} {
 }
 
 if {$bank_register_rows > 0} {
+    source flow/bank_registers.tcl
     if {$bank_register_rows < 2} {
         error "bank_register_rows is $bank_register_rows, but the read data and the input registers need a row each"
     }
@@ -193,7 +159,7 @@ if {$bank_register_rows > 0} {
             }
             set toward [expr {[$mterm getIoType] eq "OUTPUT" ? "loads" : "driver"}]
             set box [$iterm getBBox]
-            foreach inst [pin_registers [$iterm getNet] $toward] {
+            foreach inst [pin_registers [$iterm getNet] $toward 2] {
                 set name [$inst getName]
                 if {[dict exists $kinds $name] && [dict get $kinds $name] ne $kind} {
                     error "bank_registers: $name serves both [dict get $kinds $name] and $kind pins of $bank_name"

@@ -46,48 +46,7 @@ set dbu [$block getDbUnitsPerMicron]
 # loads of its outputs and the drivers of its inputs, through repeaters and
 # at most two gates. Where the level keeps rows for them, each must have a
 # site.
-# Without timing libraries a register is told by its pins.
-proc register {master} {
-    expr {[$master findMTerm CLK] ne "NULL" && ([$master findMTerm Q] ne "NULL" || [$master findMTerm Q_N] ne "NULL")}
-}
-
-proc repeater {inst} {
-    expr {[llength [$inst getITerms]] <= 4 && [$inst findITerm A] ne "NULL"
-        && ([$inst findITerm X] ne "NULL" || [$inst findITerm Y] ne "NULL")}
-}
-
-proc pin_registers {net toward gates} {
-    set found {}
-    if {$net eq "NULL" || [$net isSpecial]} {
-        return $found
-    }
-    foreach iterm [$net getITerms] {
-        if {$toward eq "loads" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        if {[$master isBlock]} {
-            continue
-        }
-        if {[register $master]} {
-            if {$toward eq "driver" || [[$iterm getMTerm] getName] eq "D"} {
-                lappend found $inst
-            }
-            continue
-        }
-        set cost [expr {[repeater $inst] ? 0 : 1}]
-        if {$cost > $gates} {
-            continue
-        }
-        foreach next [$inst getITerms] {
-            if {$toward eq "loads" ? [$next isOutputSignal] : [$next isInputSignal]} {
-                lappend found {*}[pin_registers [$next getNet] $toward [expr {$gates - $cost}]]
-            }
-        }
-    }
-    return [lsort -unique $found]
-}
+source flow/bank_registers.tcl
 
 set bank_registers {}
 foreach bank [$block getInsts] {
