@@ -65,13 +65,22 @@ $(F160_BAD_TAP)/rtl: $(F160_DIR)/patched
 		$@/ibfb_mac.sv
 	grep -q "e == 29 ? 28 : e" $@/ibfb_mac.sv || (rm -rf $@; exit 1)
 
+# The port's core read data loads at every clk edge, not only at the access
+# start, so a read returns STATUS as it stands when the port samples it.
+F160_LATE_READ := $(F160_FAILING_DIR)/late_read_data
+
+$(F160_LATE_READ)/rtl: $(F160_DIR)/patched
+	rm -rf $@ && mkdir -p $(F160_LATE_READ) && cp -r $(F160_DIR)/rtl $@
+	sed -i "s/^    if (access_start) begin\$$/    if (1'b1) begin/" $@/ibfb_regport.sv
+	grep -A1 "if (1'b1) begin" $@/ibfb_regport.sv | grep -q "core_read_data <= core_read_value" || (rm -rf $@; exit 1)
+
 # The model puts the base-layer field one bit too low in its INFO word.
 $(F160_BAD_MODEL): $(F160_DIR)/patched
 	mkdir -p $(@D)
 	sed 's/(base_layers << 4)/(base_layers << 3)/' $(F160_DIR)/model/ibfb_model.sv > $@
 	grep -q "base_layers << 3" $@ || (rm -f $@; exit 1)
 
-f160-bench-seen-failing: $(F160_DIR)/patched $(F160_BAD_TAP)/rtl $(F160_BAD_MODEL)
+f160-bench-seen-failing: $(F160_DIR)/patched $(F160_BAD_TAP)/rtl $(F160_LATE_READ)/rtl $(F160_BAD_MODEL)
 	@test -n "$(F160_PERIOD_NS)" || (echo "f160-bench-seen-failing: no clk period in $(F160_DESIGN_FILE)"; exit 1)
 	@status=0; \
 	$(call f160_expect_failure,bad_tap_workload,$(F160_BAD_TAP),kick mismatch at clk edge,+test=workload) \
@@ -86,4 +95,5 @@ f160-bench-seen-failing: $(F160_DIR)/patched $(F160_BAD_TAP)/rtl $(F160_BAD_MODE
 	$(call f160_expect_failure,base_layers_0_info_revision,$(F160_DIR),INFO reads 0x15$(comma) expected 0x5 (REVISION 0$(comma) BASE_LAYERS 0$(comma) MODES 5),+test=info_revision +base_layers=0) \
 	$(call f160_expect_failure,base_layers_15_read_hold,$(F160_DIR),INFO reads 0x15$(comma) expected 0xf5,+test=read_hold +base_layers=15) \
 	$(call f160_expect_failure,bad_model_workload,$(F160_DIR),model INFO word,+test=workload,$(F160_BAD_MODEL)) \
+	$(call f160_expect_failure,late_read_data_status,$(F160_LATE_READ),acknowledge at 37443.141 ns of access 0x48 (we 0 data 0x0) read 0x39 fits no allowed landing edge,+test=status) \
 	exit $$status

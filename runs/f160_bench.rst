@@ -73,7 +73,7 @@ Runs
      - 23 of 23 runs pass, latency 15, 1,024 slices
    * - ``make f160-bench-seen-failing``
      - bad copies and plusarg runs
-     - 12 of 12 bad runs fail as expected
+     - 13 of 13 bad runs fail as expected (12 before the late-read run joined)
 
 Closing lines of the ``bench1`` run::
 
@@ -166,6 +166,9 @@ the target and their failure lines:
    * - model copy with BASE_LAYERS at bit 3
      - ``workload``
      - ``model INFO word 0xb for REVISION 0, BASE_LAYERS 1 and MODES 3``
+   * - RTL copy whose core read data loads at every ``clk`` edge (survivor 104, below)
+     - ``status``
+     - ``acknowledge at 37443.141 ns of access 0x48 (we 0 data 0x0) read 0x39 fits no allowed landing edge``
 
 A wrong field fails at bring-up first, so the later INFO checks were also
 run once on their own, from copies of the bench in
@@ -184,10 +187,281 @@ eight (``registers``, ``core_reset``, ``both_resets``, both ``markers``
 runs, ``mask_relock``, ``info_revision`` and ``read_hold``), for the reason
 given in the four-mode bench record.
 
+Coverage and mutants at RTL freeze
+----------------------------------
+
+The RTL freeze ran ``signoff run signoff/ibfb_f160.toml --only lock,design,bench,coverage,mutants -j 4 --out build/f160/signoff/freeze``
+on the bench above and passed all five checks::
+
+    PASS  coverage     3 of 3 items passed, 320 s
+    PASS  bench        16 of 16 items passed, 320 s
+    PASS  mutants      3 of 3 items passed, 473 s
+            note: control: 70.0% by the design's own bench alone, which is what binds at a release
+            note: survivor 104 (control): ibfb_regport.sv:254: u_regport.access_start stuck at 1 as the condition of 'core_read_data <= core_read_value;'
+
+Lines reached 100% (493 of 493) and branches 99.4% (177 of 178). The
+uncovered branch is the sequencer's slice number after a marker with PHASE 1
+(``ibfb_sequencer.sv`` line 183), as at releases 1.3 and 2.0. The mutants
+caught 28 of 30 over all modules, with one proved equivalent and one set
+aside, and 15 of 20 in control logic, with one proved equivalent. The
+design's own bench alone caught 14 of 20 in control logic, which is exactly
+the bar. Mutant 102 fell to the mask runs of the extra bench.
+
+The survivors were 9 and 10 in the draw over all modules and 92, 99, 104,
+107 and 109 in the control draw. Six of them are release 1.0's survivors
+under release 1.3's numbers. Survivor 104 is new at this grade.
+
+Survivor 104
+------------
+
+Cause
+~~~~~
+
+The mutant loads the port's core read data (``core_read_data``) at every
+``clk`` edge instead of at the access start. A read then returns the
+register as it stood at the last ``clk`` edge before the port took the word,
+two to three ``reg_clk`` periods after the snapshot edge. For STATUS the
+value differs only if an event changes STATUS in that time.
+
+Releases 1.3 and 2.0 caught it at 6.944 ns in ``test=status``
+(``build/eco3/signoff/full`` and ``build/m4/signoff/full``)::
+
+    BENCH FAIL reg_rdata changed while reg_ack was high (test status, time 6503.641 ns)
+
+That line is release 1.3's. Release 2.0 failed the same way at 5683.641 ns.
+The port reloads ``reg_rdata`` from the core read data at every ``reg_clk``
+edge while the synchronized acknowledge is high, which is the acknowledge
+edge and the two after it. In that run the first marker locked the sequencer
+(LOCKED and RUNNING) 7.9 ns before the acknowledge of a back-to-back read,
+and ``reg_rdata`` changed at the next edge. The value check of the bench did
+not see the mutant. The candidate tracker accepted any landing edge up to one
+``reg_clk`` period before the acknowledge, although the acknowledge takes
+more than two periods to cross back through the two synchronizer flops and
+the ``reg_ack`` register. The reads placed at the listed events put each
+event in the middle of that window, where either value passed.
+
+At 6.25 ns the same bench passes on the mutant. Our traced runs of the good
+RTL at both periods (``build/f160-mutants/debug``) show why:
+
+- The first marker came 54.5 ns after the acknowledge of a read, after the
+  port's last reload.
+- The placed reads put the DEPTH steps and the marker events 31 to 73 ns
+  ahead of their acknowledge, where the tracker accepted either value. Two
+  placed reads started late, and their DEPTH step came before the port
+  sampled the request.
+- A turn is 1,536 x 6.252 = 9,603.07 ns, 3.07 ns more than a whole number of
+  ``reg_clk`` periods (5.98 ns at 6.944 ns), so the back-to-back reads met
+  the turn boundaries at nearly the same phase in every turn.
+
+No STATUS event fell between an accepted landing edge and the port's last
+reload, which is the only stretch in which the mutant's value differs from
+an allowed one.
+
+Fix
+~~~
+
+``f160/bench.patch`` changes the bench in two places:
+
+- The tracker keeps a candidate only if its landing edge lies more than two
+  ``reg_clk`` periods before the acknowledge. The core's acknowledge is
+  loaded into ``reg_ack`` no earlier than the third ``reg_clk`` edge after
+  it, so the good RTL always meets this. Read data taken at a later edge fits
+  no candidate.
+- The status run places one read at each listed event, with its request k +
+  1/2 ``reg_clk`` periods ahead of the event. From one event to the next, k
+  steps through 0 up to the slowest forwarded acknowledge plus 2. Over the
+  list an event falls before the port samples the request, inside the
+  snapshot window, between the snapshot window and the acknowledge, and
+  while ``reg_ack`` is high.
+
+The event list grows from 8 to 15. After the relock the run continues until
+DEPTH has stepped up to 7 in the new frame. Four checks are new in the run:
+DEPTH reaches 7, at least one event falls between a snapshot window and its
+acknowledge, every placed read starts in time, and no listed event is left
+without a read.
+
+A late read shows for an event in the last two ``reg_clk`` periods before
+the acknowledge less two ``clk`` periods, at least 26.1 ns at 6.944 ns. That
+is more than the 20 ns step of the sweep, so the sweep puts an event there
+for any ``clk`` period below 10 ns. No new run was added, and the design file
+is unchanged.
+
+Runs
+~~~~
+
+The mutant was applied by hand to a copy of the grade's RTL
+(``build/f160-mutants/m104``, ``if (1'b1)`` in place of
+``if (access_start)`` at the core read data). Each status run went through
+``tools/simulate.sh``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Design
+     - ``clk``
+     - Result
+     - Folder
+   * - before
+     - mutant copy
+     - 6.25 ns
+     - BENCH PASS, 462 reads, 5 across an event
+     - ``build/f160-mutants/before/m104_status_6.25``
+   * - before
+     - mutant copy
+     - 6.944 ns
+     - ``reg_rdata changed while reg_ack was high`` at 6503.641 ns
+     - ``build/f160-mutants/before/m104_status_6.944``
+   * - after
+     - mutant copy
+     - 6.25 ns
+     - ``acknowledge at 37443.141 ns of access 0x48 (we 0 data 0x0) read 0x39 fits no allowed landing edge``
+     - ``build/f160-mutants/scratch/sweep_m104_6.25``
+   * - after
+     - mutant copy
+     - 6.944 ns
+     - ``reg_rdata changed while reg_ack was high`` at 6503.641 ns
+     - ``build/f160-mutants/scratch/sweep_m104_6.944``
+   * - after
+     - ``build/f160`` (RTL)
+     - 6.25 ns
+     - BENCH PASS, 702 reads, 15 placed, 4 events after the snapshot window
+     - ``build/f160-mutants/scratch/sweep_good_6.25``
+   * - after
+     - ``build/f160`` (RTL)
+     - 6.944 ns
+     - BENCH PASS, 768 reads, 15 placed, 5 events after the snapshot window
+     - ``build/f160-mutants/scratch/sweep_good_6.944``
+   * - after
+     - RTL and mutant copy
+     - 6.25, 6.4, 6.6, 6.944 and 7.1 ns, seeds 1 to 3
+     - RTL passes all 15, the mutant fails all 15
+     - ``build/f160-mutants/scratch/matrix``
+
+At 6.944 ns the first marker still catches the mutant before any placed
+read does. The mutant at 6.25 ns fails at the fourth placed read, the third
+DEPTH step. With the tighter tracker alone and the old centred reads, the
+mutant failed at 6.25 ns at the second DEPTH step
+(``build/f160-mutants/scratch/bound_m104_6.25``). With the new tracker and
+every read placed at k = 1 it passed every read, and the run failed only on
+its own check that no event fell after a snapshot window
+(``build/f160-mutants/scratch/self_checks/fixed_step_1``). Three of the new
+checks were each seen failing on a copy of the bench in
+``build/f160-mutants/scratch/self_checks``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench copy
+     - Failure line
+   * - every read placed at k = 1
+     - ``no STATUS event fell between the snapshot window and the acknowledge``
+   * - reads placed with no lead time
+     - ``STATUS read for the event at clk edge 2912 could not be placed``
+   * - six DEPTH steps listed after the relock
+     - ``STATUS run did not reach depth 7 after the relock``
+
+``make f160-bench-seen-failing`` now builds the mutant copy itself in
+``build/f160-bench/failing/late_read_data`` and passed, with 13 of 13 bad
+runs failing as expected (``build/f160-mutants/seen-failing.log``).
+
+The grade's runs with the final patch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``make f160-bench-runs``
+     - 23 of 23 runs pass at 6.25 ns, latency 15, 1,024 slices
+   * - ``make f160-bench-runs DESIGN=build/f160/synth/ibfb.v``
+     - 23 of 23 runs pass at 6.25 ns, latency 15, 1,024 slices (netlist MD5 ``edeeb680``, not rebuilt)
+   * - the same 23 runs on ``build/f160`` at 6.944 ns (``build/f160-mutants/runs-6.944``)
+     - 23 of 23 pass
+   * - ``signoff run signoff/ibfb_f160.toml --only lock,design,bench,coverage,mutants -j 4 --out build/f160-mutants/signoff/final``
+     - PASS on all five checks, survivor 104 caught by ``test=status``
+
+Closing lines of the ``final`` run::
+
+    PASS  bench        16 of 16 items passed, 385 s
+    PASS  coverage     3 of 3 items passed, 387 s
+    PASS  mutants      3 of 3 items passed, 558 s
+            note: control: 75.0% by the design's own bench alone, which is what binds at a release
+    figures: bench_kick_slices_per_turn=1024 bench_kick_latency_cycles=15
+    SIGNOFF PARTIAL ibfb_f160 (not signed off): 5 passed; not run: gatesim, ...
+
+and the mutant's row::
+
+    104,control,caught,test=status,"ibfb_regport.sv:254: u_regport.access_start stuck at 1 as the condition of 'core_read_data <= core_read_value;'"
+
+The status run now takes 1.4 s in sign-off's build (0.8 s before). The
+draw was the same in both runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``build/f160/signoff/freeze``
+     - ``build/f160-mutants/signoff/final``
+   * - lines
+     - 100%, 493 of 493
+     - 100%, 493 of 493
+   * - branches
+     - 99.4%, 177 of 178
+     - 99.4%, 177 of 178
+   * - mutants, all
+     - 28 of 30 (93.3%), 1 proved equivalent, 1 set aside
+     - 28 of 30 (93.3%), 1 proved equivalent, 1 set aside
+   * - mutants, control
+     - 15 of 20 (75%), 1 proved equivalent
+     - 16 of 20 (80%), 1 proved equivalent
+   * - mutants, control, own bench alone
+     - 70%
+     - 75%
+   * - survivors
+     - 9, 10, 92, 99, 104, 107, 109
+     - 9, 10, 92, 99, 107, 109
+
+Survivors at five modes
+-----------------------
+
+We read the six remaining survivors again at MODES = 5 and 6.25 ns. None
+changes an output that the bench can see within the specification's bounds,
+so no further test was added. The bank schedule figures come from a traced
+workload run of the good RTL (``build/f160-mutants/debug/probe``), and the
+acknowledge latencies of survivor 109 from core reset runs of the good RTL
+and a hand-made copy of the mutant (``build/f160-mutants/debug2``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Change
+     - Reason it stays
+   * - 9
+     - bit 1 of the positive saturation value in ``u_forward.gen_mode[1].amplitude_real``
+     - Mode 1's bin never saturates. Its largest real part is 2,048 times the sum of mode 1's cosine twiddle magnitudes (10,396), which narrows to 20,792. MODES adds mode 4 and leaves mode 1's twiddles as they are.
+   * - 10, 99
+     - bank 2's macro enable and registered select stuck at 1
+     - Bank 2 then also reads the shared bank address at every edge without a write. The unit loads bank 2's operands at the second edge after each scheduled read, 18 to 24 edges after the bank's write, and that read has the scheduled address. The write strobe is unchanged, and scan mode still holds the macro off.
+   * - 92
+     - read enable held during writes in bank 2
+     - The read data of the write edge is never used. At five modes bank 2's next read comes 16 edges after the write (15 at four modes), and its data replaces the write edge's output before the unit takes bank 2's first operand two edges later.
+   * - 107
+     - ``u_inverse.twiddle_index`` never reset
+     - A stale count steps back to zero within 31 edges, and its pipeline valids give no kick while no bunch is armed. The first inverse start of a run comes 42 edges after its first marker (31 + MODES + 6), and a run needs a CONTROL write after the core reset.
+   * - 109
+     - ``u_regport.core_acknowledge`` never reset
+     - Its next value is zero in reset, so the first ``clk`` edge of a reset clears it, at most one ``clk`` period after ``rst_n`` falls. The port gives no acknowledge while its copy of ``rst_n`` is asserted. If a ``reg_clk`` edge takes the stale level in that period, the request level falls in reset and the port takes the still-high ``reg_req`` afresh after it. The access is then carried out on the reset core as specified, with the acknowledge two ``reg_clk`` edges later than on the RTL (5 against 3 edges after the request is sampled again), inside the bound of twelve. The core reset run passed on both copies with the same CONTROL and PHASE sweep counts. Its COMMIT sweep split 18 and 15 on the RTL and 19 and 14 on the mutant, because the later acknowledge moves the later steps of the run.
+
 Not run
 -------
 
-- Coverage and mutants, which run at RTL freeze.
+- Sign-off's ``gatesim`` was not run with the new status run, and no
+  routed netlist of the grade was simulated with it.
+- The check that every listed event got a placed read was not seen failing.
+- Survivor 109's analysis rests on one core reset run at 6.25 ns. The other
+  reasons were read from the RTL and one traced workload run.
 - Sign-off's ``gatesim`` and every check after it. The netlist runs above
   are the simulator's, from an unknown start, with no random start states.
 - No routed netlist of the grade existed, so none was simulated.
