@@ -368,7 +368,7 @@ without the macros, in um2.
      - 536,057
      - 160 MHz trial (release 3.0)
    * - released levels rebuilt with the settings hook and the grade's settings
-     - 6af8e5d
+     - e69230e
      - ECO DEFs of all five levels from an empty build folder, the same five checksums
      - 
      - 

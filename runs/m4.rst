@@ -267,14 +267,17 @@ script with it and then the level's addition to that stage
 (``stage_additions``). The speed grade uses the same hook. It added two
 settings, each 0 in the released settings: ``bank_register_rows``, with
 one branch of the site step, and ``spare_area``, which the floorplan adds
-to the area that it solves the outline for.
+to the area that it solves the outline for. The register query of the
+site step lies in ``flow/bank_registers.tcl``, which only a level with
+bank-register rows reads.
 
 These changes alter the stage inputs of every released level, so the five
-levels were rebuilt in a clean clone of commit 6af8e5d with an empty build
+levels were rebuilt in a clean clone of commit e69230e with an empty build
 folder (``make build/flow/eco.def build/eco1/flow/eco1.def
 build/eco2/flow/eco2.odb build/eco3/flow/eco3.odb build/m4/flow/eco.def``,
 every stage from synthesis, with the ECO stages on sign-off's parasitics,
-in 4.0 minutes). The DEFs kept their checksums:
+in 4.0 minutes, and the same on commit 6af8e5d). The DEFs kept their
+checksums:
 
 .. list-table::
    :header-rows: 1
