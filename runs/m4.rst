@@ -276,7 +276,7 @@ levels were rebuilt in a clean clone of commit e69230e with an empty build
 folder (``make build/flow/eco.def build/eco1/flow/eco1.def
 build/eco2/flow/eco2.odb build/eco3/flow/eco3.odb build/m4/flow/eco.def``,
 every stage from synthesis, with the ECO stages on sign-off's parasitics,
-in 4.0 minutes, and the same on commit 6af8e5d). The DEFs kept their
+in 4.9 minutes, as on commit 6af8e5d in 4.0). The DEFs kept their
 checksums:
 
 .. list-table::
