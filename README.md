@@ -86,11 +86,12 @@ The grade's figures come from commit 6af8e5d and the runs named in the
 160 MHz trial, bank-register and grade bench records. What is closed:
 
 - RTL freeze: sign-off's lock, design, bench, coverage and mutants pass at
-  `ibfb_f160` (lines 100%, branches 99.4%, latency 15 cycles, 1,024 kick
-  slices a turn), and the synthesized netlist (26,497 cells) is proved
-  equal to the grade's RTL. No re-cut was needed, since the trial on
-  release 1.0's floorplan left no endpoint below +0.125 ns at global
-  placement.
+  `ibfb_f160` (lines 100%, branches 99.4%, mutants 28 of 30 and 16 of 20,
+  latency 15 cycles, 1,024 kick slices a turn), and the synthesized
+  netlist (26,497 cells) is proved equal to the grade's RTL. No re-cut was
+  needed, since the trial on release 1.0's floorplan left no endpoint
+  below +0.125 ns at global placement. The bench is seen failing on a
+  wrong tap, REVISION, base-layer field and a late register read.
 - Outline by the released rule with the spares counted: die 2,464.32 x
   616.14 um (1,518,366 um2), 151 rows, 54.1% at the start.
 - Placement through global placement with each bank's 74 pin registers
@@ -128,8 +129,10 @@ the equivalence check of that netlist against the RTL, the early sign-off
 run on the placed DEF and the floorplan check. Last come the derivative's
 lock, design and testbench at `ibfb_m4`, the early sign-off run on its
 synthesized netlist, and its layout flow through scan stitching under the
-strict layout run with the same constraint, macro and supply checks (twelve
-steps in all, 550 s in a clean clone of commit 0e1cf7d).
+strict layout run with the same constraint, macro and supply checks. Then
+come the 160 MHz grade's lock, design and testbench at `ibfb_f160` and the
+early sign-off run on its synthesized netlist (fourteen steps in all, 673 s
+in a clean clone of commit 038c198 with an empty HOME).
 
 `make signoff` rebuilds every level from a clean checkout to GDS and runs
 sign-off and the own checks on each, with the kit's extra DRC rules on the
