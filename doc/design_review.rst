@@ -537,6 +537,10 @@ later, so the sign-off checks named below have not run on it yet.
 Review of release 2.0
 ---------------------
 
+The repository and records of release 2.0 were read once it had landed.
+J-1 to J-3 are fixed in the speed grade or in the shared flow, and J-4 is
+kept.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 40 8 30 16
