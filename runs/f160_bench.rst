@@ -395,7 +395,10 @@ and the mutant's row::
     104,control,caught,test=status,"ibfb_regport.sv:254: u_regport.access_start stuck at 1 as the condition of 'core_read_data <= core_read_value;'"
 
 The status run now takes 1.4 s in sign-off's build (0.8 s before). The
-draw was the same in both runs.
+draw was the same in both runs. The same command on commit e132e1c, with
+the patch committed (``--out build/f160/signoff/freeze2``), passed all
+five checks again with the same coverage and the same mutant verdicts
+(28 of 30, 16 of 20, 104 caught by ``test=status``).
 
 .. list-table::
    :header-rows: 1

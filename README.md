@@ -82,8 +82,10 @@ only.
 
 ## Release 3.0 in progress
 
-The grade's figures come from commit 6af8e5d and the runs named in the
-160 MHz trial, bank-register and grade bench records. What is closed:
+The grade's RTL freeze figures come from sign-off on commit e132e1c, its
+placement figures from commit 6af8e5d (rebuilt the same on e69230e), and
+the runs named in the 160 MHz trial, bank-register and grade bench
+records. What is closed:
 
 - RTL freeze: sign-off's lock, design, bench, coverage and mutants pass at
   `ibfb_f160` (lines 100%, branches 99.4%, mutants 28 of 30 and 16 of 20,
