@@ -180,6 +180,16 @@ Decision
 - Hold after the clock tree is met by repair (+0.100 ns at the fast
   corner, with the flow constraints and placement parasitics).
 
+Equivalence at the freeze
+-------------------------
+
+The grade's synthesized netlist (the trial's, unchanged since no RTL
+change was made) was proved equal to the grade's patched RTL by
+``make f160-equivalence-synth`` on commits 9d5ce49 and b8c5376. The proof
+holds ``scan_en`` and ``scan_mode`` at 0, matches registers freely,
+compares the five banks at their pins and does not look for glitches on
+clocks and resets.
+
 Not checked
 -----------
 
