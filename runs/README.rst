@@ -407,3 +407,13 @@ without the macros, in um2.
      - 
      - 561,450
      - Bank-register rows and the speed grade's outline (release 3.0)
+   * - CI, fourteen steps with the grade's lock, design, bench and early check
+     - 63eaa2e
+     - ``make ci`` in a clean clone with an empty HOME, 14 passed in 618 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 160 MHz trial (release 3.0)

@@ -133,8 +133,8 @@ lock, design and testbench at `ibfb_m4`, the early sign-off run on its
 synthesized netlist, and its layout flow through scan stitching under the
 strict layout run with the same constraint, macro and supply checks. Then
 come the 160 MHz grade's lock, design and testbench at `ibfb_f160` and the
-early sign-off run on its synthesized netlist (fourteen steps in all, 673 s
-in a clean clone of commit 038c198 with an empty HOME).
+early sign-off run on its synthesized netlist (fourteen steps in all, 618 s
+in a clean clone of commit 63eaa2e with an empty HOME).
 
 `make signoff` rebuilds every level from a clean checkout to GDS and runs
 sign-off and the own checks on each, with the kit's extra DRC rules on the
