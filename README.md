@@ -98,8 +98,9 @@ records. What is closed:
   616.14 um (1,518,366 um2), 151 rows, 54.1% at the start.
 - Placement through global placement with each bank's 74 pin registers
   (42 at bank 0) in the four rows under it and 105 spare clusters fixed
-  before it: setup WNS +0.196 ns at the slow corner (forward products and
-  SRAM reads at +0.307 ns), +0.200 ns after the clock tree. The floorplan,
+  before it: setup WNS +0.196 ns at the slow corner (the forward
+  products; the SRAM reads keep +0.307 ns), +0.200 ns after the clock
+  tree. The floorplan,
   site and spare checks pass on the detailed placement.
 
 What is open:
