@@ -93,3 +93,11 @@ min = 1024
 [[goal]]
 figure = "bench_kick_latency_cycles"
 max = 16
+
+# OUTLINE
+# Fixed with the grade's RTL: die 2,464.32 x 616.14 um, 4:1 on whole
+# tracks, from 54% starting utilization at five modes with the spares
+[[goal]]
+figure = "die_area_um2"
+min = 1518216
+max = 1518516
