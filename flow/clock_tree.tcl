@@ -1,8 +1,18 @@
 source flow/settings.tcl
 load_stage detail_place $flow_sdc {slow fast}
 
+# BANK CLOCKS
+# A level that names a bank clock buffer gives each bank one, which drives
+# the macro and its pin registers (flow/bank_clock.tcl).
+if {$bank_clock_buffer ne ""} {
+    source flow/bank_clock.tcl
+}
+
 # CLOCK TREE
 clock_tree_synthesis -sink_clustering_size $clock_fanout {*}$clock_tree_options
+if {$bank_clock_buffer ne ""} {
+    bank_clock_attach
+}
 
 # The port budgets count from the tree's mean arrival, so the constraints
 # are read again over the built tree.

@@ -51,7 +51,11 @@ foreach name [dict keys $drivers] {
     $inst swapMaster [[ord::get_db] findMaster $strongest]
 }
 repair_design
-repair_timing -setup
+if {$eco_setup_margin > 0} {
+    repair_timing -setup -setup_margin $eco_setup_margin
+} else {
+    repair_timing -setup
+}
 repair_timing -hold -hold_margin $eco_hold_margin
 foreach inst [$block getInsts] {
     if {[dict exists $before [$inst getName]] && ![$inst isFixed]} {

@@ -20,6 +20,14 @@ set spare_area 20004.0
 set die_aspect [expr {floor(4.0 * $frozen_die_height / $track_pitch_x) * $track_pitch_x / $frozen_die_height \
     * (1.0 + 1e-12)}]
 
+# POWER GRID
+# The stacks from the rails up to the TopMetal1 straps take the straps'
+# full 4 um on Metal2 to Metal5 at every rail, so each strap column is a
+# wall to upright routes and a narrows to level ones. Global routing left
+# its last overflow in such columns (x 1,908 to 1,922 um and others, under
+# the banks). Two columns of cuts a via keep the stacks about 1 um wide.
+set rail_via_options {-max_columns 2}
+
 # PLACEMENT
 set bank_register_rows 4
 
@@ -41,3 +49,13 @@ if {[info exists ::env(LAYOUT_M4_OPTIONS)]} {
     source $::env(LAYOUT_M4_OPTIONS)
 }
 lappend clock_tree_options -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# Each bank's macro and pin registers share one clock buffer and, for the
+# macro, the last buffer of a few of its registers (flow/bank_clock.tcl).
+set bank_clock_buffer sg13g2_buf_8
+
+# TIMING ECO
+# Sign-off read the routed grade's forward products at +0.011 ns, at the
+# end of long buffer strings that repair left on the input slice. The ECO
+# sizes such paths up to 0.1 ns on sign-off's own parasitics.
+set eco_setup_margin 0.1

@@ -18,7 +18,7 @@ define_pdn_grid -name core -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch \
     -offset [expr {$strap_pitch / 2.0}] -extend_to_boundary
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} {*}$rail_via_options
 
 # BANK GRID
 # The banks take their supplies on upright Metal4 pins (VDD!, VDDARRAY!, VSS!),

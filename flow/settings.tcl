@@ -55,6 +55,7 @@ set strap_width 4.0                ;# TopMetal1, north-south, block supply pins
 set strap_pitch 100.0
 set macro_belt_width 2.0           ;# Metal5 across the SRAM supply pins
 set macro_belt_pitch 20.0
+set rail_via_options {}            ;# add_pdn_connect options of the stacks from the rails to the straps
 
 # SCAN
 set scan_chain_clocks {clk clk clk clk clk clk reg_clk reg_clk}
@@ -82,6 +83,7 @@ set place_density 0.65
 # CLOCK TREE
 set clock_fanout 8                 ;# the library's fanout limit binds the tree too
 set clock_skew_limit 0.15
+set bank_clock_buffer ""           ;# cell of one buffer for each bank and its pin registers; none if empty
 
 # Options that only the layout tool in use takes stand with the tools.
 set clock_tree_options {}
@@ -96,6 +98,7 @@ if {[info exists ::env(LAYOUT_OPTIONS)]} {
 set hold_margin 0.1
 set setup_margin 0.05
 set eco_hold_margin 0.085          ;# on sign-off's own parasitics, above the 0.079 ns that the layout of 03ff5c2 kept
+set eco_setup_margin 0.0           ;# on sign-off's own parasitics; 0 repairs only what fails
 
 # ROUTING
 # Metal1 carries the rails and the cell pins, so routes start on Metal2.
