@@ -48,9 +48,12 @@ f160-synth: $(F160_NETLIST)
 # LAYOUT STAGES
 # The released stage scripts, each run through flow/level_stage.tcl with a
 # level's settings, on the grade's netlist and into the level's own folder.
-# Arguments: the flow folder, the level's settings, and the netlist with
-# any further files that every stage there reads.
-LEVEL_STAGES := floorplan scan_swap pdn place_sites global_place scan_stitch detail_place clock_tree global_route
+# Arguments: the flow folder, the level's settings, the netlist with any
+# further files that every stage there reads, and for a level that goes to
+# its timing ECO, the folder of sign-off's run on its routed layout, whose
+# parasitics and timing reports the ECO stage reads.
+LEVEL_STAGES := floorplan scan_swap pdn place_sites global_place scan_stitch detail_place clock_tree global_route \
+	detail_route final eco
 LEVEL_BEFORE_scan_swap := floorplan
 LEVEL_BEFORE_pdn := scan_swap
 LEVEL_BEFORE_place_sites := pdn
@@ -59,6 +62,9 @@ LEVEL_BEFORE_scan_stitch := global_place
 LEVEL_BEFORE_detail_place := scan_stitch
 LEVEL_BEFORE_clock_tree := detail_place
 LEVEL_BEFORE_global_route := clock_tree
+LEVEL_BEFORE_detail_route := global_route
+LEVEL_BEFORE_final := detail_route
+LEVEL_BEFORE_eco := final
 
 define level_flow
 $(1):
@@ -66,17 +72,22 @@ $(1):
 
 $(1)/%.inputs: FORCE | $(1)
 	@(sha256sum flow/$$*.tcl flow/level_stage.tcl $(FLOW_SETTINGS) $(2) $(3) \
-		$$(addprefix $(1)/,$$(addsuffix .odb,$$(LEVEL_BEFORE_$$*))); echo "$(LAYOUT) $(LAYOUT_FLAGS)") > $$@.new
+		$$(addprefix $(1)/,$$(addsuffix .odb,$$(LEVEL_BEFORE_$$*))) \
+		$$(if $$(filter eco,$$*),$(4)/parasitics/slow_1p08V_125C.spef $(4)/parasitics/fast_1p32V_m40C.spef); \
+		echo "$(LAYOUT) $(LAYOUT_FLAGS)") > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(1)/floorplan.inputs: $(F160_NETLIST)
+$(1)/eco.inputs: $(4)/report.json
+$(1)/final.def $(1)/eco.def: $(1)/%.def: $(1)/%.odb
 $(foreach stage,$(LEVEL_STAGES),$(if $(LEVEL_BEFORE_$(stage)),$(1)/$(stage).inputs: $(1)/$(LEVEL_BEFORE_$(stage)).odb
 ))
 
 $(1)/%.odb: $(1)/%.inputs
-	STAGE=$$* LEVEL_SETTINGS=$(2) $(LAYOUT) $(LAYOUT_FLAGS) -exit flow/level_stage.tcl > $(1)/$$*.log 2>&1 \
+	STAGE=$$* LEVEL_SETTINGS=$(2) ECO_PARASITICS=$(4)/parasitics ECO_TIMING=$(4)/timing \
+		$(LAYOUT) $(LAYOUT_FLAGS) -exit flow/level_stage.tcl > $(1)/$$*.log 2>&1 \
 		|| (tail -20 $(1)/$$*.log; exit 1)
-	@grep -E "^($$*|spares|bank_registers):|^worst slack|^tns" $(1)/$$*.log || true
+	@grep -E "^($$*|spares|bank_registers|bank_clock|eco):|^worst slack|^tns" $(1)/$$*.log || true
 endef
 
 # TRIAL
@@ -127,8 +138,10 @@ F160_SETTINGS := flow/f160_settings.tcl
 F160_BANK_ROWS := $(shell sed -n 's/^set bank_register_rows \([0-9]*\).*/\1/p' $(F160_SETTINGS))
 F160_CHECKS := $(F160_FLOW)/checks
 
+F160_ECO_SIGNOFF := $(F160_DIR)/signoff-final
+
 $(eval $(call level_flow,$(F160_FLOW),$(F160_SETTINGS),$(F160_NETLIST) $(F160_CONSTRAINTS) \
-	flow/bank_registers.tcl flow/m4_spares.tcl flow/spares.tcl $(LAYOUT_M4_OPTIONS)))
+	flow/bank_registers.tcl flow/bank_clock.tcl flow/m4_spares.tcl flow/spares.tcl $(LAYOUT_M4_OPTIONS),$(F160_ECO_SIGNOFF)))
 
 .PHONY: f160-floorplan f160-place f160-detail-place f160-clock-tree f160-check-floorplan f160-check-sites \
 	f160-checks-seen-failing f160-check-spares
@@ -144,26 +157,60 @@ f160-clock-tree: $(F160_FLOW)/clock_tree.odb
 f160-place-slack: $(F160_FLOW)/clock_tree.odb
 	$(call slack_by_unit,$(F160_FLOW),$(F160_SETTINGS))
 
+# TREE WITHOUT BANK BUFFERS
+# The grade with release 2.0's clock tree, to the routed layout and
+# sign-off's timing of it, for the read slack of each bank without its
+# shared buffer.
+F160_TREE := $(F160_DIR)/tree
+F160_TREE_SIGNOFF := $(F160_DIR)/tree-signoff
+
+$(eval $(call level_flow,$(F160_TREE),flow/f160_tree_settings.tcl,$(F160_NETLIST) $(F160_CONSTRAINTS) \
+	$(F160_SETTINGS) flow/bank_registers.tcl flow/m4_spares.tcl flow/spares.tcl $(LAYOUT_M4_OPTIONS)))
+
+.PHONY: f160-tree
+
+f160-tree: $(F160_TREE_SIGNOFF)/report.json
+	$(call slack_by_unit,$(F160_TREE),flow/f160_tree_settings.tcl)
+
+$(F160_TREE_SIGNOFF)/report.json: $(F160_TREE)/final.odb
+	python3 scripts/config_variant.py $(F160_CONFIG) $(F160_DIR)/tree.toml files.def=\"$(F160_TREE)/final.def\"
+	signoff run $(F160_DIR)/tree.toml --only slack --out $(F160_TREE_SIGNOFF) \
+		> $(F160_TREE_SIGNOFF).log 2>&1; test $$? -le 1 || (tail -20 $(F160_TREE_SIGNOFF).log; exit 1)
+	@tail -4 $(F160_TREE_SIGNOFF).log
+
 # PLACEMENT CHECKS
-# There is no routed layout yet, so both checks read the database of the
-# detailed placement, whose DEF the stage writes beside it.
+# Both checks read the database of the detailed placement, whose DEF the
+# stage writes beside it, and again the routed layout once it exists.
+F160_DEF := $(F160_FLOW)/eco.def
+
 $(F160_CHECKS): | $(F160_FLOW)
 	mkdir -p $@
 
 f160-check-floorplan: $(F160_FLOW)/detail_place.odb
 	python3 scripts/check_floorplan.py --flow $(F160_FLOW) --level-settings $(F160_SETTINGS)
+	@if [ -f $(F160_DEF) ]; then \
+		python3 scripts/check_floorplan.py --flow $(F160_FLOW) --def $(F160_DEF) --level-settings $(F160_SETTINGS); \
+	else echo "f160-check-floorplan: $(F160_DEF) is not written yet, so only the placement was checked"; fi
 
 f160-check-sites: $(F160_FLOW)/detail_place.odb | $(F160_CHECKS)
-	@BANK_ROWS=$(F160_BANK_ROWS) SITES=$(F160_FLOW)/place_sites.tsv DEF=$(F160_FLOW)/detail_place.def \
-		timeout 600 openroad -no_splash -threads $(CHECK_THREADS) -exit scripts/check_sites.tcl \
-		> $(F160_CHECKS)/check_sites_detail_place.log 2>&1; \
-	grep "^check_sites:" $(F160_CHECKS)/check_sites_detail_place.log || tail -5 $(F160_CHECKS)/check_sites_detail_place.log; \
-	grep -q "^check_sites: PASS" $(F160_CHECKS)/check_sites_detail_place.log
+	@status=0; \
+	for def in $(F160_FLOW)/detail_place.def $(wildcard $(F160_DEF)); do \
+		log=$(F160_CHECKS)/check_sites_$$(basename $$def .def).log; \
+		echo "BANK_ROWS=$(F160_BANK_ROWS) SITES=$(F160_FLOW)/place_sites.tsv DEF=$$def openroad -exit scripts/check_sites.tcl"; \
+		BANK_ROWS=$(F160_BANK_ROWS) SITES=$(F160_FLOW)/place_sites.tsv DEF=$$def \
+			timeout 600 openroad -no_splash -threads $(CHECK_THREADS) -exit scripts/check_sites.tcl > $$log 2>&1 \
+			&& grep -q "^check_sites: PASS" $$log || status=1; \
+		grep "^check_sites:" $$log || tail -5 $$log; \
+	done; \
+	exit $$status
 
-# Spares of every kind within 150 um of every start cell, on the placed
-# layout.
+# Spares of every kind within 150 um of every start cell, on the routed
+# layout once it exists; the spares were placed in the flow, so the layout
+# is its own start.
 f160-check-spares: $(F160_FLOW)/detail_place.odb
-	python3 scripts/check_spares.py --start $(F160_FLOW)/detail_place.def --def $(F160_FLOW)/detail_place.def --lef $(ECO_LEFS)
+	@def=$(F160_FLOW)/detail_place.def; if [ -f $(F160_DEF) ]; then def=$(F160_DEF); fi; \
+	echo "python3 scripts/check_spares.py --start $$def --def $$def"; \
+	python3 scripts/check_spares.py --start $$def --def $$def --lef $(ECO_LEFS)
 
 # SEEN FAILING
 # Each bank-register check must fail on a bad copy of the placed layout. A
@@ -227,10 +274,120 @@ ci-f160-early: $(F160_NETLIST) | $(F160_DIR)/signoff
 f160-equivalence-synth: $(F160_NETLIST) | $(F160_DIR)/checks
 	RTL_ROOT=$(F160_DIR) $(EQUIVALENCE) $(F160_DIR)/checks/equivalence-synth $(F160_NETLIST) $(F160_SYNTH)/stages
 
-# LAYOUT PICTURE
-# The grade's detailed placement by unit, with the spare clusters in black.
-doc/layout_f160.png: $(F160_FLOW)/detail_place.odb flow/picture.py | $(PICTURE_DIR)
-	klayout -zz -r flow/picture.py -rd routed=$(F160_FLOW)/detail_place.def -rd out=$@ -rd width=2400 \
+
+# ECO TIMING
+# As for release 1.0: sign-off's own timing and parasitics of the routed
+# layout, which the timing ECO repairs.
+$(F160_ECO_SIGNOFF)/report.json: $(F160_FLOW)/final.odb | $(F160_DIR)
+	signoff run $(F160_CONFIG) --only slack,electrical -D layout=final --out $(F160_ECO_SIGNOFF) \
+		> $(F160_ECO_SIGNOFF).log 2>&1; test $$? -le 1 || (tail -20 $(F160_ECO_SIGNOFF).log; exit 1)
+	@tail -4 $(F160_ECO_SIGNOFF).log
+
+# GDS
+$(F160_FLOW)/ibfb.gds: $(F160_FLOW)/eco.odb flow/gds.py
+	klayout -zz -r flow/gds.py -rd routed=$(F160_DEF) -rd out=$@ -rd lefs="$(ECO_LEFS)" \
+		-rd layers=$(PLATFORM)/sg13g2.map \
+		-rd gds="$(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/$(SRAM).gds" \
+		> $(F160_FLOW)/gds.log 2>&1 || (tail -20 $(F160_FLOW)/gds.log; exit 1)
+
+.PHONY: f160-route f160-eco f160-gds f160-handoff signoff-f160 f160-checks f160-drc-extra
+
+f160-route: $(F160_FLOW)/final.odb
+
+f160-eco: $(F160_FLOW)/eco.odb
+
+f160-gds: $(F160_FLOW)/ibfb.gds
+
+# HAND-OFF VIEWS
+# The release's rules, on the grade's layout, with its settings and its
+# functional constraints at 6.25 ns, into a folder of its own. The shift
+# mode's constraints join them as a second SDC.
+F160_HANDOFF := $(F160_DIR)/handoff
+F160_VIEWS := HANDOFF_DIR=$(F160_HANDOFF) ROUTED_DEF=$(F160_DEF) FUNC_SDC=$(F160_FUNC_SDC)
+
+f160-handoff: $(F160_FLOW)/ibfb.gds
+	LEVEL_SETTINGS=$(F160_SETTINGS) $(MAKE) --no-print-directory handoff-views $(F160_VIEWS) FLOW_GDS=$< \
+		VIEWS_STAGE=eco $(F160_HANDOFF)/ibfb_shift.sdc
+
+$(F160_HANDOFF)/ibfb_shift.sdc: constraints/ibfb_shift.sdc constraints/ibfb_common.sdc scripts/view_sdc.py
+	@mkdir -p $(@D)
+	python3 scripts/view_sdc.py constraints/ibfb_shift.sdc $@
+
+# SIGN-OFF
+F160_OWN_CHECKS := $(addprefix f160-,check-floorplan clock-figures power-corners compare-views equivalence \
+	xcheck scan-sim check-sites bench-netlists check-spares bench-seen-failing checks-seen-failing)
+
+signoff-f160: $(F160_FLOW)/ibfb.gds $(F160_NETLIST) | $(F160_DIR)/signoff
+	$(MAKE) --no-print-directory $(F160_HANDOFF)/ibfb_pins.txt $(F160_VIEWS)
+	signoff run $(F160_CONFIG) $(SIGNOFF_FLAGS) --out $(F160_DIR)/signoff/full \
+		> $(F160_DIR)/signoff/full.log 2>&1; echo $$? > $(F160_DIR)/signoff/full.status
+	@tail -3 $(F160_DIR)/signoff/full.log
+	@status=0; for check in $(F160_OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	test $$status -eq 0 && test "$$(cat $(F160_DIR)/signoff/full.status)" -eq 0
+
+f160-checks:
+	@failed=""; for check in $(F160_OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "f160-checks: FAIL$$failed"; exit 1; fi; \
+	echo "f160-checks: PASS $(F160_OWN_CHECKS)"
+
+# OWN CHECKS
+# The release's scripts, given the grade's settings, netlists, layout and
+# views.
+.PHONY: $(F160_OWN_CHECKS)
+
+f160-clock-figures: f160-handoff
+	LEVEL_SETTINGS=$(F160_SETTINGS) $(MAKE) --no-print-directory clock-figures $(F160_VIEWS) \
+		CLOCK_FIGURES_DIR=$(F160_CHECKS)
+
+f160-compare-views: f160-handoff
+	LEVEL_SETTINGS=$(F160_SETTINGS) VIEWS_DIR=$(F160_HANDOFF) ROUTED_DEF=$(F160_DEF) \
+		CHECK_DIR=$(F160_CHECKS)/views python3 scripts/compare_views.py
+
+# The two corners run side by side.
+f160-power-corners: $(F160_FLOW)/ibfb.gds | $(F160_DIR)/signoff
+	@for corner in $(POWER_CORNERS); do \
+		python3 scripts/config_variant.py $(F160_CONFIG) $(F160_DIR)/signoff/power_$$corner.toml \
+			power.corner=\"$$corner\" || exit 1; \
+		(signoff run $(F160_DIR)/signoff/power_$$corner.toml --only power,ir --out $(F160_DIR)/signoff/power-$$corner \
+			> $(F160_DIR)/signoff/power-$$corner.log 2>&1; echo $$? > $(F160_DIR)/signoff/power-$$corner.status) & \
+	done; wait; status=0; for corner in $(POWER_CORNERS); do \
+		echo "f160-power-corners: $$corner"; tail -2 $(F160_DIR)/signoff/power-$$corner.log; \
+		test "$$(cat $(F160_DIR)/signoff/power-$$corner.status)" -eq 0 || status=1; \
+	done; exit $$status
+
+f160-equivalence: $(F160_NETLIST) $(F160_FLOW)/eco.odb | $(F160_DIR)/checks
+	RTL_ROOT=$(F160_DIR) $(EQUIVALENCE) $(F160_DIR)/checks/equivalence $(F160_FLOW)/eco.v $(F160_SYNTH)/stages
+
+f160-xcheck: $(F160_NETLIST) $(F160_FLOW)/eco.odb
+	tools/simulate.sh $(F160_DIR)/checks/xcheck/rtl $(F160_DIR) ibfb_xcheck_tb "XCHECK PASS" $(F160_DIR)/tb/ibfb_xcheck_tb.sv
+	tools/simulate.sh $(F160_DIR)/checks/xcheck/synth $(F160_NETLIST) ibfb_xcheck_tb "XCHECK PASS" \
+		$(F160_DIR)/tb/ibfb_xcheck_tb.sv
+	tools/simulate.sh $(F160_DIR)/checks/xcheck/final $(F160_FLOW)/eco.v ibfb_xcheck_tb "XCHECK PASS" \
+		$(F160_DIR)/tb/ibfb_xcheck_tb.sv
+
+f160-scan-sim: $(F160_FLOW)/eco.odb
+	tools/scan_sim.sh $(F160_DIR)/checks/scan $(F160_FLOW)/eco.v $(F160_FLOW)/scan_stitch.log
+
+# The bench's runs, the extra runs among them, on the RTL, its synthesis
+# and the routed netlist.
+f160-bench-netlists: $(F160_NETLIST) $(F160_FLOW)/eco.odb
+	@status=0; for design in $(F160_DIR) $(F160_NETLIST) $(F160_FLOW)/eco.v; do \
+		$(MAKE) --no-print-directory f160-bench-runs DESIGN=$$design || status=1; \
+	done; exit $$status
+
+# EXTRA DRC RULES
+# Started as soon as the GDS exists, in a folder of its own.
+f160-drc-extra: $(F160_FLOW)/ibfb.gds | $(F160_DIR)/signoff
+	python3 scripts/config_variant.py $(F160_CONFIG) $(F160_DIR)/signoff/extra_rules.toml decks.extra_rules=true patience=6
+	signoff run $(F160_DIR)/signoff/extra_rules.toml --only drc --out $(F160_DIR)/signoff/drc-extra \
+		> $(F160_DIR)/signoff/drc-extra.log 2>&1; status=$$?; tail -4 $(F160_DIR)/signoff/drc-extra.log; exit $$status
+
+# PICTURE
+# The routed grade by unit, with the spare clusters in black.
+doc/layout_f160.png: $(F160_FLOW)/eco.odb flow/picture.py | $(PICTURE_DIR)
+	klayout -zz -r flow/picture.py -rd routed=$(F160_DEF) -rd out=$@ -rd width=2400 \
 		-rd added='^spare_' -rd added_label='spare clusters' -rd lefs="$(ECO_LEFS)" \
 		> $(PICTURE_DIR)/layout_f160.log 2>&1 || (tail -20 $(PICTURE_DIR)/layout_f160.log; exit 1)
 	@grep "^picture:" $(PICTURE_DIR)/layout_f160.log
