@@ -62,12 +62,13 @@ proc bank_clock_banks {} {
     return [lmap name [lsort -dictionary [dict keys $banks]] {dict get $banks $name}]
 }
 
-# The leaf nets at and below a clock buffer's output, those that drive
-# registers and no repeater, as {net loads} pairs.
-proc clock_leaves {net} {
-    set leaves {}
+# The nets at and below a clock buffer's output as {net height loads},
+# where height counts the repeaters from the net down to its registers: 0
+# for a leaf net, which drives registers and no repeater.
+proc clock_nets_below {net} {
+    set nets {}
     set loads 0
-    set repeaters 0
+    set height 0
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
             continue
@@ -75,31 +76,29 @@ proc clock_leaves {net} {
         incr loads
         set output [repeater_output [$iterm getInst]]
         if {$output ne "NULL"} {
-            incr repeaters
-            lappend leaves {*}[clock_leaves [$output getNet]]
+            set below [clock_nets_below [$output getNet]]
+            set height [expr {max($height, [lindex $below 0 1] + 1)}]
+            lappend nets {*}$below
         }
     }
-    if {$repeaters == 0} {
-        lappend leaves [list $net $loads]
-    }
-    return $leaves
+    return [linsert $nets 0 [list $net $height $loads]]
 }
 
-# After the tree: each macro's clock pin joins the leaf net below its bank
-# buffer whose driver lies nearest to the pin, among those with room under
-# the fanout limit, so that it shares its last buffer with registers of
-# its own. Prints the cells from the buffer down to the macro, and
+# After the tree: each macro's clock pin joins the net below its bank
+# buffer that lies bank_clock_level repeaters above the registers (0, a
+# leaf net) and whose driver is nearest to the pin, among those with room
+# under the fanout limit. Prints the cells from the buffer down to the macro, and
 # the most down to a register.
 proc bank_clock_attach {} {
-    global bank_clock_buffers bank_clock_nets clock_fanout
+    global bank_clock_buffers bank_clock_nets clock_fanout bank_clock_level
     set block [ord::get_db_block]
     foreach bank [bank_clock_banks] buffer_name $bank_clock_buffers net_name $bank_clock_nets {
         set clock_iterm [$bank findITerm A_CLK]
         set pin_box [$clock_iterm getBBox]
         set best ""
-        foreach leaf [clock_leaves [$block findNet $net_name]] {
-            lassign $leaf net loads
-            if {$loads >= $clock_fanout} {
+        foreach candidate [clock_nets_below [$block findNet $net_name]] {
+            lassign $candidate net height loads
+            if {$height != $bank_clock_level || $loads >= $clock_fanout} {
                 continue
             }
             foreach iterm [$net getITerms] {
@@ -113,7 +112,8 @@ proc bank_clock_attach {} {
             }
         }
         if {$best eq ""} {
-            error "bank_clock: no leaf below $buffer_name has room for the clock pin of [$bank getName]"
+            error "bank_clock: no net $bank_clock_level above the registers below $buffer_name has room for\
+                the clock pin of [$bank getName]"
         }
         $clock_iterm connect [lindex $best 0]
         set macro_levels [lsearch -exact [clock_path $clock_iterm] $buffer_name]

@@ -23,7 +23,9 @@ report_clock_skew -digits 3
 
 # SRAM CLOCKS
 # Each bank must see its edge with its read-data registers, or the read
-# path and the hold at the SRAM inputs pay for the difference.
+# path and the hold at the SRAM inputs pay for the difference. A bank hung
+# above its registers' leaves on purpose may lead them further.
+set lead_limit [expr {$bank_clock_buffer eq "" ? $clock_skew_limit : $bank_clock_lead_limit}]
 foreach macro [get_cells -filter "ref_name == $sram_master" *] {
     set name [get_full_name $macro]
     set bank [string map {[ \\[ ] \\]} [string range $name 0 [string first .u_sram $name]-1]]
@@ -35,7 +37,7 @@ foreach macro [get_cells -filter "ref_name == $sram_master" *] {
     set registers [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
     set offset [expr {[get_property $clock_pin arrival_max_rise] - $registers}]
     puts [format "clock_tree: %s clocked %.3f ns after its read-data registers" $name $offset]
-    if {abs($offset) > $clock_skew_limit} {
+    if {$offset > $clock_skew_limit || $offset < -$lead_limit} {
         error "the clock of $name is $offset ns away from its read-data registers"
     }
 }

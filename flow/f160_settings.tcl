@@ -50,12 +50,17 @@ if {[info exists ::env(LAYOUT_M4_OPTIONS)]} {
 }
 lappend clock_tree_options -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
-# Each bank's macro and pin registers share one clock buffer and, for the
-# macro, the last buffer of a few of its registers (flow/bank_clock.tcl).
+# Each bank's macro and pin registers share one clock buffer, and the
+# macro hangs on the bank's own tree one buffer above the leaves, so that
+# it leads its read-data registers by about 0.16 ns, which the read path
+# gains (flow/bank_clock.tcl). The lead costs only the SRAM input paths,
+# which keep over 4.5 ns.
 set bank_clock_buffer sg13g2_buf_8
+set bank_clock_level 1
 
 # TIMING ECO
-# Sign-off read the routed grade's forward products at +0.011 ns, at the
-# end of long buffer strings that repair left on the input slice. The ECO
-# sizes such paths up to 0.1 ns on sign-off's own parasitics.
+# With its banks on leaf nets, sign-off read the routed grade's forward
+# products at +0.011 ns, at the end of long buffer strings that repair had
+# left on the input slice. The ECO sizes such paths up to 0.1 ns on
+# sign-off's own parasitics.
 set eco_setup_margin 0.1

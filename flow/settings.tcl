@@ -84,6 +84,8 @@ set place_density 0.65
 set clock_fanout 8                 ;# the library's fanout limit binds the tree too
 set clock_skew_limit 0.15
 set bank_clock_buffer ""           ;# cell of one buffer for each bank and its pin registers; none if empty
+set bank_clock_level 0             ;# repeaters between the macro's clock net and its registers
+set bank_clock_lead_limit 0.25     ;# ns that such a macro may lead its read-data registers
 
 # Options that only the layout tool in use takes stand with the tools.
 set clock_tree_options {}
