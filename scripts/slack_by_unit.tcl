@@ -1,8 +1,8 @@
 source flow/settings.tcl
 
 # DESIGN
-# A stage database with placement parasitics, clocks ideal before the tree
-# and propagated from it on.
+# A stage database with placement parasitics, or those of SLACK_SPEF,
+# clocks ideal before the tree and propagated from it on.
 if {![info exists ::env(SLACK_STAGE)] || ![file exists $flow_dir/$::env(SLACK_STAGE).odb]} {
     puts "slack_by_unit: FAIL, no stage database (SLACK_STAGE)"
     exit 1
@@ -10,8 +10,17 @@ if {![info exists ::env(SLACK_STAGE)] || ![file exists $flow_dir/$::env(SLACK_ST
 set stage $::env(SLACK_STAGE)
 set ::clock_tree_built [expr {$stage in {clock_tree global_route detail_route final eco}}]
 load_stage $stage
-set_routing_layers -signal $signal_layers
-estimate_parasitics -placement
+if {[info exists ::env(SLACK_SPEF)]} {
+    # Sign-off's own extraction of a routed stage, at the slow corner.
+    if {![file exists $::env(SLACK_SPEF)]} {
+        puts "slack_by_unit: FAIL, no $::env(SLACK_SPEF)"
+        exit 1
+    }
+    read_spef $::env(SLACK_SPEF)
+} else {
+    set_routing_layers -signal $signal_layers
+    estimate_parasitics -placement
+}
 
 # ENDPOINTS
 # The worst path into every endpoint, sorted by unit (the top instance of
