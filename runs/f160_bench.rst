@@ -101,9 +101,11 @@ Closing lines of the ``bench1`` run::
 The 23 runs of ``f160-bench-runs`` are the twelve of the design file and the
 eleven extra runs of the mask, ``info_revision`` and ``read_hold``. The
 simulator ran each through ``tools/simulate.sh`` with ``+period_ns=6.25``.
-Note that the bench rounds half a period to whole 2 ps steps, so ``clk``
-runs at 6.252 ns (``INFO: MODES = 5, clk period 6.252 ns``), which sign-off
-accepts within its 1% (``period_ns is 6.25; the runs applied 6.252 ns``).
+Note that the bench then rounded half a period to whole 2 ps steps, so
+``clk`` ran at 6.252 ns (``INFO: MODES = 5, clk period 6.252 ns``), which
+sign-off accepted within its 1%
+(``period_ns is 6.25; the runs applied 6.252 ns``). The section on the clock
+period below takes it to 6.250 ns.
 The RTL and the netlist both read INFO as 0x00000015 in ``info_revision``.
 The synthesized netlist was not rebuilt, because the patch changes no RTL.
 
@@ -456,6 +458,129 @@ and a hand-made copy of the mutant (``build/f160-mutants/debug2``).
    * - 109
      - ``u_regport.core_acknowledge`` never reset
      - Its next value is zero in reset, so the first ``clk`` edge of a reset clears it, at most one ``clk`` period after ``rst_n`` falls. The port gives no acknowledge while its copy of ``rst_n`` is asserted. If a ``reg_clk`` edge takes the stale level in that period, the request level falls in reset and the port takes the still-high ``reg_req`` afresh after it. The access is then carried out on the reset core as specified, with the acknowledge two ``reg_clk`` edges later than on the RTL (5 against 3 edges after the request is sampled again), inside the bound of twelve. The core reset run passed on both copies with the same CONTROL and PHASE sweep counts. Its COMMIT sweep split 18 and 15 on the RTL and 19 and 14 on the mutant, because the later acknowledge moves the later steps of the run.
+
+Clock period
+------------
+
+Every run above asked for 6.25 ns had ``clk`` at 6.252 ns. The bench rounded half a period to
+whole 2 ps steps under a 1 ps precision, so that a quarter period stayed on
+whole picoseconds, and 3.126 ns was the step nearest to 3.125 ns. We changed
+``f160/bench.patch`` alone, in ``ibfb_tb.sv``:
+
+- The precision is 100 fs, and half a period is rounded to 0.2 ps. At
+  6.25 ns the half period is 3.125 ns and the quarter 1.5625 ns, both on the
+  grid. At 6.944 ns the half period is 3.472 ns, as before.
+- ``REG_OFFSET`` moves from 3.141 to 3.1411 ns. Every ``reg_clk`` edge then
+  lies on an odd multiple of 100 fs and every ``clk`` edge on an even one,
+  and the two clocks can never share a time step, as the odd picoseconds
+  ensured on the old grid.
+- The period line prints the time between the last two rising edges of
+  ``clk`` instead of twice the half period that was asked for.
+
+The other uses of the half period needed no change. The PHASE sweep steps in
+quarter periods and the reset sweeps place resets at fractions of a period
+from an edge, but each of these resets goes through ``safe_time``, which
+keeps it at least 0.3 ns from a ``clk`` edge. The host drives its requests
+2 ns after a falling ``reg_clk`` edge and the port monitor samples 0.5 ns
+after a rising one, both on the odd grid. The scan and four-state benches are untouched.
+
+Sign-off builds the bench in Verilator with ``--timescale 1ns/1ps``, which
+sets the time unit only of files that have none. The RTL takes it, and the
+bench's own ``timeprecision`` makes 100 fs the precision of the whole
+simulation. In ``tools/simulate.sh`` the kit's cell models carry a timescale
+of 1ns/10ps, which the bench's packages inherit, and the RTL or netlist,
+read first, has no unit. None of them has a delay that runs there (the cells
+run without their specify blocks), and the bench sets the grid in the
+simulator too. A small case in both put the ``clk`` edges 3.125 ns apart and
+a quarter-period delay at 1.5625 ns (``build/f160-period/exp``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Folder
+   * - ``make f160-bench-runs``
+     - 23 of 23 runs pass, latency 15, 1,024 slices
+     - ``build/f160-bench/runs/build_f160``
+   * - ``make f160-bench-runs DESIGN=build/f160/synth/ibfb.v``
+     - 23 of 23 runs pass, latency 15, 1,024 slices, on the netlist of ``make f160-synth`` (26,497 cells, MD5 ``edeeb680`` as before)
+     - ``build/f160-bench/runs/build_f160_synth_ibfb``
+   * - ``make f160-bench-seen-failing``
+     - 13 of 13 bad runs fail as expected
+     - ``build/f160-bench/failing``
+   * - ``signoff run signoff/ibfb_f160.toml --only lock,design,bench,coverage,mutants -j 4 --out build/f160/signoff/k2``
+     - design, bench, coverage and mutants pass, lock not applicable
+     - ``build/f160/signoff/k2``
+
+Every run that prints the period line reads ``INFO: MODES = 5, clk period
+6.250 ns``, on the RTL, the netlist and in sign-off. Only ``both_resets``
+reads INFO without printing it. Sign-off's clock item now reads ``period_ns
+is 6.25; the runs applied 6.25 ns``. Closing lines of the ``k2`` run::
+
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  bench        16 of 16 items passed, 330 s
+    PASS  coverage     3 of 3 items passed, 333 s
+    PASS  mutants      3 of 3 items passed, 483 s
+    figures: bench_kick_slices_per_turn=1024 bench_kick_latency_cycles=15
+    SIGNOFF PARTIAL ibfb_f160 (not signed off): 4 passed; not applicable: lock; not run: gatesim, ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``build/f160/signoff/freeze2`` (6.252 ns)
+     - ``build/f160/signoff/k2`` (6.250 ns)
+   * - lines
+     - 100%, 493 of 493
+     - 100%, 493 of 493
+   * - branches
+     - 99.4%, 177 of 178
+     - 99.4%, 177 of 178, the same branch uncovered
+   * - mutants, all
+     - 28 of 30, 1 proved equivalent, 1 set aside
+     - 28 of 30, 1 proved equivalent, 1 set aside
+   * - mutants, control
+     - 16 of 20, 1 proved equivalent
+     - 16 of 20, 1 proved equivalent, 75% by the design's own bench alone
+   * - survivors
+     - 9, 10, 92, 99, 107, 109
+     - 9, 10, 92, 99, 107, 109
+   * - mutant 104
+     - caught by ``test=status``
+     - caught by ``test=status``
+
+At 6.25 ns a turn is 9,600 ns, exactly 480 ``reg_clk`` periods, and the two
+clocks repeat their phase every 100 ns. The turn boundaries now meet
+``reg_clk`` at one phase in every turn, where at 6.252 ns they moved by
+3.07 ns a turn. The status run still placed 15 reads, with 4 events between
+the snapshot window and the acknowledge, in 702 reads
+(``build/f160-bench/runs/build_f160/test=status``), and caught mutant 104.
+The core reset run's COMMIT sweep now splits 17 and 16 on the RTL (18 and 15
+at 6.252 ns), which changes nothing in survivor 109's reason.
+
+The bad-tap runs fail at other edges (workload at edge 9112 with data -1022
+against -977, ``mask_walk_one`` at edge 9371, ``commit`` at edge 10992 as
+before). The late-read run still fails at ``acknowledge at 37443.141 ns of
+access 0x48 (we 0 data 0x0) read 0x39``, so its expected text in
+``f160/bench.mk`` did not change.
+
+The period line was seen to follow the run rather than the request. A copy
+of the bench with 1 ps precision, asked for 6.2506 ns, rounds half a period
+to 3.1254 ns and then to 3.125 ns on its grid, and printed 6.250 ns. The
+grade's bench printed 6.251 ns for the same request
+(``build/f160-period/check``).
+
+Not run with the 6.250 ns bench:
+
+- Sign-off's ``gatesim`` and every check after the mutants. The netlist
+  runs are the simulator's, from an unknown start.
+- The scan shift run and the four-state run. The grade has no four-state
+  run of its own, and ``ibfb_xcheck_tb`` keeps release 1.0's 6.944 ns.
+- The lock comparison, which had nothing to compare against in this
+  checkout (sign-off gave it as not applicable). The freeze run passed it,
+  3 of 3.
+- The released levels' benches, whose files are unchanged.
 
 Not run
 -------
