@@ -217,7 +217,9 @@ f160-check-spares: $(F160_FLOW)/detail_place.odb
 # read-data register of bank 1 is moved 10 um east in the DEF, the bank
 # registers are left out of the site list, and the register is moved four
 # rows (3,780 dbu each) south in both the DEF and the site list, so that
-# it keeps its site but leaves its bank's rows.
+# it keeps its site but leaves its bank's rows. The floorplan check must
+# also fail on a grid strap on Metal3, which a copy gets in the supply net,
+# since the grid's own Metal3 shapes are fill at its vias that it passes.
 F160_BAD := $(F160_CHECKS)/seen_failing
 F160_BAD_REGISTER := gen_bank\[1\].u_bank.read_data\[5\]$$_DFF_PP0_
 F160_ROW_STEP := 3780
@@ -234,6 +236,10 @@ f160-checks-seen-failing: $(F160_FLOW)/detail_place.odb | $(F160_CHECKS)
 	awk -F '\t' -v OFS='\t' '$$1 == ENVIRON["NAME"] { $$3 = sprintf("%.3f", $$3 - 4 * $(F160_ROW_STEP) / 1000.0); found = 1 } \
 		{ print } END { exit !found }' $(F160_FLOW)/place_sites.tsv > $(F160_BAD)/place_sites.tsv \
 		|| { echo "f160-checks-seen-failing: $$NAME not found in $(F160_FLOW)"; exit 1; }
+	@awk '/^SPECIALNETS/ { inside = 1 } inside && !done && / NEW TopMetal1 / { print; \
+		print "      NEW Metal3 2000 + SHAPE STRIPE ( 100000 300000 ) ( 200000 300000 )"; done = 1; next } \
+		{ print } END { exit !done }' $(F160_FLOW)/detail_place.def > $(F160_BAD)/grid_metal3.def \
+		|| { echo "f160-checks-seen-failing: no grid strap in $(F160_FLOW)/detail_place.def"; exit 1; }
 	@status=0; \
 	for name in moved unlisted; do \
 		sites=$(F160_FLOW)/place_sites.tsv; def=$(F160_FLOW)/detail_place.def; \
@@ -251,6 +257,12 @@ f160-checks-seen-failing: $(F160_FLOW)/detail_place.odb | $(F160_CHECKS)
 	if grep -q "^FAIL bank rows" $(F160_BAD)/check_floorplan_out_of_rows.log; then \
 		echo "f160-checks-seen-failing: check_floorplan failed on the out_of_rows copy, as it must"; \
 	else echo "f160-checks-seen-failing: check_floorplan did not fail on the out_of_rows copy"; status=1; fi; \
+	python3 scripts/check_floorplan.py --flow $(F160_BAD) --def $(F160_BAD)/grid_metal3.def \
+		--level-settings $(F160_SETTINGS) > $(F160_BAD)/check_floorplan_grid_metal3.log 2>&1; \
+	grep "^FAIL" $(F160_BAD)/check_floorplan_grid_metal3.log; \
+	if grep -q "^FAIL grid layers" $(F160_BAD)/check_floorplan_grid_metal3.log; then \
+		echo "f160-checks-seen-failing: check_floorplan failed on the grid_metal3 copy, as it must"; \
+	else echo "f160-checks-seen-failing: check_floorplan did not fail on the grid_metal3 copy"; status=1; fi; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION

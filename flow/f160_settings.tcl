@@ -25,8 +25,8 @@ set die_aspect [expr {floor(4.0 * $frozen_die_height / $track_pitch_x) * $track_
 # full 4 um on Metal2 to Metal5 at every rail, so each strap column is a
 # wall to upright routes and a narrows to level ones. Global routing left
 # its last overflow in such columns (x 1,908 to 1,922 um and others, under
-# the banks). Two columns of cuts a via keep the stacks about 1 um wide.
-set rail_via_options {-max_columns 2}
+# the banks). One column of cuts a via keeps the stacks under 1 um wide.
+set rail_via_options {-max_columns 1}
 
 # PLACEMENT
 set bank_register_rows 4

@@ -116,12 +116,14 @@ def read_def(path):
             index += 4
         design["nets"][name] = terms
     # Wires of the grid: segments with two points. A segment with one point
-    # and a via name is a via, whose pads lie on the layers between.
+    # and a via name is a via, whose pads lie on the layers between, and so
+    # is the fill that widens a via's pad to a layer's minimum area (SHAPE
+    # DRCFILL).
     for words in statements(path, "SPECIALNETS"):
         starts = [at for at, word in enumerate(words) if word in ("ROUTED", "NEW", "FIXED")] + [len(words)]
         for first, last in zip(starts, starts[1:]):
             segment = words[first:last]
-            if segment.count("(") >= 2 and len(segment) > 1:
+            if segment.count("(") >= 2 and len(segment) > 1 and "DRCFILL" not in segment:
                 design["supply_layers"].add(segment[1])
     return design
 
