@@ -123,6 +123,7 @@ HANDOFF_DIR := build/handoff
 VIEWS := $(addprefix $(HANDOFF_DIR)/ibfb,.gds .lef _slow.lib _fast.lib .v _slow.spef _fast.spef .sdc _pins.txt)
 FLOW_GDS := $(FLOW_DIR)/ibfb.gds
 VIEWS_STAGE := eco
+VIEWS_FUNC_SDC := $(FUNC_SDC)
 ROUTED_DB = $(basename $(ROUTED_DEF)).odb
 
 # Every release: release 1.0's views here, each later one's in its own folder.
@@ -139,11 +140,11 @@ $(HANDOFF_DIR)/ibfb.gds: $(FLOW_GDS) | $(HANDOFF_DIR)
 $(HANDOFF_DIR)/ibfb.v: $(ROUTED_DB) | $(HANDOFF_DIR)
 	cp $(basename $(ROUTED_DEF)).v $@
 
-$(HANDOFF_DIR)/ibfb.sdc: $(CONSTRAINTS) scripts/view_sdc.py | $(HANDOFF_DIR)
-	python3 scripts/view_sdc.py $(FUNC_SDC) $@
+$(HANDOFF_DIR)/ibfb.sdc: $(CONSTRAINTS) $(VIEWS_FUNC_SDC) scripts/view_sdc.py | $(HANDOFF_DIR)
+	python3 scripts/view_sdc.py $(VIEWS_FUNC_SDC) $@
 
-$(HANDOFF_DIR)/ibfb_views.sdc: $(CONSTRAINTS) scripts/view_sdc.py | $(HANDOFF_DIR)
-	python3 scripts/view_sdc.py --no-driving-cells $(FUNC_SDC) $@
+$(HANDOFF_DIR)/ibfb_views.sdc: $(CONSTRAINTS) $(VIEWS_FUNC_SDC) scripts/view_sdc.py | $(HANDOFF_DIR)
+	python3 scripts/view_sdc.py --no-driving-cells $(VIEWS_FUNC_SDC) $@
 
 $(HANDOFF_DIR)/ibfb_pins.txt: $(ROUTED_DEF) scripts/pin_order.py | $(HANDOFF_DIR)
 	python3 scripts/pin_order.py $< $@

@@ -315,7 +315,7 @@ f160-gds: $(F160_FLOW)/ibfb.gds
 # functional constraints at 6.25 ns, into a folder of its own. The shift
 # mode's constraints join them as a second SDC.
 F160_HANDOFF := $(F160_DIR)/handoff
-F160_VIEWS := HANDOFF_DIR=$(F160_HANDOFF) ROUTED_DEF=$(F160_DEF) FUNC_SDC=$(F160_FUNC_SDC)
+F160_VIEWS := HANDOFF_DIR=$(F160_HANDOFF) ROUTED_DEF=$(F160_DEF) VIEWS_FUNC_SDC=$(F160_FUNC_SDC)
 
 f160-handoff: $(F160_FLOW)/ibfb.gds
 	LEVEL_SETTINGS=$(F160_SETTINGS) $(MAKE) --no-print-directory handoff-views $(F160_VIEWS) FLOW_GDS=$< \
