@@ -59,6 +59,21 @@ ibfb_eco3,setup_slack_ns,0.424315
 ibfb_eco3,synth_cells,26030
 ibfb_eco3,timed_endpoints,23603
 ibfb_eco3,wire_length_um,1.72575e+06
+ibfb_f160,bench_kick_latency_cycles,15
+ibfb_f160,bench_kick_slices_per_turn,1024
+ibfb_f160,cell_area_um2,563346
+ibfb_f160,core_area_um2,1.38357e+06
+ibfb_f160,die_area_um2,1.51837e+06
+ibfb_f160,excepted_endpoints,10222
+ibfb_f160,exceptions,10
+ibfb_f160,hold_slack_ns,0.105553
+ibfb_f160,max_delays_ns,46.25
+ibfb_f160,period_ns,6.25
+ibfb_f160,power_mw,34.2408
+ibfb_f160,setup_slack_ns,0.250316
+ibfb_f160,synth_cells,26492
+ibfb_f160,timed_endpoints,23602
+ibfb_f160,wire_length_um,1.75387e+06
 ibfb_m4,bench_kick_latency_cycles,14
 ibfb_m4,bench_kick_slices_per_turn,1024
 ibfb_m4,cell_area_um2,456585
