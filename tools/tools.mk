@@ -5,6 +5,7 @@ LAYOUT_FLAGS := -no_splash -threads 8
 export LAYOUT_OPTIONS := tools/layout_options.tcl
 export LAYOUT_ECO_OPTIONS := tools/layout_eco_options.tcl
 export LAYOUT_M4_OPTIONS := tools/layout_m4_options.tcl
+export LAYOUT_BANK_CLOCK_OPTIONS := tools/layout_bank_clock_options.tcl
 
 # Under the strict run the layout tool stops where a constraint matches
 # nothing or a value is guessed, and the run record tells pass or fail.
