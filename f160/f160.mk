@@ -141,7 +141,8 @@ F160_CHECKS := $(F160_FLOW)/checks
 F160_ECO_SIGNOFF := $(F160_DIR)/signoff-final
 
 $(eval $(call level_flow,$(F160_FLOW),$(F160_SETTINGS),$(F160_NETLIST) $(F160_CONSTRAINTS) \
-	flow/bank_registers.tcl flow/bank_clock.tcl flow/m4_spares.tcl flow/spares.tcl $(LAYOUT_M4_OPTIONS),$(F160_ECO_SIGNOFF)))
+	flow/bank_registers.tcl flow/bank_clock.tcl flow/m4_spares.tcl flow/spares.tcl $(LAYOUT_M4_OPTIONS) \
+	$(LAYOUT_BANK_CLOCK_OPTIONS),$(F160_ECO_SIGNOFF)))
 
 .PHONY: f160-floorplan f160-place f160-detail-place f160-clock-tree f160-check-floorplan f160-check-sites \
 	f160-checks-seen-failing f160-check-spares
@@ -251,18 +252,15 @@ f160-checks-seen-failing: $(F160_FLOW)/detail_place.odb | $(F160_CHECKS)
 		else echo "f160-checks-seen-failing: check_sites did not fail on the $$name copy"; status=1; fi; \
 		grep "^check_sites:" $(F160_BAD)/check_sites_$$name.log | tail -1; \
 	done; \
-	python3 scripts/check_floorplan.py --flow $(F160_BAD) --def $(F160_BAD)/out_of_rows.def \
-		--level-settings $(F160_SETTINGS) > $(F160_BAD)/check_floorplan_out_of_rows.log 2>&1; \
-	grep "^FAIL" $(F160_BAD)/check_floorplan_out_of_rows.log; \
-	if grep -q "^FAIL bank rows" $(F160_BAD)/check_floorplan_out_of_rows.log; then \
-		echo "f160-checks-seen-failing: check_floorplan failed on the out_of_rows copy, as it must"; \
-	else echo "f160-checks-seen-failing: check_floorplan did not fail on the out_of_rows copy"; status=1; fi; \
-	python3 scripts/check_floorplan.py --flow $(F160_BAD) --def $(F160_BAD)/grid_metal3.def \
-		--level-settings $(F160_SETTINGS) > $(F160_BAD)/check_floorplan_grid_metal3.log 2>&1; \
-	grep "^FAIL" $(F160_BAD)/check_floorplan_grid_metal3.log; \
-	if grep -q "^FAIL grid layers" $(F160_BAD)/check_floorplan_grid_metal3.log; then \
-		echo "f160-checks-seen-failing: check_floorplan failed on the grid_metal3 copy, as it must"; \
-	else echo "f160-checks-seen-failing: check_floorplan did not fail on the grid_metal3 copy"; status=1; fi; \
+	for copy in out_of_rows:bank_rows grid_metal3:grid_layers; do \
+		name=$${copy%%:*}; item=$$(echo $${copy#*:} | tr _ ' '); \
+		python3 scripts/check_floorplan.py --flow $(F160_BAD) --def $(F160_BAD)/$$name.def \
+			--level-settings $(F160_SETTINGS) > $(F160_BAD)/check_floorplan_$$name.log 2>&1; \
+		grep "^FAIL" $(F160_BAD)/check_floorplan_$$name.log; \
+		if grep -q "^FAIL $$item" $(F160_BAD)/check_floorplan_$$name.log; then \
+			echo "f160-checks-seen-failing: check_floorplan failed on the $$name copy, as it must"; \
+		else echo "f160-checks-seen-failing: check_floorplan did not fail on the $$name copy"; status=1; fi; \
+	done; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION

@@ -182,6 +182,9 @@ foreach bank [bank_clock_banks] {
 }
 detailed_placement
 
-# The tree builder would otherwise copy the buffers and share out their
-# registers among the copies.
-lappend clock_tree_options -no_gate_clones
+# The tree builder must copy no bank buffer, or it shares the registers out
+# among the copies. The layout tool's option for that stands with the
+# tools; without it the check after the tree stops the stage.
+if {[info exists ::env(LAYOUT_BANK_CLOCK_OPTIONS)]} {
+    source $::env(LAYOUT_BANK_CLOCK_OPTIONS)
+}
