@@ -8,7 +8,8 @@ the mutant runs, the own checks on bad inputs, the closure at the frozen
 outline, the release 1.0 sign-off, the kick-mask ECO (release 1.1), the
 spare-cell ECO (release 1.2), the metal-only ECO (release 1.3), and the
 four-mode derivative (release 2.0) with its bench, and the 160 MHz speed
-grade's trial (release 3.0).
+grade (release 3.0): its trial, bank-register rows and outline, bench, and
+routed layout.
 
 One row for each run that reached a stage. WNS and TNS are at the slow
 corner, hold at the fast corner, in ns. Area is the standard-cell area
@@ -417,3 +418,93 @@ without the macros, in um2.
      - 
      - 
      - 160 MHz trial (release 3.0)
+   * - speed grade, bank buffers with macros on leaves, full rail via stacks
+     - working tree of 9df0a95
+     - global route; clock tree +0.174 ns, reads +0.192 to +0.235 ns
+     - +0.166
+     - 0
+     - +0.100
+     - 8 edges
+     - 
+     - 561,695
+     - Routed layout of the speed grade (release 3.0)
+   * - speed grade, macros on leaves, rail via stacks of two columns
+     - 713609c
+     - ECO and GDS; sign-off before the ECO +0.011 ns, after it +0.107 ns (hold +0.106 ns)
+     - +0.170
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 564,179
+     - Routed layout of the speed grade (release 3.0)
+   * - speed grade, macros one buffer up, rail via stacks of two columns
+     - a48c7e8
+     - final; sign-off +0.188 ns, hold +0.078 ns before the ECO, reads +0.398 to +0.404 ns
+     - +0.279
+     - 0
+     - +0.101
+     - 1 edge
+     - 0
+     - 564,188
+     - Routed layout of the speed grade (release 3.0)
+   * - speed grade, rail via stacks of one column
+     - bce3fcc
+     - ECO and GDS; sign-off +0.254 ns and +0.079 ns before the ECO, full sign-off 30 passed (record not yet written)
+     - +0.359
+     - 0
+     - +0.101
+     - 0
+     - 0
+     - 562,137
+     - Routed layout of the speed grade (release 3.0)
+   * - speed grade with release 2.0's tree (``make f160-tree``)
+     - bce3fcc
+     - final; sign-off +0.105 ns, hold +0.048 ns before the ECO, reads +0.223 to +0.311 ns
+     - +0.193
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 
+     - Routed layout of the speed grade (release 3.0)
+   * - speed grade bench at 6.250 ns
+     - 3c48b85
+     - sign-off design, bench, coverage and mutants pass; 23 bench runs on RTL and synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 160 MHz grade bench (release 3.0)
+   * - speed grade, full sign-off with --record, six levels
+     - b73822b
+     - SIGNOFF PASS at all six levels in 88 minutes; extra DRC rules on the grade's GDS passed in 4,195 s
+     - +0.250
+     - 0
+     - +0.106
+     - 0
+     - 0
+     - 563,346
+     - Routed layout of the speed grade (release 3.0)
+   * - CI, fourteen steps at the grade's release commit
+     - dabf199
+     - ``make ci`` in a clean clone with an empty HOME, 14 passed in 654 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Routed layout of the speed grade (release 3.0)
+   * - release 3.0, clean checkout, --release, six levels
+     - dabf199
+     - SIGNOFF PASS at all six levels in 80 minutes, the same six DEF checksums; extra DRC rules 2,591 s (2.0) and 3,681 s (3.0)
+     - +0.250
+     - 0
+     - +0.106
+     - 0
+     - 0
+     - 563,346
+     - Routed layout of the speed grade (release 3.0)
