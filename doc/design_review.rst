@@ -570,3 +570,39 @@ kept.
      - minor
      - Kept, as R-5 is. The placement of the derivative is released and does not change.
      - the derivative's layout picture
+
+Review of the speed grade's placement
+-------------------------------------
+
+These findings concern the grade's frozen RTL, outline and timed
+placement. K-1 to K-3 are answered in the routed grade, and K-4 is kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - K-1
+     - After the clock tree the SRAM reads lose up to 0.069 ns (bank 3, +0.307 to +0.238 ns) to the clock paths that a macro's ``A_CLK`` and its read registers do not share, which carry the late and early derates.
+     - moderate
+     - Each bank gets one clock buffer that drives its pin registers, found by the site step's query, and after the tree the macro hangs on the bank's own tree one buffer above the registers' leaves (``bank_clock_buffer``, ``bank_clock_level``). On a leaf the macro lost the early clock that the released tree gave it, and the read fell to +0.212 to +0.233 ns in sign-off; one buffer up it shares two buffers with its registers and leads them by about 0.16 ns. Read slack by bank at the clock tree +0.393 to +0.399 ns (released tree +0.238 to +0.309 ns), and in sign-off after the ECO +0.398 to +0.406 ns (released tree +0.223 to +0.311 ns before its ECO).
+     - the grade's layout record (bank clocks, with the released tree, the leaf and the final form at the clock tree and in sign-off); ``make f160-tree``
+   * - K-2
+     - The grade's bench runs ``clk`` at 6.252 ns, because the released bench rounds half a period to 2 ps.
+     - minor
+     - The grade's bench patch sets a precision of 100 fs and rounds half a period to 0.2 ps, so ``clk`` runs at 6.250 ns. Coverage and the mutant survivors are unchanged.
+     - the grade's bench record (clock period); sign-off ``bench``, ``coverage`` and ``mutants`` at ``ibfb_f160``
+   * - K-3
+     - The README has grown to about 1,500 words and would grow by a third release column.
+     - minor
+     - The README keeps the design, the picture, one targets table with the current releases' figures, the open items and the build and test commands. Release history and the grade's progress notes stand in the release notes.
+     - the README and the release notes
+   * - K-4
+     - The east end under bank 4 holds only spares and the bank's own registers.
+     - minor
+     - Kept, as R-5 and J-4 are. The cell area sets the outline, and the datapath bands stay centred on the bank gap and the kick pins.
+     - the grade's layout picture

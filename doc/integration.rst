@@ -771,3 +771,58 @@ What differs for the chip team:
   every kind within 150 um of every cell (flop 136.6 um). Their names follow
   release 1.2's rule, and the spare report of release 1.2 does not apply to
   this layout.
+
+Release 3.0
+-----------
+
+Release 3.0 is the 160 MHz speed grade (160 MHz speed grade, IBFB block
+specification): release 1.3's function at five modes with ``clk`` at
+6.25 ns, laid out on an outline of its own, with REVISION 0 and the
+base-layer set 1 in INFO bits 7:4, so that INFO reads 0x015 (IBFB
+interface). It is a separate hard macro with its own base layers. The
+figures of this section come from its sign-off and own checks in the
+``--record`` run that the release notes name.
+
+What differs for the chip team:
+
+- Clock: ``clk`` at 160 MHz (6.25 ns), 48 times an RF of 3.333 MHz. The
+  port budgets stay in ns (2.8 ns for slices and kicks, 3.5 ns for the
+  marker), so the chip has the same time outside the block as at 144 MHz.
+  ``reg_clk``, the register port and scan are unchanged.
+- Outline: die 2,464.32 x 616.14 um, core 2,424.00 x 570.78 um inset
+  20.16 um west and east and 22.68 um south and north. The five banks stand
+  along the north core edge at x = 20.16, 456.96, 893.76, 1,590.72 and
+  2,027.52 um. Signals use Metal2 to Metal5, and TopMetal2 stays free.
+- Supply pins: TopMetal1 straps, 4.00 um wide at a pitch of 100 um as
+  before, 24 of VSS from x = 70.16 to 2,370.16 um and 24 of VDD from
+  x = 120.16 to 2,420.16 um. The block's own static drop from its strap
+  pins is 5.7 to 6.7 mV (0.50 to 0.53%) at the three corners, higher than
+  the earlier releases' (about 1 mV) because each rail joins a strap
+  through a via stack of one column of cuts.
+- Pins: ``clk`` at x = 1,400.16 um and ``slice_data[n]`` at
+  1,424.16 + 4.80 n um on the north edge (y = 616.14 um), ``kick_valid`` at
+  1,416.96 um and ``kick_data[n]`` at 1,421.76 + 4.80 n um on the south edge,
+  both buses centred on the gap between banks 2 and 3. The west pins run from
+  y = 2.10 to 613.62 um. ``doc/ibfb_f160_pins.txt`` is the pin order, held
+  to the layout by sign-off.
+- Views: ``make f160-handoff`` writes GDS, LEF, Liberty at both corners
+  (each in a session of its own, characterized at 6.25 ns), netlist, SPEF,
+  the SDC of each mode (``ibfb.sdc`` and ``ibfb_shift.sdc``) and the pin
+  order into ``build/f160/handoff``. The view check held all 354 port
+  figures within 20 ps of flat timing at both corners.
+- Clocks at the slow corner: ``clk`` insertion 1.224 to 1.594 ns (mean
+  1.468 ns) with 0.099 ns of flop skew, ``reg_clk`` 0.828 to 1.009 ns with
+  0.094 ns. At the fast corner ``clk`` 0.512 to 0.665 ns with 0.045 ns and
+  ``reg_clk`` 0.336 to 0.419 ns with 0.048 ns. Each bank shares its clock
+  buffer with its pin registers and is clocked 0.130 to 0.179 ns before the
+  mean flop arrival at the slow corner (0.061 to 0.072 ns at the fast
+  one).
+- Timing: setup +0.250 ns at the slow corner and hold +0.106 ns at the fast
+  one, port skew 0.040 ns on ``clk`` and 0.049 ns on ``reg_clk``.
+- Power on the workload: 28.5, 34.2 and 42.0 mW at the slow, typical and
+  fast corners, about release 1.3's scaled by the clock rate.
+- INFO: 0x015. Software that tells the releases apart reads REVISION in bits
+  10:8, the base-layer set in bits 7:4 (0 at every earlier release) and
+  MODES in bits 2:0.
+- Spares: 105 clusters of release 1.2's kind, placed before placement, with
+  every kind within 150 um of every cell (flop 129.0 um).

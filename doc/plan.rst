@@ -931,41 +931,52 @@ two-cycle read.
      - Trial, global placement
      - Grade, global placement
      - Grade, clock tree
+     - Grade, sign-off
    * - SRAM read to its capture register
      - +0.195
      - +0.307
-     - +0.238
+     - +0.393
+     - +0.398
    * - Forward transform
      - +0.152
      - +0.196
-     - +0.248
+     - +0.395
+     - +0.250
    * - Inverse transform
      - +0.234
      - +0.311
-     - +0.200
+     - +0.338
+     - +0.300
    * - MAC
      - +0.280
      - +0.476
-     - +0.288
+     - +0.403
+     - +0.353
    * - Slice input
      - +2.467
      - +2.389
-     - +2.272
+     - +2.342
+     - +2.130
    * - Marker input
      - +1.838
      - +1.623
-     - +1.480
+     - +1.679
+     - +1.563
    * - Kick output
      - +2.075
      - +2.041
-     - +2.010
+     - +1.997
+     - +2.094
 
 The trial places the grade's netlist on release 1.0's floorplan. Global
 placement is read with ideal clocks, ahead of the repair at detailed
 placement, and the clock tree after repair with the tree propagated, both
 on placement parasitics (``make f160-trial-slack`` and
-``make f160-place-slack``, 160 MHz trial record). At release 2.0 the read kept
-+0.312 ns at 6.944 ns in sign-off.
+``make f160-place-slack``, 160 MHz trial record). The clock-tree column is
+the released layout's, with the bank clocks below, and the sign-off column
+reads the routed layout after the ECO on sign-off's slow extraction (the
+grade's layout record). At release 2.0 the read kept +0.312 ns at
+6.944 ns in sign-off.
 
 Function and sources
 ~~~~~~~~~~~~~~~~~~~~
@@ -1064,7 +1075,8 @@ Floorplan
   resets and scan ports are on the west edge.
 - The bank-register rows run from y = 446.04 to 457.38 um under every bank.
   The datapath bands start below them.
-- The power grid follows the released rule on the new width.
+- The power grid follows the released rule on the new width, with the
+  narrower rail via stacks of the routing section below.
 
 Spare cells
 ~~~~~~~~~~~
@@ -1081,6 +1093,54 @@ after the site step and fixed before global placement, as at release 2.0.
 - That is 105 clusters and 1,470 cells. On the grade's detailed placement
   the spare flop lies within 129.0 um of every start cell and every other
   kind within 115.2 um, against the 150 um rule.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is release 2.0's (strong buffers, bounded 0.07 ns below the skew
+limit) with one addition for the banks. Before the tree is built, each bank
+gets one buffer (``sg13g2_buf_8``) at the centre of its pin registers,
+which it alone drives, and the macro's ``A_CLK`` leaves the net. After the
+tree, ``A_CLK`` joins the net of the bank's own tree one buffer above the
+registers' leaves, nearest to the pin (``bank_clock_buffer``,
+``bank_clock_level``, ``flow/bank_clock.tcl``).
+
+- Macro and registers then share their clock path down to the bank
+  buffer's first level, so the 5% derates act only on the last buffer or
+  two, where the released tree parted them near its root.
+- The macro leads its read-data registers by 0.159 to 0.166 ns after the
+  tree (0.130 to 0.179 ns ahead of the mean flop at the slow corner in the
+  routed layout), which the read path gains. The SRAM input paths, which
+  pay for it, keep over 4.5 ns. The stage allows a lead of up to 0.25 ns
+  at such a bank and stops otherwise.
+- The tree builder copies no gate at the grade, since copies would share a
+  bank's registers out among several buffers.
+
+At the clock tree the worst read of each bank has +0.393 to +0.399 ns,
+against +0.238 to +0.309 ns with the released tree on the same placement.
+
+Power grid and routing
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is the released one on the new width (TopMetal1 straps of 4 um at
+100 um a net, Metal1 rails, Metal5 belts over the banks), except that each
+stack of vias from a rail up to a strap has one column of cuts
+(``rail_via_options``), under 1 um wide in place of the strap's 4 um. Full
+stacks made every strap column a wall to upright routes and a narrows to
+level ones, and held the last global-route overflow. With one column the
+global route ends with no overflow before and after its repair. The block's
+own static drop rises to 6 to 7 mV (0.5%) from the strap pins, against
+3% per rail.
+
+Timing ECO
+~~~~~~~~~~
+
+The ECO is release 1.0's stage on sign-off's parasitics of the routed
+layout. At the grade it also sizes setup paths up to 0.1 ns
+(``eco_setup_margin``), since one routed form of the grade left the forward
+products at +0.011 ns behind strings of repair buffers. On the released
+layout sign-off read +0.254 ns before the ECO, so it repaired only the
+slew of five constant nets and padded hold to 0.085 ns.
 
 RTL freeze
 ----------

@@ -4,11 +4,181 @@ IBFB release notes
 ``ibfb`` is the intra-bunch mode feedback block of the transverse damper ASIC,
 laid out flat on IHP SG13G2. Releases 1.0 to 1.3 are the five-mode block and
 three ECOs, each on the routed database of the release before it. Release
-2.0 is a four-mode derivative laid out from scratch. Every ``make signoff``
-rebuilds and signs off all five. Every figure below names the run and the
+2.0 is a four-mode derivative and release 3.0 a 160 MHz speed grade, each
+laid out from scratch. Every ``make signoff`` rebuilds and signs off all
+six. Every figure below names the run and the
 commit that gave it. Timing is at the slow corner (1.08 V, 125 C) and the fast
 corner with extracted parasitics and 5% OCV. Power and IR drop are given at
 slow, typical and fast.
+
+Release 3.0
+-----------
+
+Release 3.0 is ``ibfb_f160``, release 1.3's function at five modes with
+``clk`` at 6.25 ns (160 MHz), on base layers of its own. REVISION is 0 and
+INFO bits 7:4 carry the base-layer set, 1 at the grade, so INFO reads 0x015.
+Its RTL, bench and model are release 1.0's with the patches of releases 1.1
+and 1.3, release 2.0's bench patch and its own (``f160/``), built in
+``build/f160``. It is synthesized at 6.25 ns (26,492 cells in sign-off's
+count) and laid out from scratch on an outline solved by release 1.0's rule
+at its RTL freeze, die 2,464.32 x 616.14 um, with the spare clusters placed
+before global placement as at release 2.0. Every target but the ``clk``
+period and the outline is release 1.0's; the outline is a goal in the
+grade's locked limits (1,518,216 to 1,518,516 um2).
+
+What is new in the layout, each a setting of the grade that the released
+levels leave empty or 0:
+
+- Bank-register rows: each bank's 74 pin registers (42 at bank 0) stand in
+  the four rows under it, read data under ``A_DOUT`` in bit order.
+- Bank clocks: one clock buffer for each bank drives its pin registers, and
+  the macro hangs on the bank's own tree one buffer above the registers, so
+  that the two share their clock path down to there and the macro leads by
+  about 0.16 ns.
+- Rail via stacks of one column of cuts, which cleared global route of
+  overflow at the strap columns.
+- A timing ECO that sizes paths up to 0.1 ns on sign-off's parasitics.
+
+The figures below come from ``make signoff SIGNOFF_FLAGS=--record`` on
+commit b73822b, which signed off all six levels in one run (88 minutes):
+SIGNOFF PASS at ``ibfb_f160`` with 30 checks passed, and at ``ibfb`` (30),
+``ibfb_eco1``, ``ibfb_eco2``, ``ibfb_eco3`` (31 each) and ``ibfb_m4`` (30)
+with their DEFs unchanged. The spare checks of releases 1.2 and 1.3 failed
+on the flop kind alone, as ``signoff/pending`` lists.
+
+The release run, ``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout
+of commit dabf199 with the locked limits beside it and an empty build
+folder, gave SIGNOFF PASS at ``ibfb`` (31), ``ibfb_eco1``, ``ibfb_eco2``,
+``ibfb_eco3`` (32 each), ``ibfb_m4`` (31) and ``ibfb_f160`` (31) in 80
+minutes, with the same six DEF checksums (the grade's ``eco.def``
+``30ae5d0de4b540c69e882499bc5cfa58``) and the same figures. The extra DRC
+rules passed there on the GDS of releases 2.0 and 3.0 (2,591 s and
+3,681 s), and ``make handoff`` then built every release's views. Release
+3.0 is commit dabf199, which differs from b73822b only in where the layout
+tool's option for the bank buffers is read, and later commits change
+documents and run records only.
+
+- The own checks as at release 2.0 passed on its layout: floorplan and
+  chains (46 items, on the placed and the routed layout), clock insertion
+  and skew, power and IR at slow and fast, the Liberty views against the
+  layout (354 figures within 20 ps), equivalence of the routed netlist with
+  the grade's RTL, the four-state check on RTL, synthesis and routed
+  netlist, scan shift through all eight chains, datapath and bank-register
+  sites, the 23 bench runs on the RTL, its synthesis and the routed netlist
+  at 6.250 ns, the spare check at 150 um for every kind, and the seen-failing
+  runs of the bench (13) and of the site and floorplan checks (4).
+- The kit's extra DRC rules ran on its GDS beside the other sign-off runs
+  and passed with no marker in 4,195 s (release 2.0's in 3,176 s beside
+  them).
+- ``make f160-handoff`` writes GDS, LEF, Liberty at both corners (each in a
+  session of its own, from the functional SDC at 6.25 ns), netlist, SPEF at
+  both corners, the SDC of each mode and the pin order into
+  ``build/f160/handoff``.
+- CI adds the grade's lock, design and bench and the early check on its
+  synthesized netlist. The 14 steps passed in a clean clone of commit
+  dabf199 with an empty HOME in 654 s.
+
+The layout runs are in the grade's layout record, the bench at 6.25 ns in
+its bench record, and the trial, outline and placement in the 160 MHz trial
+and bank-register records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Figure
+     - From
+   * - Core clock, setup at slow
+     - 6.25 ns, 0.21 ns uncertainty
+     - WNS +0.250 ns (``u_sequencer.phase_copy[1]`` to a forward twiddle register); SRAM reads +0.398 to +0.406 ns
+     - sign-off ``slack``
+   * - Register-port clock, setup at slow
+     - 20 ns, 0.6 ns uncertainty
+     - met
+     - sign-off ``slack``
+   * - Hold at every corner
+     - 0.05 ns uncertainty
+     - +0.106 ns (fast, bank 0's write register to its macro), +0.182 ns (typical), +0.308 ns (slow)
+     - sign-off ``slack``
+   * - Scan shift at 25 MHz
+     - 40 ns
+     - setup +27.422 ns, hold +0.112 ns
+     - sign-off ``slack``
+   * - Full scan and clock gating
+     - 8 chains
+     - 8 chains of 524 to 534 flops, each shifted through, spare flops on none
+     - scan shift simulation
+   * - Port budgets
+     - 2.8 ns slices and kicks, 3.5 ns marker, 10 ns register port
+     - met, port skew 0.040 ns (``clk``, slow) and 0.049 ns (``reg_clk``)
+     - sign-off ``sdc``, ``clocks``, ``slack``
+   * - Slew and fanout
+     - 0.595 ns data, 0.15 ns clock paths, fanout 8
+     - met, worst data slew 0.511 ns at slow, clock slew 63.6 ps at typical
+     - sign-off ``electrical``, ``clocks``
+   * - Clock skew
+     - 0.15 ns among the flops of a clock
+     - 0.099 ns (``clk``, slow), 0.045 ns (fast), ``reg_clk`` 0.094 ns and 0.048 ns; banks 0.130 to 0.179 ns ahead of the mean flop at slow
+     - clock figures
+   * - Outline and starting utilization
+     - 4:1, 54%, die area 1,518,216 to 1,518,516 um2
+     - die 2,464.32 x 616.14 um (1,518,366 um2), 54.1% after the site step with the spares, 58.6% final
+     - sign-off ``goals``, ``placement``, floorplan check
+   * - Pin edges and buses
+     - slices and clock north, kicks south, the rest west
+     - as required, buses in bit order at 4.80 um centred on the bank gap
+     - floorplan check
+   * - Layers
+     - signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free
+     - signals Metal2 to Metal5, grid Metal1, Metal5 and TopMetal1
+     - sign-off ``routing``, ``grid``
+   * - Static IR drop per rail
+     - 3% (32.4, 36, 39.6 mV)
+     - VDD 5.66, 6.00, 6.64 mV and VSS 5.70, 6.07, 6.72 mV at slow, typical and fast (0.50 to 0.53%)
+     - sign-off ``ir`` at each corner
+   * - Latency
+     - 16 cycles
+     - 15 cycles
+     - bench ``kick_latency_cycles``
+   * - Throughput
+     - one kick slice a cycle in each window
+     - 1,024 kick slices a turn
+     - bench ``kick_slices_per_turn``
+   * - Registers on their sites
+     - 5 um, bit order
+     - 2,138 registers (338 at the bank pins), largest distance 0.00 um
+     - site check
+   * - DRC and LVS
+     - no marker
+     - 0 markers (main rules; extra rules in 4,195 s), LVS clean
+     - sign-off ``drc``, ``lvs``, extra DRC rules
+   * - Size
+     - 70,000 cells planned, at most 105,000
+     - 25,885 logic cells, 34,796 placed (1,470 spares), 26,492 synthesized
+     - sign-off ``size``, ``placement``
+   * - Power on the workload
+     -
+     - 28.51 mW slow, 34.24 mW typical, 42.03 mW fast
+     - sign-off ``power``
+   * - Spares of each kind within 150 um of every start cell
+     - 150 um for every kind
+     - flop 129.00 um, every other kind 115.20 um or less
+     - spare check
+
+Release 3.0 has no row in ``signoff/pending``. Open or not run:
+
+- The rail via stacks of one column raised the block's own static drop to
+  6 to 7 mV (0.5%), against about 1 mV at the earlier releases.
+- 492 of the grade's 4,216 registers' next states rest on 64 random runs of
+  20,000 cycles in sign-off's ``rtl`` check (all 48 outputs and 770 macro
+  inputs proved); the routed netlist is proved equal to the RTL by the
+  project's equivalence check.
+- The bench's six mutant survivors are release 1.0's, read again at five
+  modes and 6.25 ns.
+- The east end under bank 4 holds only spares and the bank's own registers
+  (K-4).
+- The kit's density rules were not run.
 
 Release 2.0
 -----------
