@@ -303,3 +303,4 @@ include m4/m4.mk
 include m4/bench.mk
 include f160/f160.mk
 include f160/bench.mk
+include lp/lp.mk
