@@ -9,7 +9,9 @@ foreach {layer adjustment} $route_layer_adjustments {
 }
 
 # ROUTE
-# The route stops on any overflow, and the map tells where.
+# The route stops on any overflow, and the map tells where. A route that
+# ends clean writes no map, so the map of an earlier run is removed first.
+file delete -force $report_dir/global_route_congestion.rpt
 global_route -congestion_report_file $report_dir/global_route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage global_route_unrepaired
