@@ -304,3 +304,4 @@ include m4/bench.mk
 include f160/f160.mk
 include f160/bench.mk
 include lp/lp.mk
+include lp/bench.mk

@@ -138,4 +138,5 @@ files = ["build/lp/model/ibfb_model.sv", "build/lp/tb/ibfb_tb_pkg.sv", "build/lp
 timescale = "1ns/1ps"
 plusargs = ["+test=mask_single", "+test=mask_clear", "+test=mask_alternate", "+test=mask_walk_one",
             "+test=mask_walk_zero", "+test=mask_commit_last", "+test=mask_resets", "+test=mask_port_reset_sweep", "+test=mask_relock",
-            "+test=info_revision", "+test=read_hold"]
+            "+test=info_revision", "+test=read_hold",
+            "+test=reframe_phase0", "+test=relock_missing", "+test=first_lock"]
