@@ -69,3 +69,45 @@ ci-lp: $(LP_DIR)/patched | $(LP_DIR)/signoff
 ci-lp-early: $(LP_NETLIST) | $(LP_DIR)/signoff
 	signoff run $(LP_CONFIG) --early $(LP_NETLIST) --out $(LP_DIR)/signoff/ci-early \
 		> $(LP_DIR)/signoff/ci-early.log 2>&1; status=$$?; tail -4 $(LP_DIR)/signoff/ci-early.log; exit $$status
+
+# LAYOUT
+# The released stage scripts through flow/level_stage.tcl with the level's
+# settings, on its own netlist and into its own folder (level_flow, from
+# release 3.0's rules).
+LP_FLOW := $(LP_DIR)/flow
+LP_SETTINGS := flow/lp_settings.tcl
+LP_BANK_ROWS = $(shell sed -n 's/^set bank_register_rows \([0-9]*\).*/\1/p' $(LP_SETTINGS))
+LP_CHECKS := $(LP_FLOW)/checks
+LP_ECO_SIGNOFF := $(LP_DIR)/signoff-final
+
+$(eval $(call level_flow,$(LP_FLOW),$(LP_SETTINGS),$(LP_NETLIST) $(CONSTRAINTS) \
+	flow/bank_registers.tcl flow/m4_spares.tcl flow/spares.tcl,$(LP_ECO_SIGNOFF)))
+
+$(LP_FLOW)/floorplan.inputs: $(LP_NETLIST)
+
+.PHONY: lp-floorplan lp-place lp-clock-tree lp-global-route lp-check-floorplan lp-check-sites lp-check-spares
+
+lp-floorplan: $(LP_FLOW)/place_sites.odb
+
+lp-place: $(LP_FLOW)/global_place.odb
+
+lp-clock-tree: $(LP_FLOW)/clock_tree.odb
+
+lp-global-route: $(LP_FLOW)/global_route.odb
+
+# PLACEMENT CHECKS
+# Floorplan, sites and spares of the detailed placement, as at release 3.0.
+$(LP_CHECKS): | $(LP_FLOW)
+	mkdir -p $@
+
+lp-check-floorplan: $(LP_FLOW)/detail_place.odb
+	python3 scripts/check_floorplan.py --flow $(LP_FLOW) --level-settings $(LP_SETTINGS)
+
+lp-check-sites: $(LP_FLOW)/detail_place.odb | $(LP_CHECKS)
+	BANK_ROWS=$(LP_BANK_ROWS) SITES=$(LP_FLOW)/place_sites.tsv DEF=$(LP_FLOW)/detail_place.def \
+		timeout 600 openroad -no_splash -threads $(CHECK_THREADS) -exit scripts/check_sites.tcl \
+		> $(LP_CHECKS)/check_sites.log 2>&1 && grep -q "^check_sites: PASS" $(LP_CHECKS)/check_sites.log; \
+		status=$$?; grep "^check_sites:" $(LP_CHECKS)/check_sites.log || tail -5 $(LP_CHECKS)/check_sites.log; exit $$status
+
+lp-check-spares: $(LP_FLOW)/detail_place.odb
+	python3 scripts/check_spares.py --start $(LP_FLOW)/detail_place.def --def $(LP_FLOW)/detail_place.def --lef $(ECO_LEFS)
