@@ -58,9 +58,16 @@ lp-freeze: $(LP_DIR)/patched | $(LP_DIR)/signoff
 		> $(LP_DIR)/signoff/freeze.log 2>&1; status=$$?; tail -4 $(LP_DIR)/signoff/freeze.log; exit $$status
 
 # CONTINUOUS INTEGRATION
-# The level's lock, design and bench, and the early check on its
-# synthesized netlist.
-.PHONY: ci-lp ci-lp-early
+# The level's lock, design and bench, the early check on its synthesized
+# netlist, and every run of its bench on the RTL in the simulator, since
+# sign-off's bench check takes the twelve runs of the design file alone and
+# the framing runs stand among the extra runs.
+CI_STEPS += ci-lp ci-lp-early ci-lp-runs
+
+.PHONY: ci-lp ci-lp-early ci-lp-runs
+
+ci-lp-runs:
+	$(MAKE) --no-print-directory lp-bench-runs DESIGN=$(LP_DIR)
 
 ci-lp: $(LP_DIR)/patched | $(LP_DIR)/signoff
 	signoff run $(LP_CONFIG) --only lock,design,bench --out $(LP_DIR)/signoff/ci \
