@@ -26,3 +26,10 @@ set spare_field_columns 17
 set spare_field_rows 6
 set spare_gap_columns 3
 set stage_additions {place_sites flow/m4_spares.tcl}
+
+# CLOCK TREE
+# Each bank's read-data registers hang below their own clock gate and its
+# tree, while the macro stays a sink of the free clock, so the macro leads
+# them by about the gate's delay. The lead gains the read path and the hold
+# at the macro's inputs, whose registers are gated too.
+set bank_read_gated 1

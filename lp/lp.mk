@@ -118,3 +118,10 @@ lp-check-sites: $(LP_FLOW)/detail_place.odb | $(LP_CHECKS)
 
 lp-check-spares: $(LP_FLOW)/detail_place.odb
 	python3 scripts/check_spares.py --start $(LP_FLOW)/detail_place.def --def $(LP_FLOW)/detail_place.def --lef $(ECO_LEFS)
+
+# Endpoint slack by unit and path class at global placement and after the
+# clock tree, on placement parasitics.
+.PHONY: lp-place-slack
+
+lp-place-slack: $(LP_FLOW)/clock_tree.odb
+	$(call slack_by_unit,$(LP_FLOW),$(LP_SETTINGS))
