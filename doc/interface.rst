@@ -14,7 +14,9 @@ is seen at the ports. Release 1.3, a change in metal alone, keeps
 Release 2.0 is a derivative with four modes and release 1.3's function on
 new base layers, so INFO reads 0x004. Release 3.0 is a speed grade at
 160 MHz with release 1.3's function at five modes on new base layers, and
-INFO gains a base-layer field in bits 7:4, so it reads 0x015. The ports of
+INFO gains a base-layer field in bits 7:4, so it reads 0x015. Release 4.0
+is the five-mode block at 144 MHz with clock gates that cut its power, with
+release 1.3's function on new base layers, so INFO reads 0x025. The ports of
 every release are the same.
 
 .. list-table::
@@ -38,6 +40,9 @@ every release are the same.
    * - 3.0
      - 32 slices of 0 with ``kick_valid`` low
      - bits 2:0 MODES = 5, bits 7:4 BASE_LAYERS = 1, bits 10:8 REVISION = 0 (0x015)
+   * - 4.0
+     - 32 slices of 0 with ``kick_valid`` low
+     - bits 2:0 MODES = 5, bits 7:4 BASE_LAYERS = 2, bits 10:8 REVISION = 0 (0x025)
 
 Ports
 -----
@@ -231,7 +236,7 @@ Register map
      - INFO
      - read
      - ``clk``
-     - bits 2:0 MODES, bits 7:4 BASE_LAYERS (3.0), bits 10:8 REVISION (1.3 and later)
+     - bits 2:0 MODES, bits 7:4 BASE_LAYERS (3.0 and later), bits 10:8 REVISION (1.3 and later)
 
 All other addresses, and the coefficient addresses of modes at or above MODES,
 are unmapped. In release 1.0, 0x44 and 0x45 are unmapped too. Bits that no
@@ -296,8 +301,8 @@ revision of one set of base layers: 0 in releases 1.0 to 1.2 and 1 in
 release 1.3, and each later metal-only release steps it, so that software can
 tell the revisions apart. Release 2.0 has base layers of its own and starts
 again at 0. BASE_LAYERS in bits 7:4 names the set of base layers. It reads
-0 in releases 1.0 to 2.0 and 1 in the 160 MHz grade, whose REVISION starts
-at 0 as well. Without the field the grade would read 0x005, as releases
+0 in releases 1.0 to 2.0, 1 in the 160 MHz grade and 2 in release 4.0,
+whose REVISION starts at 0 in each. Without the field the grade would read 0x005, as releases
 1.1 and 1.2 do, whose masked bunches keep ``kick_valid`` high, so software
 must read both fields before it relies on ``kick_valid`` low for a masked
 bunch. Writes to INFO are ignored.
