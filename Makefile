@@ -305,3 +305,4 @@ include f160/f160.mk
 include f160/bench.mk
 include lp/lp.mk
 include lp/bench.mk
+include lp/breakdown.mk

@@ -1,0 +1,74 @@
+# POWER BREAKDOWN
+# Sign-off's workload power of release 1.3 and release 3.0, instance by
+# instance, summed by unit, register group, clock network and cell kind.
+BREAKDOWN_DIR := build/lp/breakdown
+BREAKDOWN_LIBERTY := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(KIT)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib
+
+.PHONY: lp-breakdown
+
+# The power runs have no prerequisites on purpose: a newer database of a
+# released level must not start its rebuild from here. Remove a run's folder
+# to make it again.
+$(BREAKDOWN_DIR)/eco3/report.json: CONFIG := $(ECO3_CONFIG)
+$(BREAKDOWN_DIR)/f160/report.json: CONFIG := $(F160_CONFIG)
+
+$(BREAKDOWN_DIR)/%/report.json:
+	mkdir -p $(BREAKDOWN_DIR)
+	signoff run $(CONFIG) --only power --out $(BREAKDOWN_DIR)/$* > $(BREAKDOWN_DIR)/$*.log 2>&1 \
+		|| (tail -20 $(BREAKDOWN_DIR)/$*.log; exit 1)
+
+# Run folder, routed netlist, design file, label
+define power_breakdown
+	python3 scripts/power_breakdown.py --run $(BREAKDOWN_DIR)/$(1) --netlist $(2) --design $(3) \
+		--liberty $(BREAKDOWN_LIBERTY) --label "$(4)" --out $(BREAKDOWN_DIR)/$(1)_breakdown \
+		> $(BREAKDOWN_DIR)/$(1)_breakdown.log 2>&1; status=$$?; cat $(BREAKDOWN_DIR)/$(1)_breakdown.log; exit $$status
+endef
+
+lp-breakdown: $(BREAKDOWN_DIR)/eco3/report.json $(BREAKDOWN_DIR)/f160/report.json
+	@$(call power_breakdown,eco3,$(ECO3_FLOW)/eco3.v,eco/ibfb_eco3.json,release 1.3)
+	@$(call power_breakdown,f160,$(F160_FLOW)/eco.v,f160/ibfb_f160.json,release 3.0)
+
+# SEEN FAILING
+# Copies of the release 1.3 run with one input spoiled each: cut inside a
+# line, cut at a line end, a sign-off total 0.15% above the instances' sum,
+# a foreign command in the activity, and no activity. The script must stop
+# on every copy with the given message.
+BREAKDOWN_BAD := $(BREAKDOWN_DIR)/seen_failing
+BREAKDOWN_RUN := $(BREAKDOWN_DIR)/eco3
+
+.PHONY: lp-breakdown-seen-failing
+
+# Case, failure text
+define breakdown_expect_failure
+	if python3 scripts/power_breakdown.py --run $(BREAKDOWN_BAD)/$(1) --netlist $(ECO3_FLOW)/eco3.v \
+		--design eco/ibfb_eco3.json --liberty $(BREAKDOWN_LIBERTY) --label $(1) --out $(BREAKDOWN_BAD)/$(1) \
+		> $(BREAKDOWN_BAD)/$(1).log 2>&1; then \
+		echo "lp-breakdown-seen-failing: $(1) passed"; status=1; \
+	elif grep -q -F "$(2)" $(BREAKDOWN_BAD)/$(1).log; then \
+		echo "lp-breakdown-seen-failing: $(1): $$(cat $(BREAKDOWN_BAD)/$(1).log)"; \
+	else \
+		echo "lp-breakdown-seen-failing: $(1) failed without the expected message"; cat $(BREAKDOWN_BAD)/$(1).log; status=1; \
+	fi;
+endef
+
+lp-breakdown-seen-failing: $(BREAKDOWN_RUN)/report.json
+	rm -rf $(BREAKDOWN_BAD)
+	for case in truncated short total activity missing; do \
+		mkdir -p $(BREAKDOWN_BAD)/$$case/power $(BREAKDOWN_BAD)/$$case/activity; \
+		cp $(BREAKDOWN_RUN)/report.json $(BREAKDOWN_BAD)/$$case/; \
+		cp $(BREAKDOWN_RUN)/power/instances.tsv $(BREAKDOWN_BAD)/$$case/power/; \
+		cp $(BREAKDOWN_RUN)/activity/activity.tcl $(BREAKDOWN_BAD)/$$case/activity/; \
+	done
+	head -c 5000000 $(BREAKDOWN_RUN)/power/instances.tsv > $(BREAKDOWN_BAD)/truncated/power/instances.tsv
+	head -n 100000 $(BREAKDOWN_RUN)/power/instances.tsv > $(BREAKDOWN_BAD)/short/power/instances.tsv
+	sed -i '0,/"power_mw": [0-9]/s/"power_mw": [0-9.]*/"power_mw": 30.47/' $(BREAKDOWN_BAD)/total/report.json
+	echo 'set_power_activity -global 0.1' >> $(BREAKDOWN_BAD)/activity/activity/activity.tcl
+	rm $(BREAKDOWN_BAD)/missing/activity/activity.tcl
+	@status=0; \
+	$(call breakdown_expect_failure,truncated,instances.tsv:) \
+	$(call breakdown_expect_failure,short,netlist instances have no power) \
+	$(call breakdown_expect_failure,total,sign-off has 30.4700 mW) \
+	$(call breakdown_expect_failure,activity,cannot parse: set_power_activity) \
+	$(call breakdown_expect_failure,missing,cannot read activity file) \
+	exit $$status
