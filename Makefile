@@ -305,4 +305,5 @@ include f160/f160.mk
 include f160/bench.mk
 include lp/lp.mk
 include lp/bench.mk
+include lp/power.mk
 include lp/breakdown.mk
