@@ -125,3 +125,28 @@ lp-check-spares: $(LP_FLOW)/detail_place.odb
 
 lp-place-slack: $(LP_FLOW)/clock_tree.odb
 	$(call slack_by_unit,$(LP_FLOW),$(LP_SETTINGS))
+
+# TREE WITHOUT THE LARGEST BUFFERS
+# The level with its clock tree built of buffers up to sg13g2_buf_8, for
+# the tree's power and skew against the level's own.
+LP_TREE := $(LP_DIR)/tree
+
+$(eval $(call level_flow,$(LP_TREE),flow/lp_tree_settings.tcl,$(LP_NETLIST) $(CONSTRAINTS) $(LP_SETTINGS) \
+	flow/bank_registers.tcl flow/m4_spares.tcl flow/spares.tcl,$(LP_DIR)/tree-signoff))
+
+.PHONY: lp-tree
+
+lp-tree: $(LP_TREE)/global_route.odb
+
+# HOLD BUFFERS BY BANK
+# At the clock tree and global route, of the level and of release 1.0.
+.PHONY: lp-hold-by-bank
+
+lp-hold-by-bank: $(LP_FLOW)/global_route.odb | $(LP_CHECKS)
+	@for def in build/flow/clock_tree.def build/flow/global_route.def $(LP_FLOW)/clock_tree.def \
+		$(LP_FLOW)/global_route.def; do \
+		echo "DEF=$$def openroad -exit scripts/hold_by_bank.tcl"; \
+		DEF=$$def timeout 600 openroad -no_splash -threads $(CHECK_THREADS) -exit scripts/hold_by_bank.tcl \
+			> $(LP_CHECKS)/hold_by_bank.log 2>&1 || { tail -3 $(LP_CHECKS)/hold_by_bank.log; exit 1; }; \
+		grep "^hold_by_bank:" $(LP_CHECKS)/hold_by_bank.log; \
+	done
