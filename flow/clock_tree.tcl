@@ -24,9 +24,8 @@ report_clock_skew -digits 3
 # SRAM CLOCKS
 # Each bank must see its edge with its read-data registers, or the read
 # path and the hold at the SRAM inputs pay for the difference. A bank hung
-# above its registers' leaves on purpose, or whose read-data registers hang
-# below a clock gate, may lead them further.
-set lead_limit [expr {$bank_clock_buffer eq "" && !$bank_read_gated ? $clock_skew_limit : $bank_clock_lead_limit}]
+# above its registers' leaves on purpose may lead them further.
+set lead_limit [expr {$bank_clock_buffer eq "" ? $clock_skew_limit : $bank_clock_lead_limit}]
 foreach macro [get_cells -filter "ref_name == $sram_master" *] {
     set name [get_full_name $macro]
     set bank [string map {[ \\[ ] \\]} [string range $name 0 [string first .u_sram $name]-1]]

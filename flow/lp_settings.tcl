@@ -28,8 +28,14 @@ set spare_gap_columns 3
 set stage_additions {place_sites flow/m4_spares.tcl}
 
 # CLOCK TREE
-# Each bank's read-data registers hang below their own clock gate and its
-# tree, while the macro stays a sink of the free clock, so the macro leads
-# them by about the gate's delay. The lead gains the read path and the hold
-# at the macro's inputs, whose registers are gated too.
-set bank_read_gated 1
+# Release 1.0's tree spent its skew bound on timing. On this level it gave
+# 0.183 ns of skew after the builder, every bank's macro 0.07 to 0.17 ns
+# ahead of its gated read-data registers, and 3.50 mW of clock power in the
+# estimate at global route. Bounded as release 2.0's, 0.07 ns below the
+# limit, it gave 0.081 ns, the macros within 0.034 ns of those registers,
+# 3.21 mW, fewer hold buffers at the banks and the reads still 0.90 ns
+# inside the period.
+set clock_route_skew 0.07
+if {[info exists ::env(LAYOUT_M4_OPTIONS)]} {
+    source $::env(LAYOUT_M4_OPTIONS)
+}

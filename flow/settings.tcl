@@ -86,7 +86,6 @@ set clock_skew_limit 0.15
 set bank_clock_buffer ""           ;# cell of one buffer for each bank and its pin registers; none if empty
 set bank_clock_level 0             ;# repeaters between the macro's clock net and its registers
 set bank_clock_lead_limit 0.25     ;# ns that such a macro may lead its read-data registers
-set bank_read_gated 0              ;# read-data registers behind a clock gate, which such a macro may lead too
 
 # Options that only the layout tool in use takes stand with the tools.
 set clock_tree_options {}

@@ -88,7 +88,7 @@ LP_CHECKS := $(LP_FLOW)/checks
 LP_ECO_SIGNOFF := $(LP_DIR)/signoff-final
 
 $(eval $(call level_flow,$(LP_FLOW),$(LP_SETTINGS),$(LP_NETLIST) $(CONSTRAINTS) \
-	flow/bank_registers.tcl flow/m4_spares.tcl flow/spares.tcl,$(LP_ECO_SIGNOFF)))
+	flow/bank_registers.tcl flow/m4_spares.tcl flow/spares.tcl $(LAYOUT_M4_OPTIONS),$(LP_ECO_SIGNOFF)))
 
 $(LP_FLOW)/floorplan.inputs: $(LP_NETLIST)
 
@@ -126,18 +126,6 @@ lp-check-spares: $(LP_FLOW)/detail_place.odb
 lp-place-slack: $(LP_FLOW)/clock_tree.odb
 	$(call slack_by_unit,$(LP_FLOW),$(LP_SETTINGS))
 
-# TREE WITHOUT THE LARGEST BUFFERS
-# The level with its clock tree built of buffers up to sg13g2_buf_8, for
-# the tree's power and skew against the level's own.
-LP_TREE := $(LP_DIR)/tree
-
-$(eval $(call level_flow,$(LP_TREE),flow/lp_tree_settings.tcl,$(LP_NETLIST) $(CONSTRAINTS) $(LP_SETTINGS) \
-	flow/bank_registers.tcl flow/m4_spares.tcl flow/spares.tcl,$(LP_DIR)/tree-signoff))
-
-.PHONY: lp-tree
-
-lp-tree: $(LP_TREE)/global_route.odb
-
 # HOLD BUFFERS BY BANK
 # At the clock tree and global route, of the level and of release 1.0.
 .PHONY: lp-hold-by-bank
@@ -150,3 +138,13 @@ lp-hold-by-bank: $(LP_FLOW)/global_route.odb | $(LP_CHECKS)
 			> $(LP_CHECKS)/hold_by_bank.log 2>&1 || { tail -3 $(LP_CHECKS)/hold_by_bank.log; exit 1; }; \
 		grep "^hold_by_bank:" $(LP_CHECKS)/hold_by_bank.log; \
 	done
+
+# TREES BELOW THE GATES
+# Each clock gate's registers, its distance from their centre and the
+# buffers of its tree, after the clock tree.
+.PHONY: lp-gate-trees
+
+lp-gate-trees: $(LP_FLOW)/clock_tree.odb | $(LP_CHECKS)
+	DEF=$(LP_FLOW)/clock_tree.def timeout 600 openroad -no_splash -threads $(CHECK_THREADS) -exit scripts/gate_trees.tcl \
+		> $(LP_CHECKS)/gate_trees.log 2>&1 || { tail -3 $(LP_CHECKS)/gate_trees.log; exit 1; }
+	@grep "^gate_trees:" $(LP_CHECKS)/gate_trees.log | grep -v "gen_entry"
