@@ -72,3 +72,90 @@ lp-breakdown-seen-failing: $(BREAKDOWN_RUN)/report.json
 	$(call breakdown_expect_failure,activity,cannot parse: set_power_activity) \
 	$(call breakdown_expect_failure,missing,cannot read activity file) \
 	exit $$status
+
+# ESTIMATE BREAKDOWNS
+# The same sums on power estimates at placement, from the estimate's own
+# instance power and SAIF and the netlist that it simulated. Release 1.3's
+# sign-off run is broken down again here, with the level's group list, to
+# set it against the estimate on its extracted parasitics.
+ESTIMATE_BREAKDOWN := $(ESTIMATE_DIR)/breakdown
+
+.PHONY: lp-estimate-breakdown lp-estimate-breakdown-seen-failing
+
+# Estimate folder, netlist, design file, label
+define estimate_breakdown
+	python3 scripts/power_breakdown.py --estimate $(ESTIMATE_DIR)/$(1) --netlist $(2) --design $(3) \
+		--liberty $(BREAKDOWN_LIBERTY) --label "$(4)" --out $(ESTIMATE_BREAKDOWN)/$(1) \
+		> $(ESTIMATE_BREAKDOWN)/$(1).log 2>&1; status=$$?; cat $(ESTIMATE_BREAKDOWN)/$(1).log; [ $$status -eq 0 ] || exit 1;
+endef
+
+# Before, after, label, output name
+define breakdown_compare
+	python3 scripts/power_breakdown.py --compare $(ESTIMATE_BREAKDOWN)/$(1).tsv $(ESTIMATE_BREAKDOWN)/$(2).tsv \
+		--label "$(3)" --out $(ESTIMATE_BREAKDOWN)/$(4) > $(ESTIMATE_BREAKDOWN)/$(4).log 2>&1; status=$$?; \
+	cat $(ESTIMATE_BREAKDOWN)/$(4).log; [ $$status -eq 0 ] || exit 1;
+endef
+
+lp-estimate-breakdown: $(BREAKDOWN_RUN)/report.json
+	@for run in ibfb_global_route ibfb_eco3 ibfb_eco3_extracted ibfb_ungated_global_route ibfb_lp_global_route; do \
+		test -s $(ESTIMATE_DIR)/$$run/instances.tsv \
+			|| { echo "lp-estimate-breakdown: no instance power in $(ESTIMATE_DIR)/$$run, make lp-estimates"; exit 1; }; \
+	done
+	@rm -rf $(ESTIMATE_BREAKDOWN) && mkdir -p $(ESTIMATE_BREAKDOWN)
+	@python3 scripts/power_breakdown.py --run $(BREAKDOWN_RUN) --netlist $(ECO3_FLOW)/eco3.v --design eco/ibfb_eco3.json \
+		--liberty $(BREAKDOWN_LIBERTY) --label "release 1.3 sign-off" --out $(ESTIMATE_BREAKDOWN)/eco3_signoff \
+		> $(ESTIMATE_BREAKDOWN)/eco3_signoff.log 2>&1; status=$$?; cat $(ESTIMATE_BREAKDOWN)/eco3_signoff.log; [ $$status -eq 0 ]
+	@$(call estimate_breakdown,ibfb_eco3_extracted,$(ECO3_FLOW)/eco3.v,eco/ibfb_eco3.json,release 1.3 extracted)
+	@$(call estimate_breakdown,ibfb_eco3,$(ECO3_FLOW)/eco3.v,eco/ibfb_eco3.json,release 1.3 estimated)
+	@$(call estimate_breakdown,ibfb_global_route,$(ESTIMATE_DIR)/ibfb_global_route/netlist.v,design.json,release 1.0)
+	@$(call estimate_breakdown,ibfb_ungated_global_route,$(ESTIMATE_DIR)/ibfb_ungated_global_route/netlist.v,lp/ibfb_lp.json,ungated)
+	@$(call estimate_breakdown,ibfb_lp_global_route,$(ESTIMATE_DIR)/ibfb_lp_global_route/netlist.v,lp/ibfb_lp.json,level)
+	@$(call breakdown_compare,eco3_signoff,ibfb_eco3_extracted,activity offset,activity_offset)
+	@$(call breakdown_compare,ibfb_eco3_extracted,ibfb_eco3,parasitics offset,parasitics_offset)
+	@$(call breakdown_compare,ibfb_ungated_global_route,ibfb_lp_global_route,fixes,fixes)
+	@$(call breakdown_compare,ibfb_global_route,ibfb_ungated_global_route,release 1.0 to ungated,release_to_ungated)
+	@$(call breakdown_compare,ibfb_global_route,ibfb_lp_global_route,release 1.0 to level,release_to_level)
+
+# SEEN FAILING
+# Copies of the level's estimate with one input spoiled each: its instance
+# table cut inside a line, its SAIF cut inside a line, its total 0.15%
+# above the instances' sum, and no SAIF.
+ESTIMATE_BREAKDOWN_BAD := $(ESTIMATE_DIR)/breakdown_failing
+ESTIMATE_BREAKDOWN_RUN := $(ESTIMATE_DIR)/ibfb_lp_global_route
+
+# Case, failure text
+define estimate_breakdown_expect_failure
+	if python3 scripts/power_breakdown.py --estimate $(ESTIMATE_BREAKDOWN_BAD)/$(1) \
+		--netlist $(ESTIMATE_BREAKDOWN_RUN)/netlist.v --design lp/ibfb_lp.json --liberty $(BREAKDOWN_LIBERTY) \
+		--label $(1) --out $(ESTIMATE_BREAKDOWN_BAD)/$(1) > $(ESTIMATE_BREAKDOWN_BAD)/$(1).log 2>&1; then \
+		echo "lp-estimate-breakdown-seen-failing: $(1) passed"; status=1; \
+	elif grep -q -F "$(2)" $(ESTIMATE_BREAKDOWN_BAD)/$(1).log; then \
+		echo "lp-estimate-breakdown-seen-failing: $(1): $$(cat $(ESTIMATE_BREAKDOWN_BAD)/$(1).log)"; \
+	else \
+		echo "lp-estimate-breakdown-seen-failing: $(1) failed without the expected message"; \
+		cat $(ESTIMATE_BREAKDOWN_BAD)/$(1).log; status=1; \
+	fi;
+endef
+
+lp-estimate-breakdown-seen-failing:
+	@test -s $(ESTIMATE_BREAKDOWN_RUN)/instances.tsv \
+		|| (echo "lp-estimate-breakdown-seen-failing: make lp-estimate-lp-global_route first"; exit 1)
+	@rm -rf $(ESTIMATE_BREAKDOWN_BAD)
+	@for case in truncated activity total missing; do \
+		mkdir -p $(ESTIMATE_BREAKDOWN_BAD)/$$case/simulation; \
+		cp $(ESTIMATE_BREAKDOWN_RUN)/power.json $(ESTIMATE_BREAKDOWN_RUN)/instances.tsv $(ESTIMATE_BREAKDOWN_BAD)/$$case/; \
+		cp $(ESTIMATE_BREAKDOWN_RUN)/simulation/activity.saif $(ESTIMATE_BREAKDOWN_BAD)/$$case/simulation/; \
+	done
+	@awk 'NR == 20000 {printf "%s", substr($$0, 1, 20); exit} {print}' $(ESTIMATE_BREAKDOWN_RUN)/instances.tsv \
+		> $(ESTIMATE_BREAKDOWN_BAD)/truncated/instances.tsv
+	@awk 'NR == 40 {print substr($$0, 1, 30); next} {print}' $(ESTIMATE_BREAKDOWN_RUN)/simulation/activity.saif \
+		> $(ESTIMATE_BREAKDOWN_BAD)/activity/simulation/activity.saif
+	@python3 -c 'import json, sys; path = sys.argv[1]; report = json.load(open(path)); \
+		report["Total"]["total"] *= 1.0015; json.dump(report, open(path, "w"))' $(ESTIMATE_BREAKDOWN_BAD)/total/power.json
+	@rm $(ESTIMATE_BREAKDOWN_BAD)/missing/simulation/activity.saif
+	@status=0; \
+	$(call estimate_breakdown_expect_failure,truncated,instances.tsv:) \
+	$(call estimate_breakdown_expect_failure,activity,activity.saif:40: cannot parse) \
+	$(call estimate_breakdown_expect_failure,total,the estimate has) \
+	$(call estimate_breakdown_expect_failure,missing,cannot read activity file) \
+	exit $$status

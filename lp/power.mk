@@ -52,7 +52,7 @@ define power_estimate
 endef
 
 # RELEASE 1.0
-# Placed stages of the five-mode block at 144 MHz, with the unpatched bench.
+# Stages of the five-mode block at 144 MHz, with the unpatched bench.
 lp-estimate-ibfb-%:
 	$(call power_estimate,$(ESTIMATE_DIR)/ibfb_$*,build/flow/$*.def,$*,,.)
 
@@ -71,6 +71,11 @@ lp-estimate-eco3-extracted: build/lp/breakdown/eco3/report.json
 lp-estimate-lp-%:
 	$(call power_estimate,$(ESTIMATE_DIR)/ibfb_lp_$*,build/lp/flow/$*.def,$*,,build/lp)
 
+# A placement stage of the ungated baseline: release 1.3's function in the
+# level's outline and settings, on the level's bench.
+lp-estimate-ungated-%:
+	$(call power_estimate,$(ESTIMATE_DIR)/ibfb_ungated_$*,build/lp/ungated/flow/$*.def,$*,,build/lp)
+
 # TABLE
 # Every estimate made so far, one row each, in mW and seconds.
 lp-estimate-table:
@@ -83,7 +88,8 @@ lp-estimate-table:
 
 lp-estimates:
 	$(MAKE) lp-estimate-ibfb-global_place lp-estimate-ibfb-clock_tree lp-estimate-ibfb-global_route \
-		lp-estimate-eco3 lp-estimate-eco3-extracted
+		lp-estimate-ibfb-final lp-estimate-eco3 lp-estimate-eco3-extracted lp-estimate-ungated-global_route \
+		lp-estimate-lp-global_place lp-estimate-lp-clock_tree lp-estimate-lp-global_route
 	$(MAKE) lp-estimate-table
 
 # SEEN FAILING

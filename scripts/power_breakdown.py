@@ -21,7 +21,9 @@ RULES = [
     (BANK + r"memory_data\[", "gen_bank[{0}]", "write data"),
     (BANK + r"read_data\[", "gen_bank[{0}]", "read data"),
     (BANK + r"memory_(select|write)$", "gen_bank[{0}]", "select and write flags"),
+    (BANK + r"memory_read$", "gen_bank[{0}]", "read flag"),
     (r"u_forward\.(input|product)_slice\[", "u_forward", "input and product slices"),
+    (r"u_forward\.multiplier_slice\[", "u_forward", "multiplier slice"),
     (r"u_forward\.(input|product)_(window|first)$", "u_forward", "window and first flags"),
     (r"u_forward\.gen_mode\[\d+\]\.twiddle_", "u_forward", "twiddle words"),
     (r"u_forward\.gen_mode\[\d+\]\.product_", "u_forward", "product words"),
@@ -36,7 +38,8 @@ RULES = [
     (r"u_inverse\.gen_mode\[\d+\]\.twiddle_", "u_inverse", "twiddle words"),
     (r"u_inverse\.gen_mode\[\d+\]\.product_", "u_inverse", "product words"),
     (r"u_inverse\.tree_(left|right|sum)\[", "u_inverse", "adder tree"),
-    (r"u_inverse\.kick_(data\[|valid$|gain\[|blocked$)", "u_inverse", "kick registers"),
+    (r"u_inverse\.kick_gain\[", "u_inverse", "kick gain"),
+    (r"u_inverse\.kick_(data\[|valid$|blocked$)", "u_inverse", "kick registers"),
     (r"u_inverse\.(twiddle_index\[|(twiddle|product|tree|sum)_valid$)", "u_inverse", "slice count and valid flags"),
     (r"u_coeffs\.(gen_entry\[\d+\]\.entry|shadow_gain)\[", "u_coeffs", "shadow set"),
     (r"u_coeffs\.active_(used|gain)\[", "u_coeffs", "active set"),
@@ -44,7 +47,10 @@ RULES = [
     (r"u_coeffs\.active_block\[", "u_coeffs", "active mask words"),
     (r"u_regport\.u_\w+_sync\.", "resets and synchronizers", "handshake synchronizers"),
     (r"u_(core|port)_reset(_copy)?\.", "resets and synchronizers", "reset synchronizers"),
+    (r"u_sequencer\.phase_copy\[", "u_sequencer", "PHASE copy"),
     (r"u_sequencer\.", "u_sequencer", "sequencer"),
+    (r"u_regport\.phase\[", "u_regport", "PHASE register"),
+    (r"u_regport\.core_read_data\[", "u_regport", "port read word"),
     (r"u_regport\.", "u_regport", "register port"),
 ]
 RULES = [(re.compile(pattern), unit, group) for pattern, unit, group in RULES]
@@ -377,6 +383,84 @@ def read_activity(path):
     return activity
 
 
+# The simulator's SAIF of an estimate: one net a line with its time high
+# (T1) and toggle count (TC), below the design's scope.
+SAIF_TIMESCALE = re.compile(r"^\(TIMESCALE\s+([0-9.]+)\s*(s|ms|us|ns|ps|fs)\)$")
+SAIF_HEADER = re.compile(r"^\((SAIFVERSION|DIRECTION|DESIGN|DATE|VENDOR|PROGRAM_NAME|VERSION|DIVIDER)\b")
+SAIF_NET = re.compile(r"^\((\S+)\s+(.*)\)$")
+SAIF_UNITS = {"s": 1.0, "ms": 1e-3, "us": 1e-6, "ns": 1e-9, "ps": 1e-12, "fs": 1e-15}
+
+
+def read_saif(path, scope):
+    """Toggle count and time high of each net of the scope, and the window in seconds."""
+    nets = {}
+    path_names = []
+    timescale = duration = None
+    with open_input(path, "activity file") as handle:
+        for line_number, line in enumerate(handle, 1):
+            where = f"{path}:{line_number}"
+            line = line.strip()
+            if not line:
+                continue
+            if line in ("(SAIFILE", "(NET"):
+                path_names.append(line[1:])
+                continue
+            match = re.match(r"^\(INSTANCE\s+(\S+)$", line)
+            if match:
+                path_names.append(re.sub(r"\\(.)", r"\1", match.group(1)))
+                continue
+            if line == ")":
+                if not path_names:
+                    raise InputError(f"{where}: unbalanced )")
+                path_names.pop()
+                continue
+            if SAIF_HEADER.match(line):
+                continue
+            match = SAIF_TIMESCALE.match(line)
+            if match:
+                timescale = number(match.group(1), where) * SAIF_UNITS[match.group(2)]
+                continue
+            match = re.match(r"^\(DURATION\s+([0-9.]+)\)$", line)
+            if match:
+                duration = number(match.group(1), where)
+                continue
+            match = SAIF_NET.match(line)
+            high = re.search(r"\(T1\s+([0-9]+)\)", line)
+            count = re.search(r"\(TC\s+([0-9]+)\)", line)
+            if path_names and path_names[-1] == "NET" and match and high and count:
+                scope_path = "/".join(path_names[1:-1])
+                if scope_path == scope or scope_path.startswith(scope + "/"):
+                    inner = scope_path[len(scope) + 1:]
+                    name = re.sub(r"\\(.)", r"\1", match.group(1))
+                    nets[f"{inner}/{name}" if inner else name] = (int(count.group(1)), int(high.group(1)))
+                continue
+            raise InputError(f"{where}: cannot parse: {line[:80]}")
+    if path_names:
+        raise InputError(f"{path}: ends inside {path_names[-1]}")
+    if not timescale or not duration:
+        raise InputError(f"{path}: no time scale or duration")
+    if not nets:
+        raise InputError(f"{path}: no net of {scope}")
+    return nets, duration, duration * timescale
+
+
+def pin_activity(nets, duration, window_s, ports, instances):
+    """Rate in transitions a second and duty of each pin and port, from its net."""
+    activity = {}
+    missing = []
+    connections = [(port, port) for port in ports]
+    connections += [(f"{name}.{pin}", net) for name, (_, pins) in instances.items() for pin, net in pins if net]
+    for pin, net in connections:
+        if net not in nets:
+            missing.append(net)
+            continue
+        count, high = nets[net]
+        activity[pin] = (count / window_s, high / duration)
+    if missing:
+        raise InputError(f"{len(set(missing))} nets of the netlist have no activity, first {missing[0]}")
+    return activity
+
+
 def read_report(path):
     with open_input(path, "sign-off report") as handle:
         try:
@@ -385,6 +469,17 @@ def read_report(path):
                     ("power_mw", "internal_power_mw", "switching_power_mw", "leakage_power_mw")}
         except (ValueError, KeyError, TypeError) as error:
             raise InputError(f"{path}: no power figures ({error})")
+
+
+def read_estimate(path):
+    with open_input(path, "estimate report") as handle:
+        try:
+            total = json.load(handle)["Total"]
+            return {key: 1e3 * float(total[field]) for key, field in
+                    (("power_mw", "total"), ("internal_power_mw", "internal"),
+                     ("switching_power_mw", "switching"), ("leakage_power_mw", "leakage"))}
+        except (ValueError, KeyError, TypeError) as error:
+            raise InputError(f"{path}: no total power ({error})")
 
 
 def read_periods(path):
@@ -552,17 +647,23 @@ def reach_endpoints(design, endpoint_bits, combinational):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Sums sign-off's instance power by unit, register group, clock network and cell kind.")
-    parser.add_argument("--run", required=True, help="folder of a sign-off power run")
-    parser.add_argument("--netlist", required=True)
-    parser.add_argument("--design", required=True, help="design file with the clock periods")
-    parser.add_argument("--liberty", required=True, nargs="+")
+    parser = argparse.ArgumentParser(description="Sums sign-off's or an estimate's instance power by unit, register group, clock network and cell kind.")
+    inputs = parser.add_mutually_exclusive_group(required=True)
+    inputs.add_argument("--run", help="folder of a sign-off power run")
+    inputs.add_argument("--estimate", help="folder of a power estimate at placement")
+    inputs.add_argument("--compare", nargs=2, metavar=("BEFORE", "AFTER"), help="two breakdown tables to set side by side")
+    parser.add_argument("--scope", default="ibfb_tb/dut", help="the design's scope in an estimate's SAIF")
+    parser.add_argument("--netlist")
+    parser.add_argument("--design", help="design file with the clock periods")
+    parser.add_argument("--liberty", nargs="+")
     parser.add_argument("--label", required=True)
-    parser.add_argument("--out", required=True, help="output prefix for .tsv and .rst")
+    parser.add_argument("--out", required=True, help="output prefix")
     parser.add_argument("--cells", help="also write each instance's kind, unit and group to this file")
     args = parser.parse_args()
+    if not args.compare and not (args.netlist and args.design and args.liberty):
+        parser.error("a breakdown needs --netlist, --design and --liberty")
     try:
-        return breakdown(args)
+        return compare(args) if args.compare else breakdown(args)
     except InputError as error:
         say(f"FAIL {error}")
         return 1
@@ -575,11 +676,19 @@ def breakdown(args):
     periods = read_periods(args.design)
     if CORE_CLOCK not in periods:
         raise InputError(f"{args.design}: no period for {CORE_CLOCK}")
-    report = read_report(os.path.join(args.run, "report.json"))
-    power = read_instances(os.path.join(args.run, "power", "instances.tsv"))
-    activity = read_activity(os.path.join(args.run, "activity", "activity.tcl"))
-    liberty = read_liberty(args.liberty)
     ports, instances = read_netlist(args.netlist)
+    if args.run:
+        reference = "sign-off"
+        report = read_report(os.path.join(args.run, "report.json"))
+        power = read_instances(os.path.join(args.run, "power", "instances.tsv"))
+        activity = read_activity(os.path.join(args.run, "activity", "activity.tcl"))
+    else:
+        reference = "the estimate"
+        report = read_estimate(os.path.join(args.estimate, "power.json"))
+        power = read_instances(os.path.join(args.estimate, "instances.tsv"))
+        nets, duration, window_s = read_saif(os.path.join(args.estimate, "simulation", "activity.saif"), args.scope)
+        activity = pin_activity(nets, duration, window_s, ports, instances)
+    liberty = read_liberty(args.liberty)
 
     # Every placed cell has its power, and only fill has no connection.
     missing = [name for name in instances if name not in power]
@@ -761,11 +870,11 @@ def breakdown(args):
     for section, items in sections:
         total = sum(entry["total"] for _, entry in items) * 1e3
         if abs(total - report["power_mw"]) > TOLERANCE * report["power_mw"]:
-            raise InputError(f"the {section} rows add up to {total:.4f} mW, sign-off has {report['power_mw']:.4f} mW")
+            raise InputError(f"the {section} rows add up to {total:.4f} mW, {reference} has {report['power_mw']:.4f} mW")
     total = sum(entry["total"] for entry in units.values()) * 1e3
-    say(f"{args.label}: {total:.3f} mW in {len(power)} instances, sign-off {report['power_mw']:.3f} mW")
+    say(f"{args.label}: {total:.3f} mW in {len(power)} instances, {reference} {report['power_mw']:.3f} mW")
     for key, name in (("internal", "internal_power_mw"), ("switching", "switching_power_mw"), ("leakage", "leakage_power_mw")):
-        say(f"{args.label}: {key} {sum(entry[key] for entry in units.values()) * 1e3:.3f} mW, sign-off {report[name]:.3f} mW")
+        say(f"{args.label}: {key} {sum(entry[key] for entry in units.values()) * 1e3:.3f} mW, {reference} {report[name]:.3f} mW")
 
     write_tsv(args.out + ".tsv", sections)
     if args.cells:
@@ -849,6 +958,136 @@ def merge(target, entry):
 
 def mean(values):
     return sum(values) / len(values) if values else None
+
+
+# COMPARISON
+# Each fix of the power-recovery level by the register groups that it gates,
+# summed over the banks. A group missing from a breakdown counts as zero.
+FIXES = [
+    ("bank address words", [("banks", "address")]),
+    ("bank write-data words", [("banks", "write data")]),
+    ("bank read-data words", [("banks", "read data"), ("banks", "read flag")]),
+    ("forward twiddle words", [("u_forward", "twiddle words")]),
+    ("forward product words", [("u_forward", "product words"), ("u_forward", "multiplier slice")]),
+    ("active mask words", [("u_coeffs", "active mask words")]),
+    ("PHASE register", [("u_regport", "PHASE register")]),
+    ("port read word", [("u_regport", "port read word")]),
+    ("PHASE copy", [("u_sequencer", "PHASE copy")]),
+    ("kick gain", [("u_inverse", "kick gain")]),
+]
+CLOCK_PARTS = [("root and trunk", r"clk root and trunk$"), ("free-clock leaves", r"clk leaves: "),
+               ("gates", r"gates: "), ("trees below the gates", r"tree below the gates: "), ("reg_clk tree", r"reg_clk tree$")]
+COMPARE_HEADINGS = ["section", "row", "before_mw", "after_mw", "difference_mw", "before_tree_mw", "after_tree_mw",
+                    "saving_mw", "gates_mw", "flops"]
+
+
+def read_breakdown(path):
+    units, groups = {}, {}
+    with open_input(path, "breakdown table") as handle:
+        if handle.readline().rstrip("\n").split("\t") != HEADINGS:
+            raise InputError(f"{path}:1: expected the columns {' '.join(HEADINGS)}")
+        for line_number, line in enumerate(handle, 2):
+            where = f"{path}:{line_number}"
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != len(HEADINGS) or not line.endswith("\n"):
+                raise InputError(f"{where}: cannot parse: {line.strip()[:80]}")
+            row = dict(zip(HEADINGS, fields))
+            values = {key: number(row[key], where) for key in ("total_mw", "tree_mw", "flops")}
+            if row["section"] == "unit":
+                family = unit_family(row["unit"])
+                entry = units.setdefault(family, {"total_mw": 0.0})
+                entry["total_mw"] += values["total_mw"]
+            elif row["section"] == "group":
+                key = (unit_family(row["unit"]), row["row"])
+                entry = groups.setdefault(key, {"total_mw": 0.0, "tree_mw": 0.0, "flops": 0.0})
+                for name, value in values.items():
+                    entry[name] += value
+    if not units or not groups:
+        raise InputError(f"{path}: no unit or group rows")
+    unit_total = sum(entry["total_mw"] for entry in units.values())
+    group_total = sum(entry["total_mw"] for entry in groups.values())
+    if abs(unit_total - group_total) > TOLERANCE * unit_total:
+        raise InputError(f"{path}: the units add up to {unit_total:.4f} mW and the groups to {group_total:.4f} mW")
+    return units, groups, unit_total
+
+
+def gate_groups(label):
+    """Unit family and register groups named by a gate row, or None."""
+    text = re.sub(r"^gates: ", "", label)
+    for unit in sorted(UNIT_ORDER, key=len, reverse=True):
+        pattern = r"gen_bank\[\d+\] " if unit == "gen_bank" else re.escape(unit) + " "
+        match = re.match(pattern, text)
+        if match:
+            return unit_family(match.group(0).strip()), text[match.end():].split(", ")
+    return None
+
+
+def compare(args):
+    before_units, before, before_total = read_breakdown(args.compare[0])
+    after_units, after, after_total = read_breakdown(args.compare[1])
+    rows = []
+
+    def row(section, name, old, new, old_tree="", new_tree="", saving="", gates="", flops=""):
+        rows.append([section, name, f"{old:.4f}", f"{new:.4f}", f"{new - old:.4f}"] +
+                    [value if isinstance(value, str) else f"{value:.4f}" for value in (old_tree, new_tree, saving, gates)] +
+                    [flops if isinstance(flops, str) else f"{flops:.0f}"])
+
+    for unit in sorted(set(before_units) | set(after_units), key=lambda unit: order_key((unit, ""))):
+        row("unit", unit, before_units.get(unit, {}).get("total_mw", 0.0), after_units.get(unit, {}).get("total_mw", 0.0))
+
+    # Fix rows carry their groups' tree share, gates included, so they add
+    # up only without it.
+    zero = {"total_mw": 0.0, "tree_mw": 0.0, "flops": 0.0}
+    fix_groups = [0.0, 0.0]
+    for fix, keys in FIXES:
+        old = sum(before.get(key, zero)["total_mw"] for key in keys)
+        new = sum(after.get(key, zero)["total_mw"] for key in keys)
+        old_tree = sum(before.get(key, zero)["tree_mw"] for key in keys)
+        new_tree = sum(after.get(key, zero)["tree_mw"] for key in keys)
+        flops = sum(after.get(key, zero)["flops"] for key in keys)
+        gates = 0.0
+        for (unit, label), entry in after.items():
+            named = gate_groups(label) if unit == "clock network" and label.startswith("gates: ") else None
+            if named and all((named[0], group) in keys for group in named[1]):
+                gates += entry["total_mw"]
+        fix_groups[0] += old
+        fix_groups[1] += new
+        row("fix", fix, old, new, old_tree, new_tree, (old + old_tree) - (new + new_tree), gates, flops)
+
+    parts = {}
+    for groups, index in ((before, 0), (after, 1)):
+        for (unit, label), entry in groups.items():
+            if unit != "clock network":
+                continue
+            part = next((name for name, pattern in CLOCK_PARTS if re.match(pattern, label)), None)
+            if part is None:
+                raise InputError(f"clock network row {label} is of no known part")
+            parts.setdefault(part, [0.0, 0.0])[index] += entry["total_mw"]
+    for part, _ in CLOCK_PARTS:
+        old, new = parts.get(part, [0.0, 0.0])
+        row("clock", part, old, new)
+
+    clock = [sum(values[index] for values in parts.values()) for index in (0, 1)]
+    rest = [total - groups - network for total, groups, network in
+            zip((before_total, after_total), fix_groups, clock)]
+    row("sum", "groups of the fixes", *fix_groups)
+    row("sum", "clock network", *clock)
+    row("sum", "other groups", *rest)
+    row("sum", "total", before_total, after_total)
+
+    with open(args.out + ".tsv", "w") as handle:
+        handle.write("\t".join(COMPARE_HEADINGS) + "\n")
+        for values in rows:
+            handle.write("\t".join(values) + "\n")
+    for values in rows:
+        fields = dict(zip(COMPARE_HEADINGS, values))
+        text = f"{fields['section']} {fields['row']}: {fields['before_mw']} -> {fields['after_mw']} mW"
+        if fields["section"] == "fix":
+            text += (f", tree {fields['before_tree_mw']} -> {fields['after_tree_mw']} mW,"
+                     f" saving {fields['saving_mw']} mW, gates {fields['gates_mw']} mW, {fields['flops']} flops")
+        say(f"{args.label}: {text}")
+    say(f"{args.label}: wrote {args.out}.tsv")
+    return 0
 
 
 # OUTPUT

@@ -209,6 +209,42 @@ foreach {figure group field} {
 } {
     puts [format "power_estimate: %s %.3f mW" $figure [expr {1000.0 * [dict get $groups $group $field]}]]
 }
+
+# INSTANCE POWER
+# One row an instance, in the columns of sign-off's instance table, from the
+# same annotation. The rows add up to the sum of the report's group rows,
+# from which its total row can be a few tenths of a microwatt off, so they
+# are held to the total within 0.01 %.
+set scene [sta::cmd_scene]
+set sums [dict create internal 0.0 switching 0.0 leakage 0.0 total 0.0]
+set rows {}
+foreach inst [get_cells -hierarchical *] {
+    if {[$inst liberty_cell] eq "NULL"} {
+        continue
+    }
+    lassign [sta::instance_power $inst $scene] internal switching leakage total
+    foreach field {internal switching leakage total} {
+        dict set sums $field [expr {[dict get $sums $field] + [set $field]}]
+    }
+    lappend rows [format "%s\t%s\t%.12e\t%.12e\t%.12e\t%.12e" [string map {\\ {}} [get_full_name $inst]] \
+        [get_property $inst ref_name] $internal $switching $leakage $total]
+}
+set channel [open $output_dir/instances.tsv w]
+puts $channel "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
+puts $channel [join [lsort $rows] \n]
+close $channel
+foreach field {internal switching leakage total} {
+    set design_value [dict get $groups Total $field]
+    set sum [dict get $sums $field]
+    if {abs($sum - $design_value) > 1e-4 * abs([dict get $groups Total total])} {
+        fail [format "the instances' %s power adds up to %.6f mW, the design has %.6f mW" \
+            $field [expr {1000.0 * $sum}] [expr {1000.0 * $design_value}]]
+    }
+}
+puts [format "power_estimate: %d instances add up to %.3f mW in instances.tsv, %.2f uW from the total" \
+    [llength $rows] [expr {1000.0 * [dict get $sums total]}] \
+    [expr {1e6 * ([dict get $sums total] - [dict get $groups Total total])}]]
+
 set share [expr {$pins ? 100.0 * $annotated / $pins : 0.0}]
 puts [format "power_estimate: annotated %.2f %% of %d pins, %d at a clock rate or constant that the simulation contradicts" \
     $share $pins $overruled]
