@@ -97,7 +97,7 @@ define breakdown_compare
 endef
 
 lp-estimate-breakdown: $(BREAKDOWN_RUN)/report.json
-	@for run in ibfb_global_route ibfb_eco3 ibfb_eco3_extracted ibfb_ungated_global_route ibfb_lp_global_route; do \
+	@for run in ibfb_global_route ibfb_eco3 ibfb_eco3_extracted ibfb_lp_base_global_route ibfb_lp_global_route; do \
 		test -s $(ESTIMATE_DIR)/$$run/instances.tsv \
 			|| { echo "lp-estimate-breakdown: no instance power in $(ESTIMATE_DIR)/$$run, make lp-estimates"; exit 1; }; \
 	done
@@ -108,12 +108,12 @@ lp-estimate-breakdown: $(BREAKDOWN_RUN)/report.json
 	@$(call estimate_breakdown,ibfb_eco3_extracted,$(ECO3_FLOW)/eco3.v,eco/ibfb_eco3.json,release 1.3 extracted)
 	@$(call estimate_breakdown,ibfb_eco3,$(ECO3_FLOW)/eco3.v,eco/ibfb_eco3.json,release 1.3 estimated)
 	@$(call estimate_breakdown,ibfb_global_route,$(ESTIMATE_DIR)/ibfb_global_route/netlist.v,design.json,release 1.0)
-	@$(call estimate_breakdown,ibfb_ungated_global_route,$(ESTIMATE_DIR)/ibfb_ungated_global_route/netlist.v,lp/ibfb_lp.json,ungated)
+	@$(call estimate_breakdown,ibfb_lp_base_global_route,$(ESTIMATE_DIR)/ibfb_lp_base_global_route/netlist.v,lp/ibfb_lp.json,baseline)
 	@$(call estimate_breakdown,ibfb_lp_global_route,$(ESTIMATE_DIR)/ibfb_lp_global_route/netlist.v,lp/ibfb_lp.json,level)
 	@$(call breakdown_compare,eco3_signoff,ibfb_eco3_extracted,activity offset,activity_offset)
 	@$(call breakdown_compare,ibfb_eco3_extracted,ibfb_eco3,parasitics offset,parasitics_offset)
-	@$(call breakdown_compare,ibfb_ungated_global_route,ibfb_lp_global_route,fixes,fixes)
-	@$(call breakdown_compare,ibfb_global_route,ibfb_ungated_global_route,release 1.0 to ungated,release_to_ungated)
+	@$(call breakdown_compare,ibfb_lp_base_global_route,ibfb_lp_global_route,fixes,fixes)
+	@$(call breakdown_compare,ibfb_global_route,ibfb_lp_base_global_route,release 1.0 to baseline,release_to_baseline)
 	@$(call breakdown_compare,ibfb_global_route,ibfb_lp_global_route,release 1.0 to level,release_to_level)
 
 # SEEN FAILING

@@ -8,7 +8,8 @@
 LP_DIR := build/lp
 LP_SYNTH := $(LP_DIR)/synth
 LP_CONFIG := signoff/ibfb_lp.toml
-LP_PATCHES := $(ECO1_PATCHES) $(ECO3_PATCHES) m4/bench.patch f160/rtl.patch f160/bench.patch lp/rtl.patch lp/bench.patch
+LP_PATCHES := $(ECO1_PATCHES) $(ECO3_PATCHES) m4/bench.patch f160/rtl.patch f160/bench.patch lp/info.patch lp/rtl.patch \
+	lp/bench.patch
 LP_RTL := $(addprefix $(LP_DIR)/,$(RTL_FILES))
 LP_NETLIST := $(LP_SYNTH)/ibfb.v
 
@@ -125,6 +126,47 @@ lp-check-spares: $(LP_FLOW)/detail_place.odb
 
 lp-place-slack: $(LP_FLOW)/clock_tree.odb
 	$(call slack_by_unit,$(LP_FLOW),$(LP_SETTINGS))
+
+# BASELINE WITHOUT THE NEW GATES
+# The level's sources without its gates (lp/rtl.patch), synthesized and laid
+# out through global route with the level's settings, for the estimate of
+# each gate's saving.
+LP_BASE_DIR := build/lp-base
+LP_BASE_PATCHES := $(filter-out lp/rtl.patch,$(LP_PATCHES))
+LP_BASE_RTL := $(addprefix $(LP_BASE_DIR)/,$(RTL_FILES))
+LP_BASE_NETLIST := $(LP_BASE_DIR)/synth/ibfb.v
+LP_BASE_FLOW := $(LP_BASE_DIR)/flow
+
+$(LP_BASE_DIR) $(LP_BASE_DIR)/synth:
+	mkdir -p $@
+
+$(LP_BASE_DIR)/sources.inputs: FORCE | $(LP_BASE_DIR)
+	@sha256sum $(LP_BASE_PATCHES) $(ECO1_SOURCES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(LP_BASE_DIR)/patched: $(LP_BASE_DIR)/sources.inputs
+	rm -rf $(LP_BASE_DIR)/rtl $(LP_BASE_DIR)/tb $(LP_BASE_DIR)/model
+	cp -r rtl tb model $(LP_BASE_DIR)/
+	for patch in $(LP_BASE_PATCHES); do patch -s -d $(LP_BASE_DIR) -p1 < $$patch || exit 1; done
+	touch $@
+
+$(LP_BASE_DIR)/synth/synth.inputs: $(LP_BASE_DIR)/patched FORCE | $(LP_BASE_DIR)/synth
+	@sha256sum tools/synth.tcl $(CONSTRAINTS) $(LP_BASE_RTL) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(LP_BASE_NETLIST): $(LP_BASE_DIR)/synth/synth.inputs
+	$(SYNTHESIS) tools/synth.tcl $(LP_BASE_DIR)/synth $(FUNC_SDC) $(LP_BASE_RTL) > $(LP_BASE_DIR)/synth/synth.log 2>&1 \
+		|| (tail -20 $(LP_BASE_DIR)/synth/synth.log; exit 1)
+	@grep -E "^cells|^area|^worst" $(LP_BASE_DIR)/synth/synth.log
+
+$(eval $(call level_flow,$(LP_BASE_FLOW),flow/lp_base_settings.tcl,$(LP_BASE_NETLIST) $(CONSTRAINTS) $(LP_SETTINGS) \
+	flow/bank_registers.tcl flow/m4_spares.tcl flow/spares.tcl $(LAYOUT_M4_OPTIONS),$(LP_BASE_DIR)/signoff-final))
+
+$(LP_BASE_FLOW)/floorplan.inputs: $(LP_BASE_NETLIST)
+
+.PHONY: lp-base
+
+lp-base: $(LP_BASE_FLOW)/global_route.odb
 
 # HOLD BUFFERS BY BANK
 # At the clock tree and global route, of the level and of release 1.0.

@@ -71,10 +71,10 @@ lp-estimate-eco3-extracted: build/lp/breakdown/eco3/report.json
 lp-estimate-lp-%:
 	$(call power_estimate,$(ESTIMATE_DIR)/ibfb_lp_$*,build/lp/flow/$*.def,$*,,build/lp)
 
-# A placement stage of the ungated baseline: release 1.3's function in the
-# level's outline and settings, on the level's bench.
-lp-estimate-ungated-%:
-	$(call power_estimate,$(ESTIMATE_DIR)/ibfb_ungated_$*,build/lp/ungated/flow/$*.def,$*,,build/lp)
+# A placement stage of the baseline without the new gates (make lp-base):
+# release 1.3's function on the level's outline and settings.
+lp-estimate-base-%:
+	$(call power_estimate,$(ESTIMATE_DIR)/ibfb_lp_base_$*,build/lp-base/flow/$*.def,$*,,build/lp-base)
 
 # TABLE
 # Every estimate made so far, one row each, in mW and seconds.
@@ -88,7 +88,7 @@ lp-estimate-table:
 
 lp-estimates:
 	$(MAKE) lp-estimate-ibfb-global_place lp-estimate-ibfb-clock_tree lp-estimate-ibfb-global_route \
-		lp-estimate-ibfb-final lp-estimate-eco3 lp-estimate-eco3-extracted lp-estimate-ungated-global_route \
+		lp-estimate-ibfb-final lp-estimate-eco3 lp-estimate-eco3-extracted lp-estimate-base-global_route \
 		lp-estimate-lp-global_place lp-estimate-lp-clock_tree lp-estimate-lp-global_route
 	$(MAKE) lp-estimate-table
 

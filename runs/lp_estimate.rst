@@ -2,12 +2,14 @@ Power estimate of the level's fixes at placement
 ================================================
 
 Each fix of release 4.0 is judged here at global route, register group by
-register group, against an ungated baseline: release 1.3's function laid
-out with the level's own outline and flow settings, and run on the level's
-bench. Both layouts were read as they stand in ``build/lp/flow`` and
-``build/lp/ungated/flow``. Every estimate below runs in its own folder,
-``build/lp-estimate/<run>``, and the breakdowns and comparisons are in
-``build/lp-estimate/breakdown``.
+register group, against a baseline without the new gates: the level's
+sources without its gate patch, that is release 1.3's function with the
+level's INFO and bench, laid out with the level's own outline and flow
+settings (``make lp-base``). The level's layout is ``make lp-global-route``
+and the baseline's ``make lp-base``, both on commit 6dd7f1d's flow
+settings, with the clock tree bounded as release 2.0's. Every estimate
+below runs in its own folder, ``build/lp-estimate/<run>``, and the
+breakdowns and comparisons are in ``build/lp-estimate/breakdown``.
 
 Method
 ------
@@ -22,12 +24,12 @@ to the report's total within 0.01%. They add up to the sum of the report's
 group rows, and the timer's own total row is 0.13 to 0.45 uW below that
 sum in every run here::
 
-    power_estimate: 34372 instances add up to 26.394 mW in instances.tsv, 0.34 uW from the total
-    power_estimate: 33781 instances add up to 30.876 mW in instances.tsv, 0.45 uW from the total
+    power_estimate: 34505 instances add up to 26.170 mW in instances.tsv, 0.37 uW from the total
+    power_estimate: 33766 instances add up to 30.671 mW in instances.tsv, 0.42 uW from the total
 
-The limit was first 0.001%, and the level's run stopped on it (switching
-9.298359 mW in the instances against 9.298067 mW in the total row), so it
-was set to 0.01%.
+The limit was first 0.001%, and the level's run with release 1.0's tree
+stopped on it (switching 9.298359 mW in the instances against 9.298067 mW
+in the total row), so it was set to 0.01%.
 
 ``scripts/power_breakdown.py --estimate`` reads such a folder in place of a
 sign-off run. Each pin takes its net's toggle count and time high from the
@@ -45,7 +47,7 @@ breakdowns side by side by unit, by fix and by clock part.
 
 The runs::
 
-    make lp-estimates                        # ten estimates, 25 to 56 s each
+    make lp-estimates                        # ten estimates, 23 to 56 s each
     make lp-estimate-table
     make lp-estimate-breakdown               # six breakdowns, five comparisons, 28 s
     make lp-estimate-breakdown-seen-failing
@@ -88,10 +90,10 @@ release 1.0, global route          ``lp-estimate-ibfb-global_route``      30.529
 release 1.0, routed                ``lp-estimate-ibfb-final``             30.529  4.120  12.642      10.469         3.298
 release 1.3, routed                ``lp-estimate-eco3``                   30.930  4.224  12.916      10.493         3.298
 release 1.3, routed, extracted     ``lp-estimate-eco3-extracted``         30.452  4.024  12.880      10.250         3.298
-ungated baseline, global route     ``lp-estimate-ungated-global_route``   30.876  4.008  12.934      10.636         3.298
+baseline, global route             ``lp-estimate-base-global_route``      30.671  3.826  12.929      10.618         3.298
 level, global placement            ``lp-estimate-lp-global_place``        23.592  0.714  10.489      9.098          3.291
-level, clock tree                  ``lp-estimate-lp-clock_tree``          26.411  3.496  10.148      9.476          3.291
-level, global route                ``lp-estimate-lp-global_route``        26.393  3.496  10.138      9.468          3.291
+level, clock tree                  ``lp-estimate-lp-clock_tree``          26.163  3.206  10.167      9.499          3.291
+level, global route                ``lp-estimate-lp-global_route``        26.169  3.206  10.160      9.512          3.291
 =================================  =====================================  ======  =====  ==========  =============  =====
 
 Every run annotated 99.65 to 99.74% of the pins, and every bench run
@@ -100,12 +102,12 @@ passed.
 The fixes, one by one
 ---------------------
 
-``make lp-estimate-breakdown`` broke down the ungated baseline and the
-level at global route and compared them (``fixes.tsv``)::
+``make lp-estimate-breakdown`` broke down the baseline and the level at
+global route and compared them (``fixes.tsv``)::
 
-    power_breakdown: ungated: 30.876 mW in 33781 instances, the estimate 30.876 mW
-    power_breakdown: level: 26.394 mW in 34372 instances, the estimate 26.393 mW
-    power_breakdown: fixes: fix forward product words: 5.2677 -> 3.7756 mW, tree 0.3849 -> 0.4010 mW, saving 1.4760 mW, gates 0.0258 mW, 196 flops
+    power_breakdown: baseline: 30.671 mW in 33766 instances, the estimate 30.671 mW
+    power_breakdown: level: 26.170 mW in 34505 instances, the estimate 26.169 mW
+    power_breakdown: fixes: fix forward product words: 5.2783 -> 3.8053 mW, tree 0.3676 -> 0.2935 mW, saving 1.5471 mW, gates 0.0222 mW, 196 flops
 
 A fix's power is that of its register groups (flop cells, the logic and
 repair buffers assigned to them) with their clock-tree share. In the level
@@ -113,85 +115,78 @@ that share holds the new gates and the trees below them, so the gates are
 counted against their fix. The gates' own power is also shown apart.
 Power in mW, with the five banks summed.
 
-=============================================  =========  =======  =====  ======  ==============
-Fix                                            Flops      Ungated  Level  Saving  New gates
-=============================================  =========  =======  =====  ======  ==============
-bank address words                             40         0.420    0.233  0.187   0.016 (5)
-bank write-data words                          144        1.071    0.127  0.945   0.012 (5)
-bank read-data words, with read flags          144 + 5    1.204    0.359  0.844   0.015 (5)
-forward twiddle words                          88         1.398    1.176  0.222   0.018 (4)
-forward product words, with multiplier slice   184 + 12   5.653    4.177  1.476   0.026 (5)
-active mask words                              32         0.284    0.001  0.282   none
-PHASE register                                 11         0.095    0.007  0.087   0.002 (1)
-port read word                                 11         0.097    0.012  0.085   0.002 (1)
-PHASE copy                                     11         0.095    0.008  0.087   0.002 (1)
-kick gain                                      5          0.043    0.007  0.036   0.002 (1)
-all fixes                                      670 + 17   10.358   6.107  4.251   0.095 (28)
-=============================================  =========  =======  =====  ======  ==============
+=============================================  =========  ========  =====  ======  ==============
+Fix                                            Flops      Baseline  Level  Saving  New gates
+=============================================  =========  ========  =====  ======  ==============
+bank address words                             40         0.417     0.214  0.203   0.015 (5)
+bank write-data words                          144        1.056     0.108  0.948   0.012 (5)
+bank read-data words, with read flags          144 + 5    1.189     0.323  0.866   0.014 (5)
+forward twiddle words                          88         1.409     1.144  0.264   0.017 (4)
+forward product words, with multiplier slice   184 + 12   5.646     4.099  1.547   0.022 (5)
+active mask words                              32         0.279     0.002  0.277   none
+PHASE register                                 11         0.093     0.011  0.082   0.002 (1)
+port read word                                 11         0.094     0.010  0.084   0.002 (1)
+PHASE copy                                     11         0.093     0.014  0.079   0.002 (1)
+kick gain                                      5          0.043     0.009  0.035   0.002 (1)
+all fixes                                      670 + 17   10.318    5.933  4.385   0.087 (28)
+=============================================  =========  ========  =====  ======  ==============
 
 The mask words join the active set's existing gate, so they bring no gate
-of their own. The read flags cost 0.064 mW and the multiplier slice
-0.114 mW, each with its tree share, inside their fixes.
+of their own.
 
 The clock network as a whole and the rest:
 
-=============================================  =======  ======  ======
-Part                                           Ungated  Level   Change
-=============================================  =======  ======  ======
-``clk`` root and trunk (65 and 52 buffers)     1.117    0.908   -0.209
-free-clock leaves (148 and 26 buffers)         1.298    0.387   -0.911
-gates (59 and 87)                              0.091    0.182   +0.091
-trees below the gates                          1.326    1.837   +0.511
-``reg_clk`` tree                               0.177    0.182   +0.004
-clock network                                  4.009    3.496   -0.513
-groups of the fixes, without tree share        8.780    5.149   -3.632
-other groups                                   18.087   17.749  -0.338
-total                                          30.876   26.394  -4.482
-=============================================  =======  ======  ======
+=============================================  ========  ======  ======
+Part                                           Baseline  Level   Change
+=============================================  ========  ======  ======
+``clk`` root and trunk                         0.953     0.844   -0.109
+free-clock leaves                              1.253     0.386   -0.867
+gates (59 and 87)                              0.092     0.177   +0.085
+trees below the gates                          1.350     1.668   +0.317
+``reg_clk`` tree                               0.178     0.132   -0.045
+clock network                                  3.826     3.206   -0.620
+groups of the fixes, without tree share        8.791     5.176   -3.615
+other groups                                   18.054    17.787  -0.267
+total                                          30.671    26.170  -4.502
+=============================================  ========  ======  ======
 
-The last four rows add up to the total. The fixes' savings also hold
-0.619 mW of tree share, more than the clock network loses, because the
-free-clock flops that remain share fewer leaves and so take a larger share
-of each.
-
-Of the 0.338 mW left over, 0.248 mW is in the forward accumulators, whose
-adders now see products that hold in the gap, so it follows from the
-product fix. The inverse twiddle words (-0.055 mW), the forward input and
-product slices (-0.031 mW) and the hold buffers (-0.028 mW) fall, and the
-inverse product words (+0.027 mW), the MAC partial sums (+0.014 mW) and
-the amplitude registers (+0.016 mW) rise, with no fix in them. Every other
-group moves by less than 0.012 mW.
+The last four rows add up to the total. By unit, the forward transform
+falls by 1.952 mW, the banks by 1.492 mW, the coefficient unit by
+0.207 mW, the register port by 0.134 mW and the sequencer by 0.068 mW,
+while the MAC (+0.018 mW) and the inverse transform (-0.018 mW) hold.
+Most of the 0.267 mW left over outside the fixes' groups lies in the
+forward accumulators, whose adders now see products that hold in the gap,
+so it follows from the product fix.
 
 What the estimate says
 ----------------------
 
 The estimate supports every fix. Each fix's power falls by more than ten
 times the power of its new gates, and the smallest saving, the kick gain's
-0.036 mW, is fifteen times its gate's 2.4 uW. No fix fails on either rule
+0.035 mW, is fourteen times its gate's 2.4 uW. No fix fails on either rule
 (its groups' power does not fall, or falls by less than its gates cost).
 
-The forward twiddle words are the weakest of the large fixes. Their
-saving is in the flop cells (0.875 to 0.673 mW) and their logic, while
-their tree share rises from 0.173 to 0.182 mW. The same holds for the
-forward transform as a whole. Its three new trees (51 buffers, 0.419 mW)
-and nine gates (0.044 mW) take more than the 0.364 mW that the forward
-free-clock leaves lose, so the forward saving comes from the flops and the
-multipliers held in the gap, not from the clock. The banks' new trees
-(0.079 mW) and gates (0.042 mW) are small against the 0.535 mW that the
-bank leaves lose.
+The forward twiddle words are the weakest of the large fixes, and their
+saving lies in the flop cells and their logic. The bank fixes save most
+per gate, since the bank leaves that they empty toggled at every edge.
 
-At global route the level's 26.393 mW is 4.483 mW (14.5%) below the
-ungated baseline's 30.876 mW and 4.136 mW (13.5%) below release 1.0's
-30.529 mW. The baseline is itself 0.347 mW above release 1.0
-(``release_to_ungated.tsv``). Release 1.1's mask words in the coefficient
-unit give 0.273 mW of that, and the rest is the net of a larger root and
-trunk (+0.220 mW), smaller gated trees (-0.368 mW), the ``reg_clk`` tree
-(+0.056 mW) and the forward, inverse and MAC logic (+0.192, +0.087 and
--0.077 mW).
+At global route the level's 26.169 mW is 4.502 mW (14.7%) below the
+baseline's 30.671 mW and 4.360 mW (14.3%) below release 1.0's 30.529 mW.
+The baseline is itself 0.142 mW above release 1.0
+(``release_to_baseline.tsv``). Release 1.1's mask words in the
+coefficient unit give 0.273 mW of that, and the bounded tree takes
+0.294 mW off the clock network against release 1.0's tree (trees below
+the gates 1.693 to 1.350 mW, root and trunk 0.898 to 0.953 mW).
+
+The tree was chosen on the level itself. With release 1.0's tree settings
+(commit 553da21) the level estimated 26.393 mW at global route, with
+3.496 mW of clock, and a tree of buffers up to ``sg13g2_buf_8`` on the same
+settings (commit f399c8e, ``flow/lp_tree_settings.tcl``) 26.500 mW with
+3.534 mW. The bound of release 2.0 gave 26.169 mW and 3.206 mW.
 
 With release 1.3's offset of 0.506 mW, the level's global-route estimate
-gives an expected sign-off figure of about 25.9 mW. This is an estimate
-only, 1.4 mW under the 27.3 mW goal. Release 1.0's routed layout
+gives an expected sign-off figure of about 25.7 mW. This is an estimate
+only, 1.6 mW under the 27.3 mW goal. Release 1.0's routed layout
 estimates the same as its global route (30.529 mW), so routing and fill
 add nothing that the estimate sees there. The level's offset can still
 differ, because 0.200 mW of release 1.3's parasitics part is in a clock
@@ -221,10 +216,9 @@ Not checked
 - The activity comes from a zero-delay run, so glitches are not counted.
 - Tree shares split each clock cell's power equally over the clock pins
   below it. Where gated flops left a leaf, the free-clock flops on it take
-  more (the banks' select and write flags 0.027 to 0.070 mW), which moves
-  power between rows but not out of the clock total.
+  more, which moves power between rows but not out of the clock total.
 - Logic that reaches several groups goes to the one with most endpoints
-  (2,161 cells, 0.911 mW in the level).
+  (1,990 cells, 0.864 mW in the baseline).
 - The level was not estimated past global route, and its routed layout
   and sign-off are not made.
 - The timer's total row stays 0.13 to 0.45 uW below the sum of its group
