@@ -67,9 +67,13 @@ inverse amplitudes                0 / 144             0.363  0.222       0.109  
 inverse twiddle words             0 / 88              0.858  0.642       0.091   0.124       0.288    0.726
 inverse product words             0 / 216             3.708  1.390       0.287   0.307       0.232    0.726
 inverse adder tree                0 / 92              1.071  0.593       0.040   0.130       0.241    0.726
-inverse kick registers            21 / 0              0.197  0.145       0.005   0.042       0.155    1.000
-sequencer                         78 / 0              0.536  0.502       0.004   0.212       0.118    1.000
-register port                     59 / 33             0.241  0.240       0.001   0.109       0.001    0.646
+inverse kick gain                 5 / 0               0.031  0.031       0.000   0.010       0.000    1.000
+inverse kick registers            16 / 0              0.166  0.115       0.005   0.032       0.204    1.000
+sequencer PHASE copy              11 / 0              0.070  0.070       0.000   0.033       0.000    1.000
+sequencer                         67 / 0              0.466  0.431       0.004   0.179       0.138    1.000
+port PHASE register               11 / 0              0.067  0.067       0.000   0.026       0.000    1.000
+port read word                    11 / 0              0.067  0.067       0.000   0.025       0.000    1.000
+register port                     37 / 33             0.107  0.105       0.001   0.058       0.001    0.535
 shadow set (``reg_clk``)          0 / 965             0.018  0.016       0.002   0.094       0.000    0.002
 active set                        0 / 869             0.011  0.007       0.004   0.029       0.000    0.000
 mask words, shadow and active     64 / 0              0.271  0.265       0.002   0.123       0.000    1.000
