@@ -190,3 +190,11 @@ lp-gate-trees: $(LP_FLOW)/clock_tree.odb | $(LP_CHECKS)
 	DEF=$(LP_FLOW)/clock_tree.def timeout 600 openroad -no_splash -threads $(CHECK_THREADS) -exit scripts/gate_trees.tcl \
 		> $(LP_CHECKS)/gate_trees.log 2>&1 || { tail -3 $(LP_CHECKS)/gate_trees.log; exit 1; }
 	@grep "^gate_trees:" $(LP_CHECKS)/gate_trees.log | grep -v "gen_entry"
+
+# PICTURE
+# The level after global route by unit, with the spare clusters in black.
+doc/layout_lp.png: $(LP_FLOW)/global_route.odb flow/picture.py | $(PICTURE_DIR)
+	klayout -zz -r flow/picture.py -rd routed=$(LP_FLOW)/global_route.def -rd out=$@ -rd width=2400 \
+		-rd added='^spare_' -rd added_label='spare clusters' -rd lefs="$(ECO_LEFS)" \
+		> $(PICTURE_DIR)/layout_lp.log 2>&1 || (tail -20 $(PICTURE_DIR)/layout_lp.log; exit 1)
+	@grep "^picture:" $(PICTURE_DIR)/layout_lp.log

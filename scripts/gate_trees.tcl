@@ -14,12 +14,21 @@ set dbu [$block getDbUnitsPerMicron]
 proc tree_below {net} {
     set buffers {}
     set sinks {}
+    if {$net eq "NULL"} {
+        return [list $buffers $sinks]
+    }
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
         if {[string match clkbuf* [$inst getName]]} {
             lappend buffers [[$inst getMaster] getName]
-            lassign [tree_below [[$inst findITerm X] getNet]] more_buffers more_sinks
+            set output NULL
+            foreach pin [$inst getITerms] {
+                if {[$pin isOutputSignal]} {
+                    set output [$pin getNet]
+                }
+            }
+            lassign [tree_below $output] more_buffers more_sinks
             lappend buffers {*}$more_buffers
             lappend sinks {*}$more_sinks
         } else {
