@@ -73,13 +73,27 @@ $(LP_GATED_INPUT)/rtl: $(LP_DIR)/patched
 	sed -i 's/^\( *\)input_slice <= slice_data;/\1if (~slice_number[5]) input_slice <= slice_data;/' $@/ibfb_forward.sv
 	grep -q "if (~slice_number\[5\]) input_slice <= slice_data;" $@/ibfb_forward.sv || (rm -rf $@; exit 1)
 
+# Each bank's read-data word loads one edge after the macro's output is
+# new, through a second stage on its read flag. The word then takes the
+# next read's output, which for a tap above the history depth is an
+# unwritten row, so the simulator's unknown reaches the kicks first.
+LP_LATE_READ := $(LP_FAILING_DIR)/late_read_data
+
+$(LP_LATE_READ)/rtl: $(LP_DIR)/patched
+	rm -rf $@ && mkdir -p $(LP_LATE_READ) && cp -r $(LP_DIR)/rtl $@
+	sed -i -e 's/^\( *\)memory_read <= memory_select & ~memory_write;/\1read_early <= memory_select \& ~memory_write;\n\1memory_read <= read_early;/' \
+		-e 's/^\( *\)logic \( *\)memory_read;/\1logic \2read_early;\n&/' \
+		-e 's/^\( *\)memory_read <= 1.b0;/&\n\1read_early <= 1\x27b0;/' $@/ibfb_bank.sv
+	grep -q "memory_read <= read_early;" $@/ibfb_bank.sv && grep -q "logic *read_early;" $@/ibfb_bank.sv \
+		&& grep -q "read_early <= 1'b0;" $@/ibfb_bank.sv || (rm -rf $@; exit 1)
+
 # The model puts the base-layer field one bit too low in its INFO word.
 $(LP_BAD_MODEL): $(LP_DIR)/patched
 	mkdir -p $(@D)
 	sed 's/(base_layers << 4)/(base_layers << 3)/' $(LP_DIR)/model/ibfb_model.sv > $@
 	grep -q "base_layers << 3" $@ || (rm -f $@; exit 1)
 
-lp-bench-seen-failing: $(LP_DIR)/patched $(LP_BAD_TAP)/rtl $(LP_GATED_INPUT)/rtl $(LP_BAD_MODEL)
+lp-bench-seen-failing: $(LP_DIR)/patched $(LP_BAD_TAP)/rtl $(LP_GATED_INPUT)/rtl $(LP_LATE_READ)/rtl $(LP_BAD_MODEL)
 	@test -n "$(LP_PERIOD_NS)" || (echo "lp-bench-seen-failing: no clk period in $(LP_DESIGN_FILE)"; exit 1)
 	@status=0; \
 	$(call lp_expect_failure,bad_tap_workload,$(LP_BAD_TAP),kick mismatch at clk edge,+test=workload) \
@@ -96,4 +110,6 @@ lp-bench-seen-failing: $(LP_DIR)/patched $(LP_BAD_TAP)/rtl $(LP_GATED_INPUT)/rtl
 	$(call lp_expect_failure,gated_input_reframe_phase0,$(LP_GATED_INPUT),kick mismatch at clk edge,+test=reframe_phase0) \
 	$(call lp_expect_failure,gated_input_relock_missing,$(LP_GATED_INPUT),kick mismatch at clk edge,+test=relock_missing) \
 	$(call lp_expect_failure,gated_input_first_lock,$(LP_GATED_INPUT),kick mismatch at clk edge,+test=first_lock) \
+	$(call lp_expect_failure,late_read_data_workload,$(LP_LATE_READ),kick output unknown at clk edge,+test=workload) \
+	$(call lp_expect_failure,late_read_data_reframe_phase0,$(LP_LATE_READ),kick output unknown at clk edge,+test=reframe_phase0) \
 	exit $$status
