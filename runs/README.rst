@@ -9,7 +9,9 @@ outline, the release 1.0 sign-off, the kick-mask ECO (release 1.1), the
 spare-cell ECO (release 1.2), the metal-only ECO (release 1.3), and the
 four-mode derivative (release 2.0) with its bench, and the 160 MHz speed
 grade (release 3.0): its trial, bank-register rows and outline, bench, and
-routed layout.
+routed layout, and the power-recovery level (release 4.0): the power
+breakdown of releases 1.3 and 3.0, the estimate of its fixes at placement,
+and its RTL freeze and placement.
 
 One row for each run that reached a stage. WNS and TNS are at the slow
 corner, hold at the fast corner, in ns. Area is the standard-cell area
@@ -508,3 +510,73 @@ without the macros, in um2.
      - 0
      - 563,346
      - Routed layout of the speed grade (release 3.0)
+   * - release 1.3, sign-off power check alone (``--only power``)
+     - 9b57d96
+     - sign-off power 30.424 mW at typical: clock 4.024, sequential 12.847, combinational 10.248, macro 3.305
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Power breakdown of releases 1.3 and 3.0
+   * - release 3.0, sign-off power check alone
+     - 9b57d96
+     - sign-off power 34.241 mW at typical, 6.25 ns
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Power breakdown of releases 1.3 and 3.0
+   * - power-recovery level, RTL freeze (``make lp-freeze``)
+     - 47167c3
+     - sign-off lock, design, bench, coverage (100%, 99.5%) and mutants (28 of 30, 15 of 20) pass; synthesized netlist equal to the RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - RTL freeze and placement of the power-recovery level (release 4.0)
+   * - power-recovery level with release 1.0's tree
+     - bc884c1
+     - global route; clock tree +0.684 ns; estimate 26.393 mW at global route
+     - +0.582
+     - 0
+     - +0.100
+     - 4 edges
+     - 
+     - 560,740
+     - RTL freeze and placement of the power-recovery level (release 4.0)
+   * - power-recovery level, tree of buffers up to buf_8 (``make lp-tree``)
+     - f399c8e
+     - global route; estimate 26.500 mW at global route
+     - +0.710
+     - 0
+     - +0.100
+     - 
+     - 
+     - 562,651
+     - RTL freeze and placement of the power-recovery level (release 4.0)
+   * - power-recovery level, tree bounded as release 2.0's, 2,464.32 x 616.14 um
+     - 6dd7f1d
+     - global route; global placement +0.300 ns, clock tree +0.754 ns; estimate 26.169 mW at global route
+     - +0.762
+     - 0
+     - +0.101
+     - 2 edges
+     - 
+     - 560,082
+     - RTL freeze and placement of the power-recovery level (release 4.0)
+   * - baseline without the level's gates (``make lp-base``)
+     - 8b26c1f
+     - global route; estimate 30.671 mW at global route
+     - +0.548
+     - 0
+     - +0.101
+     - 5 edges
+     - 
+     - 556,683
+     - Power estimate of the level's fixes at placement
