@@ -1142,6 +1142,189 @@ products at +0.011 ns behind strings of repair buffers. On the released
 layout sign-off read +0.254 ns before the ECO, so it repaired only the
 slew of five constant nets and padded hold to 0.085 ns.
 
+Power recovery (release 4.0)
+----------------------------
+
+Release 4.0 is the five-mode block at 144 MHz for the next chips of the
+damper, where the block's share of the chip's power is to fall. It has
+release 1.3's function (the kick mask, and ``kick_valid`` low for a masked
+bunch) on new base layers, and its workload power at the typical corner
+must be at least 10% below release 1.3's 30.424 mW, so at most 27.3 mW in
+sign-off's ``power`` check. Every other limit is release 1.0's. The level
+is ``ibfb_lp``. It is synthesized and laid out from scratch on an outline
+of its own, solved by the rule of release 1.0 at its own RTL freeze.
+
+The power is compared like for like: the released bench's sustained run
+with its stimulus, length and coefficients, at 6.944 ns, at the typical
+corner, with zero-delay activity.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's power check of release 1.3, summed by unit and register group
+from its instance powers (``make lp-breakdown``), in mW:
+
+=====================================  ======  ====================================
+Part                                   Power   Notes
+=====================================  ======  ====================================
+flops                                  12.847  4,216 scan flops, 886 on the free clock
+logic, repair and hold buffers         10.248  forward product words alone 5.058 with their logic
+clock buffers and gates                4.024   root and trunk 0.842, free leaves 1.303
+banks                                  3.305   7 reads and 1 write a slot each
+total                                  30.424
+=====================================  ======  ====================================
+
+A flop on the free clock costs about 7 uW with its share of the tree
+whether or not its data changes, and one whose gate is shut about 0.5 uW.
+The bank pin registers (1.8 mW in their cells and 0.7 mW of their leaves)
+load at every edge and are used in at most 8 edges of 48. The forward twiddle and product words
+and the multipliers switch through the 16 gap cycles of every slot,
+because the twiddles follow the slice number there. The mask, PHASE, its
+copy, the port's read word and the kick gain are words with load enables
+on the free clock.
+
+Clock gates and held multipliers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every new gate is an ``ibfb_clock_gate`` with ``scan_en`` as its test
+enable, on a word of several bits. A gate's enable is true at every edge
+whose loaded value is used later. The savings are those of the placement
+estimate at global route against the same layout without the gates, with
+the gates and the trees below them counted in.
+
+====================================  =====  ========================================  ======
+Word                                  Flops  Enable                                    Saving
+====================================  =====  ========================================  ======
+bank address                          40     the bank's select                         0.203
+bank write data                       144    the write strobe                          0.948
+bank read data                        144    a read flag, the registered select        0.866
+                                             without write (one flop a bank)
+forward twiddles, one gate a mode     88     the next slice in the window              0.264
+                                             (``~slice_number[5]``)
+forward products, one gate a mode,    196    the input register holds a window slice   1.547
+and a gated copy of the slice                (``input_window``); the copy loads with
+for the multipliers                          the twiddles
+active mask word                      32     the active set's own gate (COMMIT copy)   0.277
+PHASE                                 11     its store strobe                          0.082
+port read word                        11     the access start                          0.084
+PHASE copy of the sequencer           11     the registered PHASE write strobe         0.079
+kick gain                             5      its load                                  0.035
+====================================  =====  ========================================  ======
+
+The gated copy of the slice holds the eight forward multipliers still in
+the gap. ``input_slice`` and ``product_slice`` stay on the free clock.
+
+Hazards
+~~~~~~~
+
+- A reframe. A marker with PHASE 0 is seen an edge after its slice 0 is
+  loaded, so slice 0 can fall in what the old framing called the gap. The
+  input register and the product slice, which give slice 0's sum, stay on
+  the free clock. Slice 0's products and twiddles are never used (its sum
+  restarts from ``product_slice``), and the sequencer gives the next slice
+  the number 1 at once, so the twiddle and product gates open for it. A
+  PHASE 1 marker numbers its slice 0 at once, and a larger PHASE starts a
+  window at slice 0. The first lock after reset and a PHASE change act
+  through the same framing.
+- A flag gated by its own assertion never clears. A bank's select and write
+  flags, its new read flag, the forward window and first flags and the
+  PHASE write strobe stay on the free clock, and only words are gated.
+- The macro's clock. ``A_CLK`` stays a sink of the free clock, above every
+  gate of its bank's registers.
+- The read-data word loads only in the edge after a read. The macro's
+  output changes only at a read, since ``A_REN`` is low in writes, so the
+  word holds the value that the free clock would have given it in every
+  cycle after the first read.
+- Scan. Every gate passes the clock while ``scan_en`` is high, and every
+  flop stays on a chain.
+
+``A_REN`` stays ``~write`` as released. Holding it low in idle banks saves
+0.17 mW in the kit's Liberty, but sign-off's power check weighs the macro's
+read energy by the probability of its enables taken apart, and with an
+``A_REN`` that follows ``A_MEN`` it would count about 2.5 mW fewer reads
+than the banks make. The comparison with release 1.3 would then no longer
+be like for like.
+
+Function and sources
+~~~~~~~~~~~~~~~~~~~~
+
+- The sources are release 3.0's patch stack with three patches of the
+  level in ``lp/``: the base-layer field BASE_LAYERS = 2 (``lp/info.patch``,
+  so INFO reads 0x025), the gates (``lp/rtl.patch``), and the model's field
+  with three bench runs (``lp/bench.patch``). The copy is built in
+  ``build/lp``. Without ``lp/rtl.patch`` the same stack gives the baseline
+  of the estimate (``make lp-base``).
+- The kicks stay bit-exact against the model and the latency stays 15
+  cycles. The gates add no clock-domain crossing.
+- The bench is release 1.3's with the bench patches of releases 2.0 and
+  3.0 and the level's field. Its workload run is unchanged. Three runs
+  reframe to PHASE 0 from PHASE 5 and three other PHASEs, relock after a
+  missing marker, and lock first after reset, each at several positions of
+  the new slice 0 in the old gap, with every kick compared.
+
+Outline
+~~~~~~~
+
+The outline follows the rule of release 1.0 on the frozen netlist: 4:1
+with the long axis east-west and 54% starting utilization with every flop
+at its scan twin's area and the spare clusters counted, rounded to whole
+rows and tracks.
+
+- Synthesis of the level's RTL gives 25,968 cells, 477,441 um2 at scan-twin
+  area, about 1,900 um2 more than without the gates (28 gates and 17
+  flops). The banks take 247,442 um2, and 105 spare clusters of 190.5 um2
+  take 20,004 um2.
+- The core height solves to 569.90 um, 150.77 rows of 3.78 um, so 151
+  rows: core height 570.78 um and die height 616.14 um with the margins of
+  22.68 um.
+- Four heights are 2,464.56 um, on half a track, so the width is rounded
+  down to whole tracks of 0.48 um: die 2,464.32 x 616.14 um (3.9996:1,
+  1,518,366 um2), core 2,424.00 x 570.78 um. It is release 3.0's outline.
+- The floorplan check finds 53.8% at the start, spares included.
+
+Floorplan, banks, pins, bus order, datapath sites, bank-register rows and
+the spare grid (17 columns and 6 rows in the field, 3 in the bank gap) are
+release 3.0's, in ``flow/lp_settings.tcl``.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is bounded as release 2.0's, 0.07 ns below the skew limit. With
+release 1.0's settings it spent its bound on timing, left 0.183 ns of skew
+after the builder, and took 3.50 mW in the estimate at global route. The
+bound gave 0.081 ns and 3.21 mW (release 1.0's own tree: 4.12 mW), with
+each macro within 0.034 ns of its gated read-data registers. The builder
+leaves the gates where placement put them, on average 120 um from their
+registers' centre, and builds each gated tree for its own registers.
+Without the bound it moved them beside their groups but took more power,
+so the gates are not placed by hand.
+
+Each bank keeps release 1.0's clocking: the macro a sink of the free tree,
+and the clock-tree stage holds it within the skew limit of its read-data
+registers. The reads keep 0.90 ns at the clock tree, and the macros'
+long hold times set the hold buffers at their inputs (378 at the level
+against 359 at release 1.0).
+
+Power grid and routing
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grid and its rail via stacks are release 1.0's. The
+level's global route ends with two gcell edges one track over the adjusted
+capacity, beside two straps and with free tracks, so the stacks stay full
+until the detailed route shows a need for a narrower one.
+
+Power at placement
+~~~~~~~~~~~~~~~~~~
+
+The fixes are judged at placement by an estimate that simulates the
+stage's netlist on the workload and reads the activity with estimated
+parasitics at the typical corner (``scripts/power_estimate.tcl``). On
+release 1.3's routed layout it reads 30.930 mW, 0.506 mW above sign-off,
+0.478 mW of it from the parasitics. At global route the level reads
+26.169 mW, against 30.671 mW without its gates and 30.529 mW at release
+1.0, so its sign-off figure is expected near 25.7 mW. This is an estimate
+until the level is routed and signed off.
+
 RTL freeze
 ----------
 
