@@ -606,3 +606,91 @@ placement. K-1 to K-3 are answered in the routed grade, and K-4 is kept.
      - minor
      - Kept, as R-5 and J-4 are. The cell area sets the outline, and the datapath bands stay centred on the bank gap and the kick pins.
      - the grade's layout picture
+
+Review of release 3.0
+---------------------
+
+The repository and records of release 3.0 were read once it had landed.
+L-1 to L-3 are answered in the power-recovery level or in the shared flow,
+and L-4 is kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - L-1
+     - The grade's rail via stacks of one column raised its own static drop from about 1 mV to 6.7 mV, with every rail's current through single cuts.
+     - minor
+     - The power-recovery level starts from the released full stacks and narrows them only where its own global route shows overflow at the strap columns. Its global route ends with two gcell edges one track over the adjusted capacity beside two straps, both with free tracks, so the stacks stay full for now.
+     - the level's placement record (power grid and routing)
+   * - L-2
+     - The global-route stage left an old congestion map in place when a later route ended clean.
+     - minor
+     - The stage removes its map before it routes. A clone with release 3.0's build folder reran the global routes of releases 1.0, 2.0 and 3.0 with byte-identical databases, and no later stage ran, so the six DEF checksums stay.
+     - the level's placement record (the rebuild of 6581302)
+   * - L-3
+     - At 6.25 ns the macro leads its read registers by 0.16 ns and the worst hold is on a macro input; the bank clocking must be chosen again at 144 MHz.
+     - minor
+     - The level keeps release 1.0's bank clocking, each macro a sink of the free tree above its bank's gates, chosen by read and hold slack: with the bounded tree the reads keep 0.90 ns and the banks' inputs take 378 hold buffers, against 397 with release 1.0's tree, whose lead of up to 0.17 ns over the gated read registers broke the stage's skew check.
+     - the level's placement record (clock tree, bank clocking); ``make lp-hold-by-bank``
+   * - L-4
+     - The east end under bank 4 holds only spares and bank 4's registers.
+     - minor
+     - Kept, as R-5, J-4 and K-4 are. The level has release 3.0's outline and datapath bands.
+     - the level's layout picture
+
+Review of the power recovery
+----------------------------
+
+The plan of release 4.0 was reviewed against the requirements and the
+released design before its RTL was written, by working its cases through
+and recomputing its energies from the kit's typical Liberty. Each fault
+below was fixed in the plan. The covering runs are in the breakdown, the
+estimate and the placement records of the level. The level's routed
+layout and sign-off come later, so the sign-off checks named below have
+not run on it yet beyond its RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - P-1
+     - A window-gated input register loses slice 0 at a reframe to PHASE 0, whose marker is seen an edge after slice 0 was loaded in what the old framing called the gap, and every accumulator restarts from a stale slice. First lock and a relock fail the same way.
+     - serious
+     - The input and product-slice registers stay on the free clock. The twiddles, the multipliers' slice copy and the products are gated by the slice number that the sequencer corrects at a PHASE 0 or 1 marker, and slice 0's products are never used.
+     - bench runs ``reframe_phase0``, ``relock_missing`` and ``first_lock`` on the RTL and the synthesized netlist; each fails on a window-gated input register (``make lp-bench-seen-failing``)
+   * - P-2
+     - A flag gated by its own assertion never clears: a gated write flag writes at every read, and gated selects write every bank at every edge.
+     - serious
+     - Every one-bit flag stays on the free clock, the banks' new read flags too, and only address and data words are gated.
+     - the workload and every bench run over several turns on the RTL and the synthesized netlist; the macro power by bank in the estimate's breakdown
+   * - P-3
+     - The named causes give about 2.3 mW of the 3.12 mW needed.
+     - serious
+     - The breakdown found the rest: the forward datapath switching in the gap, which a gated copy of the slice now holds, the mask, PHASE and port words on the free clock, and the clock tree, bounded as release 2.0's. The level estimates 26.169 mW at global route against 30.671 mW without its gates.
+     - the breakdown and estimate records; sign-off's ``power_mw`` on the routed level (not yet run)
+   * - P-4
+     - The macro's address hold time of up to 1.38 ns at slow sets the hold buffers at its inputs. Its lead over its registers lessens them, it does not cause them.
+     - moderate
+     - The claim was dropped. The bank clocking was chosen by read and hold slack, and the hold buffers are counted by bank.
+     - the level's placement record (bank clocking); ``make lp-hold-by-bank``
+   * - P-5
+     - Release 3.0's bank-clock step would hang ``A_CLK`` below the read-data gate, so the macro would miss its writes and first reads.
+     - moderate
+     - The level does not use that step. ``A_CLK`` stays a sink of the free clock, and the clock-tree stage holds each macro within the skew limit of its read-data registers (-0.034 to +0.027 ns at the clock tree).
+     - the clock-tree stage's report of each bank; the bench on the routed netlist (not yet run)
+   * - P-6
+     - The registers to be gated load at every edge, so no multiplexer goes away and each gate adds area; and release 1.3 has no placement of its own.
+     - minor
+     - The outline counts the gates and the new flops (1,930 um2 at scan-twin area). The estimate runs on release 1.0's placed stages and on release 1.3's routed layout, on placement and on sign-off's parasitics.
+     - the specification's outline; the estimate record's tables
