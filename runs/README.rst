@@ -580,3 +580,13 @@ without the macros, in um2.
      - 
      - 556,683
      - Power estimate of the level's fixes at placement
+   * - CI, seventeen steps with the power-recovery level's lock, design, bench, early check and bench runs
+     - 655a19a
+     - ``make ci`` in a clean clone with an empty HOME, 17 passed in 672 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - RTL freeze and placement of the power-recovery level (release 4.0)

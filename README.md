@@ -18,6 +18,13 @@ Three releases are current, each signed off:
   modes, synthesized at 6.25 ns and laid out from scratch on base layers of
   its own (INFO 0x015).
 
+Release 4.0, `ibfb_lp`, is in progress: the five-mode block at 144 MHz with
+clock gates on its idle register words, to bring the workload power at
+least 10% below release 1.3's. Its RTL is frozen (INFO 0x025), and it is
+placed through global route on a die of 2,464.32 x 616.14 um, where the
+placement estimate gives 26.2 mW against 30.5 mW for release 1.0's layout
+(runs on commit 6dd7f1d). Its routing and sign-off are open.
+
 The IBFB release notes give every release with the run and commit of each
 figure, and the IBFB block specification the design.
 
@@ -72,9 +79,10 @@ It runs the sign-off command on the lock, design and testbench of every
 level (coverage and mutants at `ibfb` and on release 1.3's RTL), the layout
 flow of releases 1.0 and 2.0 through scan stitching with the flow's
 constraint, macro and supply checks, the equivalence of release 1.0's
-stitched netlist with its RTL, the early sign-off run at every new level and
-the floorplan check (fourteen steps, 654 s in a clean clone of commit
-dabf199 with an empty HOME).
+stitched netlist with its RTL, the early sign-off run at every new level,
+the floorplan check and every bench run of release 4.0 in the simulator
+(seventeen steps, 672 s in a clean clone of commit 655a19a with an empty
+HOME).
 
 `make signoff` rebuilds every level from a clean checkout to GDS and runs
 sign-off and the own checks on each, with the kit's extra DRC rules on the
