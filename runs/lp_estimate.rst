@@ -198,9 +198,9 @@ Seen failing
 ``make lp-estimate-breakdown-seen-failing`` spoils one input in each of
 four copies of the level's estimate, and the script stops on every one::
 
-    truncated: FAIL .../truncated/instances.tsv:20000: cannot parse: _43136_	sg13g2_nor3_
+    truncated: FAIL .../truncated/instances.tsv:20000: cannot parse: clkbuf_4_12__f__0020
     activity: FAIL .../activity/simulation/activity.saif:40: cannot parse: (gen_bank\[0\]\.u_bank\.read_d
-    total: FAIL the unit rows add up to 26.3937 mW, the estimate has 26.4330 mW
+    total: FAIL the unit rows add up to 26.1697 mW, the estimate has 26.2086 mW
     missing: FAIL cannot read activity file .../missing/simulation/activity.saif: No such file or directory
 
 The first form of the truncated case cut the table at byte 2,000,000,
