@@ -8,7 +8,7 @@ LP_DESIGN_FILE := lp/ibfb_lp.json
 LP_PERIOD_NS = $(shell python3 -c 'import json; print(json.load(open("$(LP_DESIGN_FILE)"))["clocks"][0]["period_ns"])')
 LP_BENCH_RUNS = $(shell python3 -c 'import json; \
 	print(" ".join(run.replace(" ", ",") for run in json.load(open("$(LP_DESIGN_FILE)"))["bench"]["plusargs"]))')
-LP_FRAMING_RUNS := reframe_phase0 relock_missing first_lock
+LP_FRAMING_RUNS := reframe_phase0 relock_missing first_lock phase_landing
 LP_EXTRA_RUNS := $(addprefix +test=,$(ECO3_MASK_RUNS) $(LP_FRAMING_RUNS))
 
 .PHONY: lp-bench-runs lp-bench-seen-failing
@@ -87,13 +87,24 @@ $(LP_LATE_READ)/rtl: $(LP_DIR)/patched
 	grep -q "memory_read <= read_early;" $@/ibfb_bank.sv && grep -q "logic *read_early;" $@/ibfb_bank.sv \
 		&& grep -q "read_early <= 1'b0;" $@/ibfb_bank.sv || (rm -rf $@; exit 1)
 
+# The sequencer's PHASE copy loads one edge late, on the registered write
+# strobe, so a marker captured at the edge at which PHASE is written still
+# frames with the old PHASE.
+LP_LATE_PHASE_COPY := $(LP_FAILING_DIR)/late_phase_copy
+
+$(LP_LATE_PHASE_COPY)/rtl: $(LP_DIR)/patched
+	rm -rf $@ && mkdir -p $(LP_LATE_PHASE_COPY) && cp -r $(LP_DIR)/rtl $@
+	sed -i '/u_phase_copy_gate/,/);/s/^\( *\.enable *\)(phase_write)/\1(phase_copy_write)/' $@/ibfb_sequencer.sv
+	grep -q "\.enable *(phase_copy_write)" $@/ibfb_sequencer.sv || (rm -rf $@; exit 1)
+
 # The model puts the base-layer field one bit too low in its INFO word.
 $(LP_BAD_MODEL): $(LP_DIR)/patched
 	mkdir -p $(@D)
 	sed 's/(base_layers << 4)/(base_layers << 3)/' $(LP_DIR)/model/ibfb_model.sv > $@
 	grep -q "base_layers << 3" $@ || (rm -f $@; exit 1)
 
-lp-bench-seen-failing: $(LP_DIR)/patched $(LP_BAD_TAP)/rtl $(LP_GATED_INPUT)/rtl $(LP_LATE_READ)/rtl $(LP_BAD_MODEL)
+lp-bench-seen-failing: $(LP_DIR)/patched $(LP_BAD_TAP)/rtl $(LP_GATED_INPUT)/rtl $(LP_LATE_READ)/rtl \
+	$(LP_LATE_PHASE_COPY)/rtl $(LP_BAD_MODEL)
 	@test -n "$(LP_PERIOD_NS)" || (echo "lp-bench-seen-failing: no clk period in $(LP_DESIGN_FILE)"; exit 1)
 	@status=0; \
 	$(call lp_expect_failure,bad_tap_workload,$(LP_BAD_TAP),kick mismatch at clk edge,+test=workload) \
@@ -112,4 +123,5 @@ lp-bench-seen-failing: $(LP_DIR)/patched $(LP_BAD_TAP)/rtl $(LP_GATED_INPUT)/rtl
 	$(call lp_expect_failure,gated_input_first_lock,$(LP_GATED_INPUT),kick mismatch at clk edge,+test=first_lock) \
 	$(call lp_expect_failure,late_read_data_workload,$(LP_LATE_READ),kick output unknown at clk edge,+test=workload) \
 	$(call lp_expect_failure,late_read_data_reframe_phase0,$(LP_LATE_READ),kick output unknown at clk edge,+test=reframe_phase0) \
+	$(call lp_expect_failure,late_phase_copy_phase_landing,$(LP_LATE_PHASE_COPY),kick mismatch at clk edge,+test=phase_landing) \
 	exit $$status

@@ -139,4 +139,4 @@ timescale = "1ns/1ps"
 plusargs = ["+test=mask_single", "+test=mask_clear", "+test=mask_alternate", "+test=mask_walk_one",
             "+test=mask_walk_zero", "+test=mask_commit_last", "+test=mask_resets", "+test=mask_port_reset_sweep", "+test=mask_relock",
             "+test=info_revision", "+test=read_hold",
-            "+test=reframe_phase0", "+test=relock_missing", "+test=first_lock"]
+            "+test=reframe_phase0", "+test=relock_missing", "+test=first_lock", "+test=phase_landing"]
