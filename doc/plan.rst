@@ -1260,7 +1260,10 @@ Function and sources
   3.0 and the level's field. Its workload run is unchanged. Three runs
   reframe to PHASE 0 from PHASE 5 and three other PHASEs, relock after a
   missing marker, and lock first after reset, each at several positions of
-  the new slice 0 in the old gap, with every kick compared.
+  the new slice 0 in the old gap, and a fourth captures markers on, before
+  and after the edge at which a PHASE write lands, with every kick
+  compared. The level's bench places that edge one ``clk`` edge after the
+  core's acknowledge, where the sequencer's copy loads.
 
 Outline
 ~~~~~~~

@@ -590,3 +590,13 @@ without the macros, in um2.
      - 
      - 
      - RTL freeze and placement of the power-recovery level (release 4.0)
+   * - power-recovery level, RTL freeze again with ``phase_landing``
+     - 6134b4b
+     - sign-off lock, design, bench, coverage and mutants pass with the same figures and survivors; 27 bench runs on RTL and synthesis; 17 of 17 bad runs fail
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - RTL freeze and placement of the power-recovery level (release 4.0)

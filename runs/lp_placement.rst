@@ -6,7 +6,7 @@ with clock gates on the register words that hold their value in most
 cycles. Its sources are release 3.0's patch stack followed by three patches
 of its own: ``lp/info.patch`` (INFO's base-layer field 2, so INFO reads
 0x025), ``lp/rtl.patch`` (the gates) and ``lp/bench.patch`` (the model's
-field and three framing runs). The breakdown that chose the fixes is in the
+field and four framing runs). The breakdown that chose the fixes is in the
 record "Power breakdown of releases 1.3 and 3.0", and the estimate that
 judges each of them in "Power estimate of the level's fixes at placement".
 This record covers the frozen RTL, the outline, the placement through
@@ -29,13 +29,29 @@ lock,design,bench,coverage,mutants``, 3 min 49 s)::
             note: control: 75.0% by the design's own bench alone, which is what binds at a release
     figures: bench_kick_slices_per_turn=1024 bench_kick_latency_cycles=15
 
-The RTL and bench have not changed since. ``make lp-equivalence-synth``
-proved the synthesized netlist equal to the patched RTL with the scan
-controls at 0 (EQUIVALENT in 6 s, five banks compared at their pins).
-``make lp-bench-runs`` passed all 26 runs (the twelve of the design file,
-the eleven of release 1.3 and the three framing runs) on the RTL and on the
-synthesized netlist (``DESIGN=build/lp/synth/ibfb.v``) at 6.944 ns, with
-1,024 kick slices a turn and a latency of 15 cycles.
+The RTL has not changed since. ``make lp-freeze`` on 6134b4b, with the
+fourth framing run below, gave the same lines and survivors.
+``make lp-equivalence-synth`` proved the synthesized netlist equal to the
+patched RTL with the scan controls at 0 (EQUIVALENT in 6 s, five banks
+compared at their pins). ``make lp-bench-runs`` passed all 27 runs (the
+twelve of the design file, the eleven of release 1.3 and the four framing
+runs) on the RTL and on the synthesized netlist
+(``DESIGN=build/lp/synth/ibfb.v``) at 6.944 ns, with 1,024 kick slices a
+turn and a latency of 15 cycles.
+
+A PHASE copy in the sequencer that loads one edge late (its gate enabled
+by the registered strobe) first passed every run, since no run captured a
+marker on the edge at which a PHASE write lands. The run
+``phase_landing`` writes PHASE during a run so that it lands near a
+marker, with the request's lead stepped from 62 to 34 ns over eight
+steps of two turns, and tells from the kicks which case a step hit: the
+window at the marker survives only if the write landed on that edge or
+later, and a new run starts there only if it landed on it or earlier. It
+hit the landing edge twice and the edges before and after it, and fails
+if it does not. It also showed that the bench's tracker bounded a PHASE
+write's landing by the core's acknowledge, while the specification puts it
+one edge later, at the copy. The level's bench patch moves that bound. The
+released benches keep it, and none of their runs reaches the case.
 
 The survivors are 8 and 10 in the draw over all modules and 92, 100, 107
 and 109 in the control draw: release 3.0's six (9, 10, 92, 99, 107, 109
@@ -52,14 +68,16 @@ write. Survivors 107 and 109 are in the inverse transform's slice count and
 the port's acknowledge, which the level does not change. No further test
 was added for them.
 
-``make lp-bench-seen-failing`` holds 16 bad runs failing with the bench's
+``make lp-bench-seen-failing`` holds 17 bad runs failing with the bench's
 own line: a wrong tap in three runs, REVISION 1 in three, base-layer field
 1 in four and a model with the field one bit low, an input register that
 loads only inside the window in all three framing runs, and a bank
 read-data word loaded one edge late in the workload and ``reframe_phase0``
 (``kick output unknown at clk edge 2889``, since the late word takes an
-unwritten row of a tap above the history depth). Of the existing runs only
-``markers`` and its second seed catch the gated input register.
+unwritten row of a tap above the history depth), and the late PHASE copy
+in ``phase_landing`` alone (``kick mismatch at clk edge 15525``). Of the
+existing runs only ``markers`` and its second seed catch the gated input
+register.
 
 Outline
 -------
@@ -208,9 +226,6 @@ Not run or open
   synthesized netlist (``make ci-lp-early``).
 - Clock skew and port skew of the routed tree, and hold at the fast corner
   after routing, are not measured yet.
-- A PHASE copy that loads one edge late (on the registered strobe's next
-  edge) passes every bench run, because the bench cannot place a marker on
-  the one edge after a PHASE write. No mutant drew it.
 - The framing runs are extra runs, which sign-off's bench check does not
   take. CI runs them through ``make lp-bench-runs`` on the RTL.
 - The two overflow edges beside the straps are left to the detailed router.
