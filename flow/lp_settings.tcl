@@ -16,6 +16,12 @@ set spare_area 20004.0
 set die_aspect [expr {floor(4.0 * $frozen_die_height / $track_pitch_x) * $track_pitch_x / $frozen_die_height \
     * (1.0 + 1e-12)}]
 
+# POWER GRID
+# The rail via stacks stay the released full ones. The global route ends
+# with two gcell edges one track over the adjusted capacity beside the
+# straps at x 1,720 and 1,820 um, both with free tracks, which does not pay
+# for the higher drop of the narrow stacks of release 3.0.
+
 # PLACEMENT
 set bank_register_rows 4
 
