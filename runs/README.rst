@@ -600,3 +600,13 @@ without the macros, in um2.
      - 
      - 
      - RTL freeze and placement of the power-recovery level (release 4.0)
+   * - CI, seventeen steps with the fourth framing run
+     - 3ec0eae
+     - ``make ci`` in a clean clone with an empty HOME, 17 passed in 732 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - RTL freeze and placement of the power-recovery level (release 4.0)

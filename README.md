@@ -81,7 +81,7 @@ flow of releases 1.0 and 2.0 through scan stitching with the flow's
 constraint, macro and supply checks, the equivalence of release 1.0's
 stitched netlist with its RTL, the early sign-off run at every new level,
 the floorplan check and every bench run of release 4.0 in the simulator
-(seventeen steps, 672 s in a clean clone of commit 655a19a with an empty
+(seventeen steps, 732 s in a clean clone of commit 3ec0eae with an empty
 HOME).
 
 `make signoff` rebuilds every level from a clean checkout to GDS and runs
