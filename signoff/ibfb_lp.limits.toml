@@ -94,6 +94,14 @@ min = 1024
 figure = "bench_kick_latency_cycles"
 max = 16
 
+# OUTLINE
+# Fixed with the level's RTL: die 2,464.32 x 616.14 um, 4:1 on whole
+# tracks, from 54% starting utilization at five modes with the spares
+[[goal]]
+figure = "die_area_um2"
+min = 1518216
+max = 1518516
+
 # POWER
 # Workload power at the typical corner, 10% below release 1.3's 30.42 mW
 # on the same workload
