@@ -17,12 +17,23 @@ set die_aspect [expr {floor(4.0 * $frozen_die_height / $track_pitch_x) * $track_
     * (1.0 + 1e-12)}]
 
 # POWER GRID
-# The rail via stacks stay the released full ones. The global route ends
-# with two gcell edges one track over the adjusted capacity beside the
-# straps at x 1,720 and 1,820 um, both with free tracks, which does not pay
-# for the higher drop of the narrow stacks of release 3.0.
+# The global route of the full released rail via stacks ended with two
+# gcell edges one track over the adjusted capacity, beside the TopMetal1
+# straps at x 1,720.16 and 1,820.16 um: each stack is as wide as its strap
+# (4 um) on Metal2 to Metal5, a wall to upright routes and a narrows to
+# level ones at every rail. As in release 3.0, one column of cuts a via
+# keeps the stacks under 1 um wide, at the cost of the block's static drop
+# (about 0.5% of the supply there, against 3%).
+set rail_via_options {-max_columns 1}
 
 # PLACEMENT
+# With the narrow stacks the route's last overflow moved into the forward
+# transform's band under bank 3 (five edges at x 1,764 um, y 374 to 468
+# um, on Metal3 and Metal5), where its tightest area was 98% of what
+# detailed routing can fill while the east end under bank 4 stood almost
+# empty. A placement density of 0.60 in place of the released 0.65 spreads
+# that band and leaves the route clean after repair.
+set place_density 0.60
 set bank_register_rows 4
 
 # SPARE CELLS
@@ -32,6 +43,13 @@ set spare_field_columns 17
 set spare_field_rows 6
 set spare_gap_columns 3
 set stage_additions {place_sites flow/m4_spares.tcl}
+# The inverse transform's register columns fill the rows under the grid
+# point of cluster 10_0 (x 1,517 um) up to y 121 um, so its flop stood at
+# y 124.74 um, and the kick port buffers on the bottom row at x 1,412 to
+# 1,489 um lay up to 155.9 um from the nearest spare flop at detailed
+# placement, over the 150 um that the spares must keep. That flop takes the
+# free stretch nearest to a point above the middle of those buffers.
+set spare_flop_points {10 0 1450.0 40.0}
 
 # CLOCK TREE
 # Release 1.0's tree spent its skew bound on timing. On this level it gave
