@@ -307,3 +307,4 @@ include lp/lp.mk
 include lp/bench.mk
 include lp/power.mk
 include lp/breakdown.mk
+include lp/signoff.mk

@@ -221,47 +221,51 @@ f160-check-spares: $(F160_FLOW)/detail_place.odb
 # it keeps its site but leaves its bank's rows. The floorplan check must
 # also fail on a grid strap on Metal3, which a copy gets in the supply net,
 # since the grid's own Metal3 shapes are fill at its vias that it passes.
-F160_BAD := $(F160_CHECKS)/seen_failing
-F160_BAD_REGISTER := gen_bank\[1\].u_bank.read_data\[5\]$$_DFF_PP0_
-F160_ROW_STEP := 3780
-
-f160-checks-seen-failing: $(F160_FLOW)/detail_place.odb | $(F160_CHECKS)
-	@rm -rf $(F160_BAD) && mkdir -p $(F160_BAD)
-	@export NAME='$(F160_BAD_REGISTER)'; \
+# Checks folder, flow folder, level settings, bank-register rows, target
+define checks_seen_failing
+	@rm -rf $(1)/seen_failing && mkdir -p $(1)/seen_failing
+	@export NAME='$(BAD_BANK_REGISTER)'; \
 	awk '$$1 == "-" && $$2 == ENVIRON["NAME"] { $$7 += 10000; found = 1 } { print } END { exit !found }' \
-		$(F160_FLOW)/detail_place.def > $(F160_BAD)/moved.def && \
-	grep -v 'u_bank\.' $(F160_FLOW)/place_sites.tsv > $(F160_BAD)/unlisted.tsv && \
-	cp $(F160_FLOW)/place_sites.def $(F160_BAD)/place_sites.def && \
-	awk '$$1 == "-" && $$2 == ENVIRON["NAME"] { $$8 -= 4 * $(F160_ROW_STEP); found = 1 } { print } END { exit !found }' \
-		$(F160_FLOW)/detail_place.def > $(F160_BAD)/out_of_rows.def && \
-	awk -F '\t' -v OFS='\t' '$$1 == ENVIRON["NAME"] { $$3 = sprintf("%.3f", $$3 - 4 * $(F160_ROW_STEP) / 1000.0); found = 1 } \
-		{ print } END { exit !found }' $(F160_FLOW)/place_sites.tsv > $(F160_BAD)/place_sites.tsv \
-		|| { echo "f160-checks-seen-failing: $$NAME not found in $(F160_FLOW)"; exit 1; }
+		$(2)/detail_place.def > $(1)/seen_failing/moved.def && \
+	grep -v 'u_bank\.' $(2)/place_sites.tsv > $(1)/seen_failing/unlisted.tsv && \
+	cp $(2)/place_sites.def $(1)/seen_failing/place_sites.def && \
+	awk '$$1 == "-" && $$2 == ENVIRON["NAME"] { $$8 -= 4 * $(BANK_ROW_STEP); found = 1 } { print } END { exit !found }' \
+		$(2)/detail_place.def > $(1)/seen_failing/out_of_rows.def && \
+	awk -F '\t' -v OFS='\t' '$$1 == ENVIRON["NAME"] { $$3 = sprintf("%.3f", $$3 - 4 * $(BANK_ROW_STEP) / 1000.0); found = 1 } \
+		{ print } END { exit !found }' $(2)/place_sites.tsv > $(1)/seen_failing/place_sites.tsv \
+		|| { echo "$(5): $$NAME not found in $(2)"; exit 1; }
 	@awk '/^SPECIALNETS/ { inside = 1 } inside && !done && / NEW TopMetal1 / { print; \
 		print "      NEW Metal3 2000 + SHAPE STRIPE ( 100000 300000 ) ( 200000 300000 )"; done = 1; next } \
-		{ print } END { exit !done }' $(F160_FLOW)/detail_place.def > $(F160_BAD)/grid_metal3.def \
-		|| { echo "f160-checks-seen-failing: no grid strap in $(F160_FLOW)/detail_place.def"; exit 1; }
+		{ print } END { exit !done }' $(2)/detail_place.def > $(1)/seen_failing/grid_metal3.def \
+		|| { echo "$(5): no grid strap in $(2)/detail_place.def"; exit 1; }
 	@status=0; \
 	for name in moved unlisted; do \
-		sites=$(F160_FLOW)/place_sites.tsv; def=$(F160_FLOW)/detail_place.def; \
-		if [ $$name = moved ]; then def=$(F160_BAD)/moved.def; else sites=$(F160_BAD)/unlisted.tsv; fi; \
-		BANK_ROWS=$(F160_BANK_ROWS) SITES=$$sites DEF=$$def timeout 600 openroad -no_splash -threads $(CHECK_THREADS) \
-			-exit scripts/check_sites.tcl > $(F160_BAD)/check_sites_$$name.log 2>&1; \
-		if grep -q "^check_sites: FAIL" $(F160_BAD)/check_sites_$$name.log; then \
-			echo "f160-checks-seen-failing: check_sites failed on the $$name copy, as it must"; \
-		else echo "f160-checks-seen-failing: check_sites did not fail on the $$name copy"; status=1; fi; \
-		grep "^check_sites:" $(F160_BAD)/check_sites_$$name.log | tail -1; \
+		sites=$(2)/place_sites.tsv; def=$(2)/detail_place.def; \
+		if [ $$name = moved ]; then def=$(1)/seen_failing/moved.def; else sites=$(1)/seen_failing/unlisted.tsv; fi; \
+		BANK_ROWS=$(4) SITES=$$sites DEF=$$def timeout 600 openroad -no_splash -threads $(CHECK_THREADS) \
+			-exit scripts/check_sites.tcl > $(1)/seen_failing/check_sites_$$name.log 2>&1; \
+		if grep -q "^check_sites: FAIL" $(1)/seen_failing/check_sites_$$name.log; then \
+			echo "$(5): check_sites failed on the $$name copy, as it must"; \
+		else echo "$(5): check_sites did not fail on the $$name copy"; status=1; fi; \
+		grep "^check_sites:" $(1)/seen_failing/check_sites_$$name.log | tail -1; \
 	done; \
 	for copy in out_of_rows:bank_rows grid_metal3:grid_layers; do \
 		name=$${copy%%:*}; item=$$(echo $${copy#*:} | tr _ ' '); \
-		python3 scripts/check_floorplan.py --flow $(F160_BAD) --def $(F160_BAD)/$$name.def \
-			--level-settings $(F160_SETTINGS) > $(F160_BAD)/check_floorplan_$$name.log 2>&1; \
-		grep "^FAIL" $(F160_BAD)/check_floorplan_$$name.log; \
-		if grep -q "^FAIL $$item" $(F160_BAD)/check_floorplan_$$name.log; then \
-			echo "f160-checks-seen-failing: check_floorplan failed on the $$name copy, as it must"; \
-		else echo "f160-checks-seen-failing: check_floorplan did not fail on the $$name copy"; status=1; fi; \
+		python3 scripts/check_floorplan.py --flow $(1)/seen_failing --def $(1)/seen_failing/$$name.def \
+			--level-settings $(3) > $(1)/seen_failing/check_floorplan_$$name.log 2>&1; \
+		grep "^FAIL" $(1)/seen_failing/check_floorplan_$$name.log; \
+		if grep -q "^FAIL $$item" $(1)/seen_failing/check_floorplan_$$name.log; then \
+			echo "$(5): check_floorplan failed on the $$name copy, as it must"; \
+		else echo "$(5): check_floorplan did not fail on the $$name copy"; status=1; fi; \
 	done; \
 	exit $$status
+endef
+
+BAD_BANK_REGISTER := gen_bank\[1\].u_bank.read_data\[5\]$$_DFF_PP0_
+BANK_ROW_STEP := 3780
+
+f160-checks-seen-failing: $(F160_FLOW)/detail_place.odb | $(F160_CHECKS)
+	$(call checks_seen_failing,$(F160_CHECKS),$(F160_FLOW),$(F160_SETTINGS),$(F160_BANK_ROWS),f160-checks-seen-failing)
 
 # CONTINUOUS INTEGRATION
 # The grade's lock, design and bench, and the early check on its

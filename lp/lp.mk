@@ -87,6 +87,7 @@ LP_SETTINGS := flow/lp_settings.tcl
 LP_BANK_ROWS = $(shell sed -n 's/^set bank_register_rows \([0-9]*\).*/\1/p' $(LP_SETTINGS))
 LP_CHECKS := $(LP_FLOW)/checks
 LP_ECO_SIGNOFF := $(LP_DIR)/signoff-final
+LP_DEF := $(LP_FLOW)/eco.def
 
 $(eval $(call level_flow,$(LP_FLOW),$(LP_SETTINGS),$(LP_NETLIST) $(CONSTRAINTS) \
 	flow/bank_registers.tcl flow/m4_spares.tcl flow/spares.tcl $(LAYOUT_M4_OPTIONS),$(LP_ECO_SIGNOFF)))
@@ -104,21 +105,44 @@ lp-clock-tree: $(LP_FLOW)/clock_tree.odb
 lp-global-route: $(LP_FLOW)/global_route.odb
 
 # PLACEMENT CHECKS
-# Floorplan, sites and spares of the detailed placement, as at release 3.0.
+# Floorplan, sites and spares as at release 3.0: of the detailed placement,
+# and of the routed layout once it exists. The spares were placed in the
+# flow, so the layout is its own start.
 $(LP_CHECKS): | $(LP_FLOW)
 	mkdir -p $@
 
 lp-check-floorplan: $(LP_FLOW)/detail_place.odb
 	python3 scripts/check_floorplan.py --flow $(LP_FLOW) --level-settings $(LP_SETTINGS)
+	@if [ -f $(LP_DEF) ]; then \
+		python3 scripts/check_floorplan.py --flow $(LP_FLOW) --def $(LP_DEF) --level-settings $(LP_SETTINGS); \
+	else echo "lp-check-floorplan: $(LP_DEF) is not written yet, so only the placement was checked"; fi
 
 lp-check-sites: $(LP_FLOW)/detail_place.odb | $(LP_CHECKS)
-	BANK_ROWS=$(LP_BANK_ROWS) SITES=$(LP_FLOW)/place_sites.tsv DEF=$(LP_FLOW)/detail_place.def \
-		timeout 600 openroad -no_splash -threads $(CHECK_THREADS) -exit scripts/check_sites.tcl \
-		> $(LP_CHECKS)/check_sites.log 2>&1 && grep -q "^check_sites: PASS" $(LP_CHECKS)/check_sites.log; \
-		status=$$?; grep "^check_sites:" $(LP_CHECKS)/check_sites.log || tail -5 $(LP_CHECKS)/check_sites.log; exit $$status
+	@status=0; \
+	for def in $(LP_FLOW)/detail_place.def $(wildcard $(LP_DEF)); do \
+		log=$(LP_CHECKS)/check_sites_$$(basename $$def .def).log; \
+		echo "BANK_ROWS=$(LP_BANK_ROWS) SITES=$(LP_FLOW)/place_sites.tsv DEF=$$def openroad -exit scripts/check_sites.tcl"; \
+		BANK_ROWS=$(LP_BANK_ROWS) SITES=$(LP_FLOW)/place_sites.tsv DEF=$$def \
+			timeout 600 openroad -no_splash -threads $(CHECK_THREADS) -exit scripts/check_sites.tcl > $$log 2>&1 \
+			&& grep -q "^check_sites: PASS" $$log || status=1; \
+		grep "^check_sites:" $$log || tail -5 $$log; \
+	done; \
+	exit $$status
 
 lp-check-spares: $(LP_FLOW)/detail_place.odb
-	python3 scripts/check_spares.py --start $(LP_FLOW)/detail_place.def --def $(LP_FLOW)/detail_place.def --lef $(ECO_LEFS)
+	@status=0; \
+	for def in $(LP_FLOW)/detail_place.def $(wildcard $(LP_DEF)); do \
+		echo "python3 scripts/check_spares.py --start $$def --def $$def"; \
+		python3 scripts/check_spares.py --start $$def --def $$def --lef $(ECO_LEFS) || status=1; \
+	done; \
+	exit $$status
+
+# Each bank-register check fails on a bad copy of the placed layout, as at
+# release 3.0.
+.PHONY: lp-checks-seen-failing
+
+lp-checks-seen-failing: $(LP_FLOW)/detail_place.odb | $(LP_CHECKS)
+	$(call checks_seen_failing,$(LP_CHECKS),$(LP_FLOW),$(LP_SETTINGS),$(LP_BANK_ROWS),lp-checks-seen-failing)
 
 # Endpoint slack by unit and path class at global placement and after the
 # clock tree, on placement parasitics.
@@ -192,9 +216,9 @@ lp-gate-trees: $(LP_FLOW)/clock_tree.odb | $(LP_CHECKS)
 	@grep "^gate_trees:" $(LP_CHECKS)/gate_trees.log | grep -v "gen_entry"
 
 # PICTURE
-# The level after global route by unit, with the spare clusters in black.
-doc/layout_lp.png: $(LP_FLOW)/global_route.odb flow/picture.py | $(PICTURE_DIR)
-	klayout -zz -r flow/picture.py -rd routed=$(LP_FLOW)/global_route.def -rd out=$@ -rd width=2400 \
+# The routed level by unit, with the spare clusters in black.
+doc/layout_lp.png: $(LP_FLOW)/eco.odb flow/picture.py | $(PICTURE_DIR)
+	klayout -zz -r flow/picture.py -rd routed=$(LP_DEF) -rd out=$@ -rd width=2400 \
 		-rd added='^spare_' -rd added_label='spare clusters' -rd lefs="$(ECO_LEFS)" \
 		> $(PICTURE_DIR)/layout_lp.log 2>&1 || (tail -20 $(PICTURE_DIR)/layout_lp.log; exit 1)
 	@grep "^picture:" $(PICTURE_DIR)/layout_lp.log

@@ -75,6 +75,12 @@ modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
+# VIEWS
+# The pin order is the one hand-off view that is committed.
+[[rebuilt]]
+committed = "doc/ibfb_lp_pins.txt"
+built = "build/lp/handoff/ibfb_pins.txt"
+
 [[mutants.keep]]
 module = "ibfb_reset_sync"
 reason = "its reset asserts through two asynchronous stages in one time step, which the flattened simulation model does not order as the RTL does"
