@@ -29,6 +29,38 @@ lp-breakdown: $(BREAKDOWN_DIR)/eco3/report.json $(BREAKDOWN_DIR)/f160/report.jso
 	@$(call power_breakdown,eco3,$(ECO3_FLOW)/eco3.v,eco/ibfb_eco3.json,release 1.3)
 	@$(call power_breakdown,f160,$(F160_FLOW)/eco.v,f160/ibfb_f160.json,release 3.0)
 
+# RELEASE 4.0
+# The routed level, set beside release 1.3 row by row, and the trees of its
+# new gates beside the leaves that clocked the same registers there.
+$(BREAKDOWN_DIR)/lp/report.json: CONFIG := $(LP_CONFIG)
+$(BREAKDOWN_DIR)/lp/report.json: $(LP_FLOW)/eco.odb
+
+.PHONY: lp-breakdown-level lp-gate-tree-power
+
+lp-breakdown-level: $(BREAKDOWN_DIR)/eco3/report.json $(BREAKDOWN_DIR)/lp/report.json
+	@$(call power_breakdown,lp,$(LP_FLOW)/eco.v,lp/ibfb_lp.json,release 4.0)
+	@python3 scripts/power_breakdown.py --compare $(BREAKDOWN_DIR)/eco3_breakdown.tsv $(BREAKDOWN_DIR)/lp_breakdown.tsv \
+		--label "release 1.3 to 4.0" --out $(BREAKDOWN_DIR)/eco3_to_lp > $(BREAKDOWN_DIR)/eco3_to_lp.log 2>&1; \
+		status=$$?; cat $(BREAKDOWN_DIR)/eco3_to_lp.log; exit $$status
+
+# Gated run and netlist, reference run and netlist, output name
+define gate_tree_power
+	python3 scripts/gate_tree_power.py --run $(1) --netlist $(2) --reference-run $(3) --reference-netlist $(4) \
+		--liberty $(BREAKDOWN_LIBERTY) --out $(BREAKDOWN_DIR)/$(5).tsv > $(BREAKDOWN_DIR)/$(5).log 2>&1
+endef
+
+# The table must also fail on a bad input: the level's power run read with
+# release 1.3's netlist.
+lp-gate-tree-power: $(BREAKDOWN_DIR)/eco3/report.json $(BREAKDOWN_DIR)/lp/report.json
+	@$(call gate_tree_power,$(BREAKDOWN_DIR)/lp,$(LP_FLOW)/eco.v,$(BREAKDOWN_DIR)/eco3,$(ECO3_FLOW)/eco3.v,gate_trees); \
+		status=$$?; cat $(BREAKDOWN_DIR)/gate_trees.log; [ $$status -eq 0 ]
+	@if $(call gate_tree_power,$(BREAKDOWN_DIR)/lp,$(ECO3_FLOW)/eco3.v,$(BREAKDOWN_DIR)/eco3,$(ECO3_FLOW)/eco3.v,gate_trees_failing); \
+	then echo "lp-gate-tree-power: the table did not fail on release 1.3's netlist"; exit 1; \
+	elif grep -q "FAIL .*instances have no power" $(BREAKDOWN_DIR)/gate_trees_failing.log; then \
+		echo "lp-gate-tree-power: seen failing: $$(cat $(BREAKDOWN_DIR)/gate_trees_failing.log)"; \
+	else echo "lp-gate-tree-power: failed on release 1.3's netlist without the expected message"; \
+		cat $(BREAKDOWN_DIR)/gate_trees_failing.log; exit 1; fi
+
 # SEEN FAILING
 # Copies of the release 1.3 run with one input spoiled each: cut inside a
 # line, cut at a line end, a sign-off total 0.15% above the instances' sum,

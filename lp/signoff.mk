@@ -111,3 +111,18 @@ lp-drc-extra: $(LP_FLOW)/ibfb.gds | $(LP_DIR)/signoff
 	python3 scripts/config_variant.py $(LP_CONFIG) $(LP_DIR)/signoff/extra_rules.toml decks.extra_rules=true patience=6
 	signoff run $(LP_DIR)/signoff/extra_rules.toml --only drc --out $(LP_DIR)/signoff/drc-extra \
 		> $(LP_DIR)/signoff/drc-extra.log 2>&1; status=$$?; tail -4 $(LP_DIR)/signoff/drc-extra.log; exit $$status
+
+# GATE ENABLES
+# The worst setup and hold path into every clock gate's enable, on
+# sign-off's extraction of the routed level, a corner a session.
+.PHONY: lp-gate-enables
+
+lp-gate-enables: $(LP_DIR)/signoff/full/report.json | $(LP_CHECKS)
+	@status=0; \
+	for corner in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
+		name=$${corner%%:*}; log=$(LP_CHECKS)/gate_enables_$$name.log; \
+		CORNER=$$name DEF=$(LP_DEF) SPEF=$(LP_DIR)/signoff/full/parasitics/$${corner#*:}.spef \
+			timeout 900 openroad -no_splash -threads 4 -exit scripts/gate_enables.tcl > $$log 2>&1 || status=1; \
+		grep "^gate_enables:" $$log | sort -k4,4g | head -6; \
+	done; \
+	exit $$status
