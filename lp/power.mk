@@ -71,6 +71,11 @@ lp-estimate-eco3-extracted: build/lp/breakdown/eco3/report.json
 lp-estimate-lp-%:
 	$(call power_estimate,$(ESTIMATE_DIR)/ibfb_lp_$*,build/lp/flow/$*.def,$*,,build/lp)
 
+# The routed level on the typical extraction of its own sign-off power run,
+# to split its offset as for release 1.3.
+lp-estimate-lp-eco-extracted: build/lp/breakdown/lp/report.json
+	$(call power_estimate,$(ESTIMATE_DIR)/ibfb_lp_eco_extracted,build/lp/flow/eco.def,eco,build/lp/flow/eco.v,build/lp,build/lp/breakdown/lp/parasitics/typ_1p20V_25C.spef)
+
 # A placement stage of the baseline without the new gates (make lp-base):
 # release 1.3's function on the level's outline and settings.
 lp-estimate-base-%:
@@ -89,7 +94,8 @@ lp-estimate-table:
 lp-estimates:
 	$(MAKE) lp-estimate-ibfb-global_place lp-estimate-ibfb-clock_tree lp-estimate-ibfb-global_route \
 		lp-estimate-ibfb-final lp-estimate-eco3 lp-estimate-eco3-extracted lp-estimate-base-global_route \
-		lp-estimate-lp-global_place lp-estimate-lp-clock_tree lp-estimate-lp-global_route
+		lp-estimate-lp-global_place lp-estimate-lp-clock_tree lp-estimate-lp-global_route lp-estimate-lp-final \
+		lp-estimate-lp-eco lp-estimate-lp-eco-extracted
 	$(MAKE) lp-estimate-table
 
 # SEEN FAILING
