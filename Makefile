@@ -127,7 +127,7 @@ VIEWS_FUNC_SDC := $(FUNC_SDC)
 ROUTED_DB = $(basename $(ROUTED_DEF)).odb
 
 # Every release: release 1.0's views here, each later one's in its own folder.
-handoff: handoff-views eco1-handoff eco2-handoff eco3-handoff m4-handoff f160-handoff
+handoff: handoff-views eco1-handoff eco2-handoff eco3-handoff m4-handoff f160-handoff lp-handoff
 
 handoff-views: $(VIEWS)
 
@@ -179,20 +179,26 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS += check-floorplan
 
 # Release 1.0, each ECO and the four-mode derivative are signed off in turn,
-# each with its own checks. The speed grade is signed off with its own
-# checks beside them, since it shares no file with them. The GDS of the
-# derivative and the grade are built first, so that the kit's extra DRC
-# rules run on both beside the other sign-off runs.
+# each with its own checks. The speed grade and the power-recovery level are
+# signed off with their own checks beside them, since they share no file
+# with them. The GDS of the derivative, the grade and the level are built
+# first, so that the kit's extra DRC rules run on all three beside the other
+# sign-off runs.
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory m4-gds f160-gds || status=1; \
-	rm -f $(M4_DIR)/drc-extra.status $(F160_DIR)/drc-extra.status $(F160_DIR)/signoff.status; \
+	$(MAKE) --no-print-directory m4-gds f160-gds lp-gds || status=1; \
+	rm -f $(M4_DIR)/drc-extra.status $(F160_DIR)/drc-extra.status $(F160_DIR)/signoff.status \
+		$(LP_DIR)/drc-extra.status $(LP_DIR)/signoff.status; \
 	($(MAKE) --no-print-directory m4-drc-extra -o $(M4_FLOW)/ibfb.gds > $(M4_DIR)/drc-extra.make.log 2>&1; \
 		echo $$? > $(M4_DIR)/drc-extra.status) & \
 	($(MAKE) --no-print-directory f160-drc-extra -o $(F160_FLOW)/ibfb.gds > $(F160_DIR)/drc-extra.make.log 2>&1; \
 		echo $$? > $(F160_DIR)/drc-extra.status) & \
+	($(MAKE) --no-print-directory lp-drc-extra -o $(LP_FLOW)/ibfb.gds > $(LP_DIR)/drc-extra.make.log 2>&1; \
+		echo $$? > $(LP_DIR)/drc-extra.status) & \
 	($(MAKE) --no-print-directory signoff-f160 > $(F160_DIR)/signoff.make.log 2>&1; \
 		echo $$? > $(F160_DIR)/signoff.status) & \
+	($(MAKE) --no-print-directory signoff-lp > $(LP_DIR)/signoff.make.log 2>&1; \
+		echo $$? > $(LP_DIR)/signoff.status) & \
 	$(MAKE) --no-print-directory signoff-release || status=1; \
 	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
 	$(MAKE) --no-print-directory signoff-eco2 || status=1; \
@@ -201,10 +207,14 @@ signoff:
 	wait; \
 	echo "signoff-f160:"; grep -E "^(SIGNOFF|f160-[a-z-]+:|[a-z_]+: (PASS|FAIL)|FAIL|PASS)" $(F160_DIR)/signoff.make.log; \
 	test "$$(cat $(F160_DIR)/signoff.status 2>/dev/null)" = 0 || status=1; \
+	echo "signoff-lp:"; grep -E "^(SIGNOFF|lp-[a-z-]+:|[a-z_]+: (PASS|FAIL)|FAIL|PASS)" $(LP_DIR)/signoff.make.log; \
+	test "$$(cat $(LP_DIR)/signoff.status 2>/dev/null)" = 0 || status=1; \
 	echo "m4-drc-extra:"; tail -4 $(M4_DIR)/drc-extra.make.log; \
 	test "$$(cat $(M4_DIR)/drc-extra.status 2>/dev/null)" = 0 || status=1; \
 	echo "f160-drc-extra:"; tail -4 $(F160_DIR)/drc-extra.make.log; \
 	test "$$(cat $(F160_DIR)/drc-extra.status 2>/dev/null)" = 0 || status=1; \
+	echo "lp-drc-extra:"; tail -4 $(LP_DIR)/drc-extra.make.log; \
+	test "$$(cat $(LP_DIR)/drc-extra.status 2>/dev/null)" = 0 || status=1; \
 	exit $$status
 
 signoff-release: $(FLOW_DIR)/ibfb.gds $(HANDOFF_DIR)/ibfb_pins.txt | build/signoff
