@@ -193,12 +193,13 @@ $(LP_BASE_FLOW)/floorplan.inputs: $(LP_BASE_NETLIST)
 lp-base: $(LP_BASE_FLOW)/global_route.odb
 
 # HOLD BUFFERS BY BANK
-# At the clock tree and global route, of the level and of release 1.0.
+# At the clock tree and global route, of the level and of release 1.0, and
+# of the level after its ECO once it exists.
 .PHONY: lp-hold-by-bank
 
 lp-hold-by-bank: $(LP_FLOW)/global_route.odb | $(LP_CHECKS)
 	@for def in build/flow/clock_tree.def build/flow/global_route.def $(LP_FLOW)/clock_tree.def \
-		$(LP_FLOW)/global_route.def; do \
+		$(LP_FLOW)/global_route.def $(wildcard $(LP_DEF)); do \
 		echo "DEF=$$def openroad -exit scripts/hold_by_bank.tcl"; \
 		DEF=$$def timeout 600 openroad -no_splash -threads $(CHECK_THREADS) -exit scripts/hold_by_bank.tcl \
 			> $(LP_CHECKS)/hold_by_bank.log 2>&1 || { tail -3 $(LP_CHECKS)/hold_by_bank.log; exit 1; }; \
