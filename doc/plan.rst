@@ -101,7 +101,14 @@ The forward bins stay within the stored range. A full-scale slice train of
 -2048 in phase with mode 0 gives Xr = -2048 x 512 x 32 = -2^25, which narrows
 to -32768 exactly, and +2047 in every slice gives 33,538,048, which narrows to
 32752. The forward narrowing saturates like every other, but no input reaches
-its limits. The MAC and kick narrowings do saturate. The reference model
+its limits. Modes 1 to 4 stay far inside, since the magnitudes of their
+twiddles sum to at most 10,396 over a window (at modes 1 and 3, whose
+twiddles are the whole table). Mode 1's cosine twiddles sum to +5,198 over
+their positive values
+and -5,198 over their negative ones, so its real part peaks at
+2,047 x 5,198 + 2,048 x 5,198 = 21,285,810, which narrows to 20,787. A
+reframe restarts the sum, so no window adds more than its 32 slices, and
+the 28-bit accumulator never wraps. The MAC and kick narrowings do saturate. The reference model
 defines every value bit for bit, and the RTL matches it.
 
 Units
@@ -1287,7 +1294,12 @@ rows and tracks.
 
 Floorplan, banks, pins, bus order, datapath sites, bank-register rows and
 the spare grid (17 columns and 6 rows in the field, 3 in the bank gap) are
-release 3.0's, in ``flow/lp_settings.tcl``.
+release 3.0's, in ``flow/lp_settings.tcl``. The inverse transform's
+columns push the flop of the field cluster nearest the kick pins (10_0) up
+to y 124.74 um, 155.9 um from the kick port buffers on the bottom row, so
+that flop takes the free stretch nearest to (1,450, 40) um instead, 142.4
+um from the farthest cell. Placement runs at a density of 0.60 (see Power
+grid and routing).
 
 Clock tree
 ~~~~~~~~~~
@@ -1304,29 +1316,64 @@ so the gates are not placed by hand.
 
 Each bank keeps release 1.0's clocking: the macro a sink of the free tree,
 and the clock-tree stage holds it within the skew limit of its read-data
-registers. The reads keep 0.90 ns at the clock tree, and the macros'
-long hold times set the hold buffers at their inputs (378 at the level
-against 359 at release 1.0).
+registers. The reads keep 0.90 ns at sign-off, and the macros' long hold
+times set the hold buffers at their inputs (384 of 446 at global route,
+457 of 592 after the ECO, against 359 of 400 at release 1.0's global
+route). On the routed level the flop skew of ``clk`` is 0.129 ns at slow
+and 0.060 ns at fast, and each macro is clocked 0.002 to 0.050 ns ahead of
+the mean flop.
 
 Power grid and routing
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The grid and its rail via stacks are release 1.0's. The
-level's global route ends with two gcell edges one track over the adjusted
-capacity, beside two straps and with free tracks, so the stacks stay full
-until the detailed route shows a need for a narrower one.
+The grid is release 1.0's with release 3.0's rail via stacks of one column
+of cuts. With the full stacks the global route left two edges one track
+over beside the straps at x 1,720 and 1,820 um. The narrow stacks moved
+the overflow into the forward band under bank 3, and a placement density
+of 0.60 in place of 0.65 spreads that band into the east end, after which
+the route is clean after repair. The stacks raise the static drop to about
+0.4% of the supply at the typical corner. The detailed route cleared its
+violations in four passes, and the timing ECO on sign-off's parasitics
+padded hold at the bank inputs (146 buffers) and resized 76 cells, with
+setup unchanged at +0.675 ns.
 
-Power at placement
-~~~~~~~~~~~~~~~~~~
+The gated trees hang below gates a mean 120 um from their registers'
+centre. Each new gate with its tree and its share of the leaf above it
+takes 5 to 65 uW, and the 28 take 0.69 mW against 0.93 mW for the leaves
+that clocked the same registers in release 1.3. A gate's own cell, with
+its output wire, takes at most 5.5 uW, so the gates stay where placement
+put them. Every enable has at least 1.20 ns of setup and 0.28 ns of hold
+on sign-off's extraction.
 
-The fixes are judged at placement by an estimate that simulates the
-stage's netlist on the workload and reads the activity with estimated
-parasitics at the typical corner (``scripts/power_estimate.tcl``). On
-release 1.3's routed layout it reads 30.930 mW, 0.506 mW above sign-off,
-0.478 mW of it from the parasitics. At global route the level reads
-26.169 mW, against 30.671 mW without its gates and 30.529 mW at release
-1.0, so its sign-off figure is expected near 25.7 mW. This is an estimate
-until the level is routed and signed off.
+Power
+~~~~~
+
+Sign-off's ``power`` check reads 25.900 mW on the routed level, 4.524 mW
+(14.9%) below release 1.3's 30.424 mW, against at most 27.3 mW. Summed as
+release 1.3's (``make lp-breakdown-level``), in mW:
+
+=====================================  ======  ======
+Part                                   1.3     4.0
+=====================================  ======  ======
+groups of the fixes                    8.539   5.088
+clock buffers and gates                4.024   3.171
+other groups                           17.861  17.641
+total                                  30.424  25.900
+=====================================  ======  ======
+
+The forward products with the slice copy save 1.50 mW, the bank write and
+read words 0.88 and 0.76 mW, the mask 0.28 mW, the address words 0.19 mW
+and the twiddles 0.16 mW, each with its tree. The free-clock leaves fall
+from 1.30 to 0.34 mW. The macro share (3.29 mW) rests on sign-off's
+weighting of the macro's enables as independent, which counts reads at
+0.160 and writes at 0.0035 of the edges where the schedule has 0.146 and
+0.021 (3.41 mW for the five banks by the schedule and the kit's Liberty).
+Release 1.3 is read by the same rule, so the comparison stands.
+
+The placement estimate (``scripts/power_estimate.tcl``) reads the routed
+level at 26.411 mW, 0.511 mW above sign-off, 0.524 mW of it from the
+parasitics. At release 1.3 the offset was 0.506 mW. At slow and fast the
+level takes 21.70 and 31.79 mW.
 
 RTL freeze
 ----------
