@@ -651,9 +651,8 @@ The plan of release 4.0 was reviewed against the requirements and the
 released design before its RTL was written, by working its cases through
 and recomputing its energies from the kit's typical Liberty. Each fault
 below was fixed in the plan. The covering runs are in the breakdown, the
-estimate and the placement records of the level. The level's routed
-layout and sign-off come later, so the sign-off checks named below have
-not run on it yet beyond its RTL freeze.
+estimate and the placement records of the level, and its routed layout
+and sign-off in the level's layout record.
 
 .. list-table::
    :header-rows: 1
@@ -678,7 +677,7 @@ not run on it yet beyond its RTL freeze.
      - The named causes give about 2.3 mW of the 3.12 mW needed.
      - serious
      - The breakdown found the rest: the forward datapath switching in the gap, which a gated copy of the slice now holds, the mask, PHASE and port words on the free clock, and the clock tree, bounded as release 2.0's. The level estimates 26.169 mW at global route against 30.671 mW without its gates.
-     - the breakdown and estimate records; sign-off's ``power_mw`` on the routed level (not yet run)
+     - the breakdown and estimate records; sign-off's ``power_mw`` on the routed level, 25.900 mW
    * - P-4
      - The macro's address hold time of up to 1.38 ns at slow sets the hold buffers at its inputs. Its lead over its registers lessens them, it does not cause them.
      - moderate
@@ -688,9 +687,52 @@ not run on it yet beyond its RTL freeze.
      - Release 3.0's bank-clock step would hang ``A_CLK`` below the read-data gate, so the macro would miss its writes and first reads.
      - moderate
      - The level does not use that step. ``A_CLK`` stays a sink of the free clock, and the clock-tree stage holds each macro within the skew limit of its read-data registers (-0.034 to +0.027 ns at the clock tree).
-     - the clock-tree stage's report of each bank; the bench on the routed netlist (not yet run)
+     - the clock-tree stage's report of each bank; the 27 bench runs on the routed netlist
    * - P-6
      - The registers to be gated load at every edge, so no multiplexer goes away and each gate adds area; and release 1.3 has no placement of its own.
      - minor
      - The outline counts the gates and the new flops (1,930 um2 at scan-twin area). The estimate runs on release 1.0's placed stages and on release 1.3's routed layout, on placement and on sign-off's parasitics.
      - the specification's outline; the estimate record's tables
+
+Review of the level's placement
+-------------------------------
+
+The part 1 records of release 4.0 (RTL freeze, outline, placement, power
+estimate) were read once they had landed. Each finding below was worked in
+the routed layout, whose record covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - M-1
+     - Mutant survivor 8 (mode 1's real amplitude at positive saturation) looks like a gap in the bench. Survivors 10, 100 and 92 add bank reads, and 107 and 109 had their reasons only in release 3.0's record.
+     - minor
+     - No input reaches that saturation: mode 1's real part peaks at 21,285,810, which narrows to 20,787 against 32,767 (IBFB block specification, "Arithmetic"), so no run was added. Survivors 10 and 100 are equivalent at the ports and cost about 3.1 and 3.2 mW of bank-2 reads, survivor 92 is equivalent at the ports and costs 13 uW. Every survivor has its reason in the layout record.
+     - "Routed layout of the power-recovery level (release 4.0)", "Mutant survivors"; sign-off ``mutants`` in the record run
+   * - M-2
+     - The bounded tree leaves the gates a mean 120 um from their registers, so their long output wires may cost more than the bound saves.
+     - minor
+     - The new gates with their trees take 0.693 mW against 0.928 mW of release 1.3's leaves of the same registers, and a gate's own cell with its output wire at most 5.5 uW. No gate was moved. Every enable has at least +1.200 ns of setup and +0.276 ns of hold on sign-off's extraction.
+     - ``make lp-gate-tree-power``, ``make lp-gate-enables``
+   * - M-3
+     - Sign-off weighs the macro's enables as independent, so the macro share does not follow the bank schedule.
+     - minor
+     - Kept, since release 1.3 and the level share the rule. The README and the release notes give the macro share (3.29 mW at the level) with the schedule's figure (3.41 mW) beside it.
+     - IBFB block specification, "Power"; IBFB release notes, "Release 4.0"
+   * - M-4
+     - The spare flop stood at 147.4 um of 150 um at global route.
+     - minor
+     - With the placement of the routed layout the flop reached 155.9 um from the kick port buffers. The flop of cluster 10_0 now takes the free stretch nearest those buffers, and the check passes at 142.4 um after detailed placement, after the ECO and at sign-off.
+     - ``make lp-check-spares`` in ``make signoff-lp``
+   * - M-5
+     - The east end under bank 4 holds only spares and bank 4's registers.
+     - kept
+     - As L-4. The lower placement density spreads the forward band a little toward it.
+     - the routed picture
+

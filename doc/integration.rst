@@ -826,3 +826,58 @@ What differs for the chip team:
   MODES in bits 2:0.
 - Spares: 105 clusters of release 1.2's kind, placed before placement, with
   every kind within 150 um of every cell (flop 129.0 um).
+
+Release 4.0
+-----------
+
+Release 4.0 is the power-recovery level (Power recovery, IBFB block
+specification): release 1.3's function at five modes and 144 MHz with 28
+more clock gates on register words that hold their value in most cycles,
+laid out on an outline of its own, with REVISION 0 and the base-layer set
+2 in INFO bits 7:4, so that INFO reads 0x025 (IBFB interface). It is a
+separate hard macro with its own base layers. The figures of this section
+come from its sign-off and own checks in the ``--record`` run that the
+release notes name.
+
+What differs for the chip team:
+
+- Power on the workload: 21.7, 25.9 and 31.8 mW at the slow, typical and
+  fast corners, against 25.3, 30.4 and 37.4 mW at release 1.3. The macro
+  share (3.29 mW at typical) counts the banks' reads and writes as
+  sign-off weighs the SRAM's enables, taken as independent. By the banks'
+  schedule and the kit's Liberty the five banks take 3.41 mW, so a chip
+  budget built from the schedule should add about 0.12 mW.
+- Clock gates: every gate is the kit's ``sg13g2_slgcp_1`` with ``scan_en``
+  on its test enable, so each gate passes the clock while ``scan_en`` is
+  high and every flop stays on its chain. Nothing else changes for scan.
+  The gates' enables have at least 1.20 ns of setup at the slow corner
+  and 0.28 ns of hold at the fast one.
+- Clock: ``clk`` at 144 MHz (6.944 ns) as at release 1.3, with the same
+  port budgets. ``reg_clk``, the register port and scan are unchanged.
+- Outline, supply pins and pins: release 3.0's. Die 2,464.32 x 616.14 um,
+  core 2,424.00 x 570.78 um, banks along the north core edge at the same x,
+  TopMetal1 straps at the same places, and the north and south pins at the
+  same positions (``clk`` at x = 1,400.16 um, ``slice_data[n]`` at
+  1,424.16 + 4.80 n um, ``kick_valid`` at 1,416.96 um, ``kick_data[n]`` at
+  1,421.76 + 4.80 n um). The west pins run from y = 2.10 to 613.62 um in an
+  order of their own. ``doc/ibfb_lp_pins.txt`` is the pin order, held to
+  the layout by sign-off.
+- Supply: the block's own static drop from its strap pins is 4.4 to 5.4 mV
+  (0.39 to 0.43%) at the three corners, since each rail joins a strap
+  through a via stack of one column of cuts, as at release 3.0.
+- Views: ``make lp-handoff`` writes GDS, LEF, Liberty at both corners
+  (each in a session of its own, characterized at 6.944 ns), netlist,
+  SPEF, the SDC of each mode (``ibfb.sdc`` and ``ibfb_shift.sdc``) and the
+  pin order into ``build/lp/handoff``. The view check held all 354 port
+  figures within 20 ps of flat timing at both corners.
+- Clocks at the slow corner: ``clk`` insertion 1.148 to 1.398 ns (mean
+  1.260 ns) with 0.129 ns of flop skew, ``reg_clk`` 0.782 to 0.948 ns with
+  0.084 ns. At the fast corner ``clk`` 0.476 to 0.586 ns with 0.060 ns and
+  ``reg_clk`` 0.334 to 0.408 ns with 0.039 ns. The banks are clocked 0.002
+  to 0.050 ns before the mean flop arrival at the slow corner.
+- Timing: setup +0.675 ns at the slow corner and hold +0.101 ns at the fast
+  one, port skew 0.040 ns on ``clk`` and 0.039 ns on ``reg_clk``.
+- INFO: 0x025. The base-layer set reads 2 (0 at releases 1.0 to 2.0, 1 at
+  release 3.0).
+- Spares: 105 clusters of release 1.2's kind, placed before placement,
+  with every kind within 150 um of every cell (flop 142.4 um).
