@@ -179,9 +179,10 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS += check-floorplan
 
 # Release 1.0, each ECO and the four-mode derivative are signed off in turn,
-# each with its own checks. The speed grade and the power-recovery level are
-# signed off with their own checks beside them, since they share no file
-# with them. The GDS of the derivative, the grade and the level are built
+# each with its own checks. The speed grade and then the power-recovery level
+# are signed off with their own checks beside them, since they share no file
+# with them. Three sign-off runs side by side with the extra DRC runs ran
+# out of memory on 48 GB, so the two share one background job. The GDS of the derivative, the grade and the level are built
 # first, so that the kit's extra DRC rules run on all three beside the other
 # sign-off runs.
 signoff:
@@ -196,8 +197,8 @@ signoff:
 	($(MAKE) --no-print-directory lp-drc-extra -o $(LP_FLOW)/ibfb.gds > $(LP_DIR)/drc-extra.make.log 2>&1; \
 		echo $$? > $(LP_DIR)/drc-extra.status) & \
 	($(MAKE) --no-print-directory signoff-f160 > $(F160_DIR)/signoff.make.log 2>&1; \
-		echo $$? > $(F160_DIR)/signoff.status) & \
-	($(MAKE) --no-print-directory signoff-lp > $(LP_DIR)/signoff.make.log 2>&1; \
+		echo $$? > $(F160_DIR)/signoff.status; \
+		$(MAKE) --no-print-directory signoff-lp > $(LP_DIR)/signoff.make.log 2>&1; \
 		echo $$? > $(LP_DIR)/signoff.status) & \
 	$(MAKE) --no-print-directory signoff-release || status=1; \
 	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
