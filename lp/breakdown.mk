@@ -28,6 +28,7 @@ endef
 lp-breakdown: $(BREAKDOWN_DIR)/eco3/report.json $(BREAKDOWN_DIR)/f160/report.json
 	@$(call power_breakdown,eco3,$(ECO3_FLOW)/eco3.v,eco/ibfb_eco3.json,release 1.3)
 	@$(call power_breakdown,f160,$(F160_FLOW)/eco.v,f160/ibfb_f160.json,release 3.0)
+	@$(MAKE) --no-print-directory lp-breakdown-level
 
 # RELEASE 4.0
 # The routed level, set beside release 1.3 row by row, and the trees of its
