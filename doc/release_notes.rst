@@ -4,12 +4,212 @@ IBFB release notes
 ``ibfb`` is the intra-bunch mode feedback block of the transverse damper ASIC,
 laid out flat on IHP SG13G2. Releases 1.0 to 1.3 are the five-mode block and
 three ECOs, each on the routed database of the release before it. Release
-2.0 is a four-mode derivative and release 3.0 a 160 MHz speed grade, each
-laid out from scratch. Every ``make signoff`` rebuilds and signs off all
-six. Every figure below names the run and the
-commit that gave it. Timing is at the slow corner (1.08 V, 125 C) and the fast
-corner with extracted parasitics and 5% OCV. Power and IR drop are given at
-slow, typical and fast.
+2.0 is a four-mode derivative, release 3.0 a 160 MHz speed grade and
+release 4.0 a power-recovery level at 144 MHz, each laid out from scratch.
+Every ``make signoff`` rebuilds and signs off all seven. Every figure below
+names the run and the commit that gave it. Timing is at the slow corner
+(1.08 V, 125 C) and the fast corner with extracted parasitics and 5% OCV.
+Power and IR drop are given at slow, typical and fast.
+
+Release 4.0
+-----------
+
+Release 4.0 is ``ibfb_lp``, release 1.3's function at five modes and
+144 MHz with 28 more clock gates on the register words that hold their
+value in most cycles, on base layers of its own. REVISION is 0 and INFO
+bits 7:4 carry the base-layer set, 2 at the level, so INFO reads 0x025. Its
+RTL, bench and model are release 3.0's patch stack with the level's own
+patches (``lp/``), built in ``build/lp``. It is synthesized at 6.944 ns
+(25,963 cells in sign-off's count) and laid out from scratch on an outline
+solved by release 1.0's rule at its RTL freeze, die 2,464.32 x 616.14 um,
+release 3.0's outline. Every target is release 1.0's, with the workload
+power at the typical corner at most 27.3 mW (10% below release 1.3's
+30.424 mW) and the outline as a goal (1,518,216 to 1,518,516 um2).
+
+What is new:
+
+- Clock gates (``lp/rtl.patch``): each bank's address, write-data and
+  read-data words (a read flag a bank), the forward twiddles and products
+  of each mode with a gated 12-bit copy of the slice that holds the
+  multipliers in the gap, the active mask into the active set's gate,
+  PHASE, the port's read word, the sequencer's PHASE copy and the kick
+  gain. Every gate takes ``scan_en`` as its test enable. One-bit flags,
+  the input register, the product slice and the macros' clocks stay on the
+  free clock.
+- Four framing runs in the level's bench (``reframe_phase0``,
+  ``relock_missing``, ``first_lock``, ``phase_landing``), and the
+  tracker's PHASE landing bound one ``clk`` edge after the acknowledge.
+- Layout settings of the level's own: release 3.0's rail via stacks of one
+  column, a placement density of 0.60, release 3.0's spare grid with the
+  flop of cluster 10_0 moved beside the kick port buffers, and release
+  2.0's bounded clock tree with release 1.0's bank clocking.
+
+Power at the typical corner, sign-off's ``power`` on the bench's workload
+run (mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Release 1.3
+     - Release 4.0
+   * - groups of the fixes (flops and logic)
+     - 8.539
+     - 5.088
+   * - clock buffers and gates
+     - 4.024
+     - 3.171
+   * - other groups
+     - 17.861
+     - 17.641
+   * - total
+     - 30.424
+     - 25.900
+
+The macro share (3.292 mW at the level, 3.305 mW at release 1.3) rests on
+sign-off's weighting of the SRAM's enables as independent, which counts
+reads at 0.160 and writes at 0.0035 of the ``clk`` edges where the banks'
+schedule has 0.146 and 0.021. By the schedule and the kit's Liberty the
+five banks take 3.41 mW. Both releases are read by the same rule, so the
+saving of 4.524 mW (14.9%) stands. The placement estimate reads the
+routed level 0.511 mW above sign-off (release 1.3: 0.506 mW).
+
+The figures below come from ``make signoff SIGNOFF_FLAGS=--record`` on
+commit 17ee388, which signed off all seven levels in one run (90 minutes):
+SIGNOFF PASS at ``ibfb_lp`` with 30 checks passed, and at ``ibfb`` (30),
+``ibfb_eco1``, ``ibfb_eco2``, ``ibfb_eco3`` (31 each), ``ibfb_m4`` and
+``ibfb_f160`` (30 each) with their DEFs unchanged. ``record`` wrote the
+level's 15 figures into ``runs/signoff.csv``. The spare checks of releases
+1.2 and 1.3 failed on the flop kind alone, as ``signoff/pending`` lists,
+so ``make signoff`` ended with exit 2. An earlier record run, with the
+level's sign-off beside the grade's rather than after it, ran out of
+memory and lost the grade's run, so the two now share one background job.
+
+
+- The own checks as at release 3.0 passed on its layout: floorplan and
+  chains (46 items, placed and routed), clock insertion and skew, power and
+  IR at slow and fast, the Liberty views against the layout (354 figures
+  within 20 ps), equivalence of the routed netlist with the level's RTL,
+  the four-state check on RTL, synthesis and routed netlist, scan shift
+  through all eight chains, datapath and bank-register sites, the 27 bench
+  runs on the RTL, its synthesis and the routed netlist at 6.944 ns, the
+  spare check at 150 um for every kind (placed and routed), and the
+  seen-failing runs of the bench (17) and of the site and floorplan checks
+  (4).
+- The kit's extra DRC rules ran on its GDS beside the other sign-off runs
+  and passed with no marker in 5,016 s (releases 2.0 and 3.0 in 3,588 s and
+  4,717 s beside them).
+- ``make lp-handoff`` writes GDS, LEF, Liberty at both corners (each in a
+  session of its own, from the functional SDC at 6.944 ns), netlist, SPEF
+  at both corners, the SDC of each mode and the pin order into
+  ``build/lp/handoff``.
+- CI is unchanged since the level's RTL freeze: seventeen steps with the
+  level's lock, design, bench, early check and 27 bench runs, 732 s in a
+  clean clone of commit 3ec0eae with an empty HOME.
+
+The layout runs are in the level's layout record, and the breakdown,
+estimate, RTL freeze and placement in its earlier records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Figure
+     - From
+   * - Core clock, setup at slow
+     - 6.944 ns, 0.21 ns uncertainty
+     - WNS +0.675 ns (``u_inverse.gen_mode[4]`` twiddle to product); SRAM reads +0.899 ns or more, gate enables +1.200 ns or more
+     - sign-off ``slack``; slack by unit and gate enables on sign-off's extraction
+   * - Register-port clock, setup at slow
+     - 20 ns, 0.6 ns uncertainty
+     - met
+     - sign-off ``slack``
+   * - Hold at every corner
+     - 0.05 ns uncertainty
+     - +0.101 ns (fast, ``slice_data[10]`` to the input register), +0.193 ns (typical), +0.337 ns (slow); gate enables +0.276 ns or more at fast
+     - sign-off ``slack``
+   * - Scan shift at 25 MHz
+     - 40 ns
+     - setup +27.443 ns, hold +0.101 ns
+     - sign-off ``slack``
+   * - Full scan and clock gating
+     - 8 chains
+     - 8 chains of 527 to 534 flops, each shifted through, spare flops on none; 87 gates, each open while ``scan_en`` is high
+     - scan shift simulation, floorplan check
+   * - Port budgets
+     - 2.8 ns slices and kicks, 3.5 ns marker, 10 ns register port
+     - met, port skew 0.040 ns (``clk``, slow) and 0.039 ns (``reg_clk``)
+     - sign-off ``sdc``, ``clocks``, ``slack``
+   * - Slew and fanout
+     - 0.595 ns data, 0.15 ns clock paths, fanout 8
+     - met, worst data slew 0.523 ns at slow, clock slew 70.5 ps at typical
+     - sign-off ``electrical``, ``clocks``
+   * - Clock skew
+     - 0.15 ns among the flops of a clock
+     - 0.129 ns (``clk``, slow), 0.060 ns (fast), ``reg_clk`` 0.084 ns and 0.039 ns; banks 0.002 to 0.050 ns ahead of the mean flop at slow
+     - clock figures
+   * - Outline and starting utilization
+     - 4:1, 54%, die area 1,518,216 to 1,518,516 um2
+     - die 2,464.32 x 616.14 um (1,518,366 um2), 53.8% after the site step with the spares, 58.4% final
+     - sign-off ``goals``, ``placement``, floorplan check
+   * - Pin edges and buses
+     - slices and clock north, kicks south, the rest west
+     - as required, buses in bit order at 4.80 um centred on the bank gap
+     - floorplan check
+   * - Layers
+     - signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free
+     - signals Metal2 to Metal5, grid Metal1, Metal5 and TopMetal1
+     - sign-off ``routing``, ``grid``
+   * - Static IR drop per rail
+     - 3% (32.4, 36, 39.6 mV)
+     - VDD 4.60, 4.88, 5.38 mV and VSS 4.39, 4.65, 5.12 mV at slow, typical and fast (0.39 to 0.43%)
+     - sign-off ``ir`` at each corner
+   * - Latency
+     - 16 cycles
+     - 15 cycles
+     - bench ``kick_latency_cycles``
+   * - Throughput
+     - one kick slice a cycle in each window
+     - 1,024 kick slices a turn
+     - bench ``kick_slices_per_turn``
+   * - Registers on their sites
+     - 5 um, bit order
+     - 2,150 registers (338 at the bank pins), largest distance 0.00 um
+     - site check
+   * - DRC and LVS
+     - no marker
+     - 0 markers (main rules; extra rules in 5,016 s), LVS clean
+     - sign-off ``drc``, ``lvs``, extra DRC rules
+   * - Size
+     - 62,000 cells planned, at most 93,000
+     - 25,260 logic cells, 34,255 placed (1,470 spares), 25,963 synthesized
+     - sign-off ``size``, ``placement``
+   * - Power on the workload
+     - 27.3 mW at typical
+     - 21.70 mW slow, 25.90 mW typical, 31.79 mW fast
+     - sign-off ``power`` at each corner
+   * - Spares of each kind within 150 um of every start cell
+     - 150 um for every kind
+     - flop 142.38 um, every other kind 112.62 um or less
+     - spare check
+
+Release 4.0 has no row in ``signoff/pending``. Open or not run:
+
+- The power figures are zero-delay, so glitch power is not in them, and
+  the macro share follows sign-off's weighting of the SRAM's enables.
+- The twiddle gates' trees take more than release 1.3's leaves of the same
+  registers (0.034 to 0.043 mW against 0.026 to 0.031 mW). No gate was
+  moved, since a gate's own cell with its output wire takes at most 5.5 uW.
+- The six mutant survivors are release 3.0's, read again on the level's
+  RTL; 10, 100 and 92 are equivalent at the ports and would cost about 3.1,
+  3.2 and 0.013 mW of bank power.
+- 480 of the level's 4,233 registers' next states rest on 64 random runs
+  of 20,000 cycles in sign-off's ``rtl`` check; the routed netlist is
+  proved equal to the RTL by the project's equivalence check.
+- The east end under bank 4 holds only spares and the bank's own registers
+  (M-5).
+- The kit's density rules were not run.
 
 Release 3.0
 -----------

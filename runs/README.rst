@@ -610,3 +610,63 @@ without the macros, in um2.
      - 
      - 
      - RTL freeze and placement of the power-recovery level (release 4.0)
+   * - power-recovery level, one via column a rail stack (scratch, 7 threads)
+     - 7aaba67 with the try's settings uncommitted
+     - global route
+     - +0.531
+     - 0
+     - +0.101
+     - 5 edges, 6 tracks
+     - 
+     - 
+     - Routed layout of the power-recovery level (release 4.0)
+   * - power-recovery level, full stacks at density 0.60 (scratch, 7 threads)
+     - 7aaba67 with the try's settings uncommitted
+     - global route
+     - +0.448
+     - 0
+     - +0.100
+     - 5 edges, 5 tracks
+     - 
+     - 
+     - Routed layout of the power-recovery level (release 4.0)
+   * - power-recovery level, one via column at density 0.60 (scratch, 7 threads)
+     - 7aaba67 with the try's settings uncommitted
+     - global route
+     - +0.556
+     - 0
+     - +0.102
+     - none
+     - 
+     - 
+     - Routed layout of the power-recovery level (release 4.0)
+   * - power-recovery level, spare flop 155.9 um at detailed placement
+     - 7aaba67 with the try's settings uncommitted
+     - detailed placement; spare check fails on the flop kind
+     - +0.606
+     - 0
+     - 
+     - 
+     - 
+     - 
+     - Routed layout of the power-recovery level (release 4.0)
+   * - power-recovery level, routed with its spare flop point
+     - 476700e
+     - GDS, ECO; sign-off before the ECO +0.675 / +0.055
+     - +0.675
+     - 0
+     - +0.101
+     - none
+     - 0
+     - 560,831
+     - Routed layout of the power-recovery level (release 4.0)
+   * - power-recovery level, sign-off and own checks
+     - 3b8785a
+     - sign-off; 30 passed, record not yet written; 25.900 mW; own checks pass
+     - +0.675
+     - 0
+     - +0.101
+     - 
+     - 0
+     - 560,831
+     - Routed layout of the power-recovery level (release 4.0)
