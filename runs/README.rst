@@ -670,3 +670,23 @@ without the macros, in um2.
      - 0
      - 560,831
      - Routed layout of the power-recovery level (release 4.0)
+   * - record run of all seven levels, first try (ran out of memory)
+     - b70ba48
+     - sign-off; grade's run killed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Routed layout of the power-recovery level (release 4.0)
+   * - record run of all seven levels
+     - 17ee388
+     - sign-off; SIGNOFF PASS at all seven in 90 min
+     - +0.675
+     - 0
+     - +0.101
+     - 
+     - 0
+     - 560,831
+     - Routed layout of the power-recovery level (release 4.0)

@@ -350,8 +350,8 @@ in 459 s::
     power    25.9 mW on the run test=workload, mode func, corner typ_1p20V_25C
     lvs      compared 186132 instances, 34585 nets and 127 ports
 
-The level's first run could not pass ``record``, which needs its row in
-``runs/signoff.csv``; the record run is in the release notes. The own
+The level's first run could not pass ``record``, which needs its rows in
+``runs/signoff.csv`` (see Record run). The own
 checks passed in the same run: floorplan and chains (46 items, placed and
 routed), clock figures (``clk`` flop skew 0.129 ns slow and 0.060 ns fast,
 ``reg_clk`` 0.084 and 0.039 ns, macros 0.002 to 0.050 ns ahead of the mean
@@ -362,6 +362,39 @@ RTL, synthesis and routed netlist, scan shift through all eight chains (524
 to 534 flops), sites, the 27 bench runs on RTL, synthesis and routed
 netlist, spares (14 of 14 items, placed and routed), the bench's 17 bad
 runs and the four bad copies of the site and floorplan checks.
+
+Record run
+----------
+
+``make signoff SIGNOFF_FLAGS=--record`` on 17ee388 signed off all seven
+levels in 90 minutes (01:10 to 02:40 by the machine's clock)::
+
+    SIGNOFF PASS ibfb: 30 passed; not applicable: frozen, levels, faults, record
+    SIGNOFF PASS ibfb_eco1: 31 passed; not applicable: levels, faults, record
+    SIGNOFF PASS ibfb_eco2: 31 passed; not applicable: levels, faults, record
+    SIGNOFF PASS ibfb_eco3: 31 passed; not applicable: levels, faults, record
+    SIGNOFF PASS ibfb_m4: 30 passed; not applicable: frozen, levels, faults, record
+    SIGNOFF PASS ibfb_f160: 30 passed; not applicable: frozen, levels, faults, record
+    SIGNOFF PASS ibfb_lp: 30 passed; not applicable: frozen, levels, faults, record
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    m4-drc-extra:   PASS  drc          3 of 3 items passed, 3588 s
+    f160-drc-extra: PASS  drc          3 of 3 items passed, 4717 s
+    lp-drc-extra:   PASS  drc          3 of 3 items passed, 5016 s
+
+The six released DEFs kept their checksums (486529ea, 7ea6fdba, ca8e2f2a,
+e3923a9d, 05288d96, 30ae5d0d), the derivative's and the grade's after
+their site step ran again for the new setting in ``flow/m4_spares.tcl``;
+the level's is 468b9bf6. Every own check gave the same verdict as before,
+with the spare checks of releases 1.2 and 1.3 failing on the flop kind
+alone as ``signoff/pending`` lists, so ``make signoff`` ended with exit 2.
+The level's sign-off took 718 s and its own checks passed.
+
+The first record run on b70ba48 started the level's sign-off beside the
+grade's. With three sign-off runs, three extra DRC runs and the grade's
+own checks side by side, the machine ran out of memory (48 GB) and the
+kernel killed the grade's sign-off run (exit 137) after its ``macros``
+check. That run was stopped, and ``make signoff`` now runs the level's
+sign-off after the grade's in one background job (17ee388).
 
 Mutant survivors
 ----------------
