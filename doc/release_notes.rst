@@ -85,6 +85,18 @@ so ``make signoff`` ended with exit 2. An earlier record run, with the
 level's sign-off beside the grade's rather than after it, ran out of
 memory and lost the grade's run, so the two now share one background job.
 
+The release run, ``make signoff SIGNOFF_FLAGS=--release`` in a clean
+checkout of commit d26573c with the locked limits beside it and an empty
+build folder, gave SIGNOFF PASS at ``ibfb`` (31), ``ibfb_eco1``,
+``ibfb_eco2``, ``ibfb_eco3`` (32 each), ``ibfb_m4``, ``ibfb_f160`` and
+``ibfb_lp`` (31 each) in 106 minutes, with ``record`` finding the level's
+figures equal to the ``--record`` run's and the same seven DEF checksums
+(the level's ``eco.def`` ``468b9bf6c2960177dc7a308275e11e70``). The extra
+DRC rules passed there on the GDS of releases 2.0, 3.0 and 4.0 (3,852 s,
+5,706 s and 5,903 s), and ``make handoff`` then built every release's
+views. Release 4.0 is commit d26573c; later commits change documents and
+run records only.
+
 
 - The own checks as at release 3.0 passed on its layout: floorplan and
   chains (46 items, placed and routed), clock insertion and skew, power and

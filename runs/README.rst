@@ -690,3 +690,13 @@ without the macros, in um2.
      - 0
      - 560,831
      - Routed layout of the power-recovery level (release 4.0)
+   * - release run of all seven levels from an empty build folder
+     - d26573c
+     - sign-off; SIGNOFF PASS at all seven in 106 min, figures equal to the record run's
+     - +0.675
+     - 0
+     - +0.101
+     - 
+     - 0
+     - 560,831
+     - Routed layout of the power-recovery level (release 4.0)

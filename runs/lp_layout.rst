@@ -396,6 +396,32 @@ kernel killed the grade's sign-off run (exit 137) after its ``macros``
 check. That run was stopped, and ``make signoff`` now runs the level's
 sign-off after the grade's in one background job (17ee388).
 
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran in a clean checkout of commit
+d26573c, with the locked limits beside it and an empty build folder, and
+rebuilt every level from its sources in 106 minutes (02:40 to 04:27 by the
+machine's clock)::
+
+    SIGNOFF PASS ibfb: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS ibfb_eco1: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS ibfb_eco2: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS ibfb_eco3: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS ibfb_m4: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS ibfb_f160: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS ibfb_lp: 31 passed; not applicable: frozen, levels, faults
+    PASS  record       17 of 17 items passed, 0 s
+    m4-drc-extra:   PASS  drc          3 of 3 items passed, 3852 s
+    f160-drc-extra: PASS  drc          3 of 3 items passed, 5706 s
+    lp-drc-extra:   PASS  drc          3 of 3 items passed, 5903 s
+
+The seven DEFs have the checksums of the record run (the level's
+468b9bf6). The own checks gave the same verdicts, with the spare checks of
+releases 1.2 and 1.3 failing on the flop kind alone, so ``make signoff``
+ended with exit 2. ``make handoff`` then built the views of all seven
+levels, the level's into ``build/lp/handoff``.
+
 Mutant survivors
 ----------------
 

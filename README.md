@@ -28,7 +28,8 @@ figure, and the IBFB block specification the design.
 
 The figures come from `make signoff SIGNOFF_FLAGS=--record` on commit
 2738256 (release 1.3), 82b4504 (2.0), b73822b (3.0) and 17ee388 (4.0),
-the last of which signed off all seven levels. Timing is at the slow corner
+the last of which signed off all seven levels. The release run on commit
+d26573c, release 4.0, gave the same. Timing is at the slow corner
 (1.08 V, 125 C) and the fast corner with extracted parasitics and 5% OCV.
 
 | Target | Release 1.3 | Release 2.0 | Release 3.0 | Release 4.0 |
