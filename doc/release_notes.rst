@@ -115,9 +115,9 @@ run records only.
   session of its own, from the functional SDC at 6.944 ns), netlist, SPEF
   at both corners, the SDC of each mode and the pin order into
   ``build/lp/handoff``.
-- CI is unchanged since the level's RTL freeze: seventeen steps with the
-  level's lock, design, bench, early check and 27 bench runs, 732 s in a
-  clean clone of commit 3ec0eae with an empty HOME.
+- CI has seventeen steps with the level's lock, design, bench, early check
+  and 27 bench runs. They passed in a clean clone of commit 31a494b with an
+  empty HOME in 750 s.
 
 The layout runs are in the level's layout record, and the breakdown,
 estimate, RTL freeze and placement in its earlier records.

@@ -700,3 +700,13 @@ without the macros, in um2.
      - 0
      - 560,831
      - Routed layout of the power-recovery level (release 4.0)
+   * - CI, seventeen steps, after the release run
+     - 31a494b
+     - ``make ci`` in a clean clone with an empty HOME, 17 passed in 750 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Routed layout of the power-recovery level (release 4.0)

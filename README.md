@@ -81,8 +81,8 @@ The test command, which CI runs, is
 It runs sign-off on the lock, design and testbench of every level, the
 layout flow of releases 1.0 and 2.0 through scan stitching with its checks,
 equivalence of release 1.0's stitched netlist, the early sign-off run at
-every new level and every bench run of release 4.0 (seventeen steps, 732 s
-in a clean clone of commit 3ec0eae with an empty HOME).
+every new level and every bench run of release 4.0 (seventeen steps, 750 s
+in a clean clone of commit 31a494b with an empty HOME).
 
 `make signoff` rebuilds every level to GDS and runs sign-off and the own
 checks on each, with the kit's extra DRC rules on the GDS of releases 2.0,
