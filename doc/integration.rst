@@ -364,9 +364,10 @@ Clocks
 
 ``clk`` runs at 144 MHz, 48 times the RF, and must be the ADC's sample clock
 so that slices arrive synchronously. ``reg_clk`` runs at up to 50 MHz,
-unrelated to ``clk``. The chip's tree must be balanced to the block's own
-insertion delay, measured from the clock pin at the block's edge to the
-register clock pins (the sign-off constraints drive each clock pin through a
+unrelated to ``clk``. ``reg_clk`` may stop while ``reg_req`` and ``reg_ack``
+are low and neither reset is asserted. The chip's tree must be balanced to the
+block's own insertion delay, measured from the clock pin at the block's edge to
+the register clock pins (the sign-off constraints drive each clock pin through a
 ``sg13g2_buf_4``, whose delay is included):
 
 .. list-table::
@@ -407,7 +408,8 @@ Resets
 ------
 
 Each domain has an active-low asynchronous reset, and both clocks must run
-while either is asserted. Each reset must be held low for at least 100 ns.
+while either is asserted. Each reset must be held low for at least 100 ns
+and for at least five ``reg_clk`` cycles.
 
 - ``rst_n`` resets the core (sequencer, CONTROL, PHASE, STATUS, the active
   coefficient set, the datapath and the kick outputs, which read zero). The
@@ -417,9 +419,12 @@ while either is asserted. Each reset must be held low for at least 100 ns.
 - ``reg_rst_n`` resets the register port alone. ``reg_ack`` falls at once, a
   forwarded write may or may not take effect, and the shadow set is cleared
   three ``reg_clk`` edges later. The kick stream is not disturbed.
-- After ``rst_n`` rises the core runs from the second ``clk`` edge. After
-  ``reg_rst_n`` rises the port accepts from the fifth ``reg_clk`` edge. An
-  earlier access is held and then served.
+- After ``rst_n`` rises, ``rev_marker`` and ``slice_data`` are ignored at the
+  first two ``clk`` edges and captured from the third, and the port first
+  samples ``reg_req`` at the third ``reg_clk`` edge. After ``reg_rst_n`` rises
+  the port first samples ``reg_req`` at the sixth ``reg_clk`` edge. An access
+  that the host starts earlier is held without acknowledge and then served,
+  and its handshake bounds count from that edge.
 
 Scan
 ----

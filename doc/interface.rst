@@ -151,7 +151,8 @@ Ports
 Slice and kick streams
 ----------------------
 
-A slice is accepted at every ``clk`` edge. There is no valid or ready signal:
+A slice is accepted, and the marker captured, at every ``clk`` edge from the
+third after ``rst_n`` rises. There is no valid or ready signal:
 the position of each slice in the turn follows from the marker and PHASE. The
 kick stream carries 32 slices for each kicked bunch, with ``kick_valid`` high,
 starting 10 + MODES edges after the edge that loads the bunch's slice 31 into
@@ -178,8 +179,10 @@ is acknowledged at most four ``reg_clk`` edges after the edge that first
 samples ``reg_req`` high. An access to CONTROL, PHASE, COMMIT, STATUS or INFO
 is forwarded to ``clk`` and acknowledged at most twelve ``reg_clk`` edges after
 that edge. A COMMIT during a run waits in addition for its commit window, at
-most one turn. ``reg_ack`` falls at most four ``reg_clk`` edges after the
-edge that first samples ``reg_req`` low.
+most one turn. A forwarded access takes effect at a ``clk`` edge after the
+``reg_clk`` edge that first samples ``reg_req`` high, and before ``reg_ack``
+rises. ``reg_ack`` falls at most four ``reg_clk`` edges after the edge that
+first samples ``reg_req`` low.
 
 Register map
 ------------
@@ -366,9 +369,9 @@ remaining cases are listed here.
    * - shadow access while ``rst_n`` is asserted
      - held without acknowledge until the port's copy of ``rst_n`` releases, then served
    * - ``reg_rst_n`` asserted during any access
-     - ``reg_ack`` falls at once and the access is dropped; a forwarded write may or may not take effect in the core
+     - ``reg_ack`` falls at once and the access is dropped; a forwarded write may or may not take effect in the core. A ``reg_req`` still high when the port is ready again is served as a new access.
    * - access started in the first cycle after a reset ends
-     - held without acknowledge until the port is ready, then served as usual
+     - held without acknowledge until the port first samples ``reg_req`` (the third ``reg_clk`` edge after ``rst_n`` rises, the sixth after ``reg_rst_n`` rises), then served as usual with the handshake bounds counted from that edge
    * - access to an unmapped address
      - read returns zero, write is ignored, acknowledged as a shadow access
 

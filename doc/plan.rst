@@ -406,13 +406,15 @@ the active set never samples a changing shadow set. An access forwarded when
 ``reg_rst_n`` asserts may or may not take effect in the core, and is never
 acknowledged.
 
-The minimum length of each reset is 100 ns, which is five ``reg_clk`` cycles
-and fourteen ``clk`` cycles. It covers the two synchronizer stages of either
-clock, the three-edge delay of the shadow clear and the release of the
-handshake. After ``rst_n`` rises the core runs from the second ``clk`` edge,
-and the port accepts from the second ``reg_clk`` edge. After ``reg_rst_n``
-rises the port accepts from the fifth ``reg_clk`` edge. An access that the
-host starts earlier is held without acknowledge and then served.
+The minimum length of each reset is 100 ns and five ``reg_clk`` cycles,
+which is fourteen ``clk`` cycles. It covers the two synchronizer stages of
+either clock, the three-edge delay of the shadow clear and the release of the
+handshake. After ``rst_n`` rises, ``rev_marker`` and ``slice_data`` are
+ignored at the first two ``clk`` edges and captured from the third, and the
+port first samples ``reg_req`` at the third ``reg_clk`` edge. After
+``reg_rst_n`` rises the port first samples ``reg_req`` at the sixth
+``reg_clk`` edge. An access that the host starts earlier is held without
+acknowledge and then served, and its handshake bounds count from that edge.
 
 Scan
 ~~~~
@@ -919,7 +921,8 @@ Clock and timing budget
 
 The cycle counts do not change. A turn is 1,536 cycles (9.6 us), a slot 48,
 the latency 10 + MODES = 15 cycles against the bound of 16, and a COMMIT
-waits at most one turn. The 100 ns minimum reset is now 16 ``clk`` cycles.
+waits at most one turn. The minimum reset of 100 ns and five ``reg_clk``
+cycles is now 16 ``clk`` cycles.
 The port budgets stay in ns, so the slice input and the kick output keep
 6.25 - 2.8 - 0.21 = 3.24 ns inside the block. The register port, the scan
 shift and ``reg_clk`` are unchanged.
