@@ -118,8 +118,10 @@ picture: doc/layout.png doc/layout_small.png
 
 # HAND-OFF VIEWS
 # Each corner's Liberty is written in a session of its own, from
-# constraints without the driving cells of the slow library.
+# constraints without the driving cells of the slow library. Files that
+# only build the views stand beside the hand-off folder.
 HANDOFF_DIR := build/handoff
+HANDOFF_WORK := $(HANDOFF_DIR)-work
 VIEWS := $(addprefix $(HANDOFF_DIR)/ibfb,.gds .lef _slow.lib _fast.lib .v _slow.spef _fast.spef .sdc _pins.txt)
 FLOW_GDS := $(FLOW_DIR)/ibfb.gds
 VIEWS_STAGE := eco
@@ -131,7 +133,7 @@ handoff: handoff-views eco1-handoff eco2-handoff eco3-handoff m4-handoff f160-ha
 
 handoff-views: $(VIEWS)
 
-$(HANDOFF_DIR):
+$(HANDOFF_DIR) $(HANDOFF_WORK):
 	mkdir -p $@
 
 $(HANDOFF_DIR)/ibfb.gds: $(FLOW_GDS) | $(HANDOFF_DIR)
@@ -140,10 +142,30 @@ $(HANDOFF_DIR)/ibfb.gds: $(FLOW_GDS) | $(HANDOFF_DIR)
 $(HANDOFF_DIR)/ibfb.v: $(ROUTED_DB) | $(HANDOFF_DIR)
 	cp $(basename $(ROUTED_DEF)).v $@
 
-$(HANDOFF_DIR)/ibfb.sdc: $(CONSTRAINTS) $(VIEWS_FUNC_SDC) scripts/view_sdc.py | $(HANDOFF_DIR)
-	python3 scripts/view_sdc.py $(VIEWS_FUNC_SDC) $@
+# The chip team times the block without the sign-off procedures, so each
+# hand-off SDC names a register clock pin as the reference of the port
+# delays: the one nearest the mean clock arrival at both corners of the
+# routed layout, on the hand-off parasitics. The views keep the procedures.
+CLOCK_ARRIVALS = CORNER=$* ROUTED_DEF=$(ROUTED_DEF) ARRIVALS_SPEF=$< ARRIVALS_SDC=$(word 2,$^) ARRIVALS=$@ \
+	openroad -no_splash -threads 4 -exit scripts/clock_arrivals.tcl > $(@:.tsv=.log) 2>&1 \
+	|| (tail -20 $(@:.tsv=.log); exit 1)
 
-$(HANDOFF_DIR)/ibfb_views.sdc: $(CONSTRAINTS) $(VIEWS_FUNC_SDC) scripts/view_sdc.py | $(HANDOFF_DIR)
+$(HANDOFF_WORK)/arrivals_func_%.tsv: $(HANDOFF_DIR)/ibfb_%.spef $(VIEWS_FUNC_SDC) $(CONSTRAINTS) scripts/clock_arrivals.tcl \
+		| $(HANDOFF_WORK)
+	$(CLOCK_ARRIVALS)
+
+$(HANDOFF_WORK)/arrivals_shift_%.tsv: $(HANDOFF_DIR)/ibfb_%.spef constraints/ibfb_shift.sdc $(CONSTRAINTS) \
+		scripts/clock_arrivals.tcl | $(HANDOFF_WORK)
+	$(CLOCK_ARRIVALS)
+
+$(HANDOFF_DIR)/ibfb.sdc: $(HANDOFF_WORK)/arrivals_func_slow.tsv $(HANDOFF_WORK)/arrivals_func_fast.tsv scripts/view_sdc.py
+	python3 scripts/view_sdc.py $(addprefix --arrivals ,$(filter %.tsv,$^)) $(VIEWS_FUNC_SDC) $@
+
+$(HANDOFF_DIR)/ibfb_shift.sdc: $(HANDOFF_WORK)/arrivals_shift_slow.tsv $(HANDOFF_WORK)/arrivals_shift_fast.tsv \
+		scripts/view_sdc.py
+	python3 scripts/view_sdc.py $(addprefix --arrivals ,$(filter %.tsv,$^)) constraints/ibfb_shift.sdc $@
+
+$(HANDOFF_WORK)/ibfb_views.sdc: $(CONSTRAINTS) $(VIEWS_FUNC_SDC) scripts/view_sdc.py | $(HANDOFF_WORK)
 	python3 scripts/view_sdc.py --no-driving-cells $(VIEWS_FUNC_SDC) $@
 
 $(HANDOFF_DIR)/ibfb_pins.txt: $(ROUTED_DEF) scripts/pin_order.py | $(HANDOFF_DIR)
@@ -153,8 +175,8 @@ $(HANDOFF_DIR)/ibfb_%.spef: $(ROUTED_DEF) flow/views_spef.tcl flow/settings.tcl 
 	CORNER=$* VIEWS_DEF=$< VIEWS_SPEF=$@ openroad -no_splash -threads 8 -exit flow/views_spef.tcl \
 		> $(HANDOFF_DIR)/spef_$*.log 2>&1 || (tail -20 $(HANDOFF_DIR)/spef_$*.log; exit 1)
 
-$(HANDOFF_DIR)/ibfb_%.lib: $(HANDOFF_DIR)/ibfb_%.spef $(HANDOFF_DIR)/ibfb_views.sdc flow/views.tcl $(ROUTED_DB)
-	CORNER=$* VIEWS_STAGE=$(VIEWS_STAGE) VIEWS_SDC=$(HANDOFF_DIR)/ibfb_views.sdc VIEWS_SPEF=$< VIEWS_LIB=$@ \
+$(HANDOFF_DIR)/ibfb_%.lib: $(HANDOFF_DIR)/ibfb_%.spef $(HANDOFF_WORK)/ibfb_views.sdc flow/views.tcl $(ROUTED_DB)
+	CORNER=$* VIEWS_STAGE=$(VIEWS_STAGE) VIEWS_SDC=$(HANDOFF_WORK)/ibfb_views.sdc VIEWS_SPEF=$< VIEWS_LIB=$@ \
 		VIEWS_LEF=$(HANDOFF_DIR)/ibfb.lef $(LAYOUT) $(LAYOUT_FLAGS) -exit flow/views.tcl \
 		> $(HANDOFF_DIR)/views_$*.log 2>&1 || (tail -20 $(HANDOFF_DIR)/views_$*.log; exit 1)
 
@@ -168,7 +190,32 @@ SIGNOFF_CHECKS += compare-views
 .PHONY: compare-views
 
 compare-views: $(HANDOFF_DIR)/ibfb_slow.lib $(HANDOFF_DIR)/ibfb_fast.lib $(HANDOFF_DIR)/ibfb_slow.spef $(HANDOFF_DIR)/ibfb_fast.spef
-	VIEWS_DIR=$(HANDOFF_DIR) ROUTED_DEF=$(ROUTED_DEF) python3 scripts/compare_views.py
+	VIEWS_DIR=$(HANDOFF_DIR) VIEWS_SDC=$(HANDOFF_WORK)/ibfb_views.sdc ROUTED_DEF=$(ROUTED_DEF) \
+		python3 scripts/compare_views.py
+
+# HAND-OFF SDC CHECK
+# Each SDC of a hand-off folder is loaded alone in a plain timing session on
+# the routed netlist and the kit's slow Liberty, with source disabled, and
+# its clocks and port delays are held to the integration notes.
+HANDOFF_SDCS := $(HANDOFF_DIR)/ibfb.sdc
+SDC_CHECK_LIBERTY := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
+HANDOFF_SDC_CHECKS := check-handoff-sdc eco1-check-handoff-sdc eco2-check-handoff-sdc eco3-check-handoff-sdc \
+	m4-check-handoff-sdc f160-check-handoff-sdc lp-check-handoff-sdc
+
+.PHONY: check-handoff-sdc handoff-sdc-check
+
+check-handoff-sdc: $(HANDOFF_SDCS)
+	python3 scripts/check_handoff_sdc.py $(HANDOFF_DIR) --netlist $(basename $(ROUTED_DEF)).v \
+		--liberty $(SDC_CHECK_LIBERTY) --check-dir $(HANDOFF_WORK)/sdc_check
+
+# Every release's folder, each to its end.
+handoff-sdc-check:
+	@failed=""; for check in $(HANDOFF_SDC_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "handoff-sdc-check: FAIL$$failed"; exit 1; fi; \
+	echo "handoff-sdc-check: PASS $(HANDOFF_SDC_CHECKS)"
 
 # SIGN-OFF
 # Every stage is rebuilt as its inputs require, then the sign-off command

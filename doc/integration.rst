@@ -35,7 +35,7 @@ Views
      - one file for each corner
    * - SDC
      - ``ibfb.sdc``
-     - the functional mode as one file; ``constraints/`` holds both modes
+     - the functional mode as one file that loads alone in any timing tool, with the reference pins of Port timing
    * - pin order
      - ``ibfb_pins.txt``
      - each pin with its edge, position and layer; committed as ``doc/ibfb_pins.txt`` and held to the layout by sign-off
@@ -140,11 +140,157 @@ Port timing
 -----------
 
 The port budgets of the specification count from the mean arrival of the
-block's own clock at its registers:
+block's own clock at its registers. They are the same in both modes and at
+every release:
 
-- ``slice_data``: 2.8 ns of input delay; ``rev_marker``: 3.5 ns.
-- ``kick_data`` and ``kick_valid``: 2.8 ns of output delay.
-- Register port: 10 ns each way on ``reg_clk``.
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Direction
+     - Max delay (ns)
+     - Min delay (ns)
+   * - ``slice_data[11:0]``
+     - ``clk``
+     - input
+     - 2.8
+     - 0.0
+   * - ``rev_marker``
+     - ``clk``
+     - input
+     - 3.5
+     - 0.0
+   * - ``kick_data[13:0]``, ``kick_valid``
+     - ``clk``
+     - output
+     - 2.8
+     - 0.0
+   * - ``reg_req``, ``reg_we``, ``reg_addr[7:0]``, ``reg_wdata[31:0]``
+     - ``reg_clk``
+     - input
+     - 10.0
+     - 0.0
+   * - ``reg_ack``, ``reg_rdata[31:0]``
+     - ``reg_clk``
+     - output
+     - 10.0
+     - 0.0
+   * - ``scan_in[5:0]``
+     - ``clk``
+     - input
+     - 2.0
+     - 0.0
+   * - ``scan_out[5:0]``
+     - ``clk``
+     - output
+     - 2.0
+     - 0.0
+   * - ``scan_in[7:6]``
+     - ``reg_clk``
+     - input
+     - 2.0
+     - 0.0
+   * - ``scan_out[7:6]``
+     - ``reg_clk``
+     - output
+     - 2.0
+     - 0.0
+   * - ``rst_n``
+     - ``clk``
+     - input
+     - 0.0
+     - 0.0
+   * - ``reg_rst_n``
+     - ``reg_clk``
+     - input
+     - 0.0
+     - 0.0
+
+The zero delays on ``rst_n`` and ``reg_rst_n`` only mark the resets as
+timed. Their bound is given after the port figures below.
+
+A timing tool cannot take a mean arrival from an SDC, so each hand-off SDC
+counts the delays of a clock from the clock pin of one of its flops
+(``-reference_pin``). The hand-off rules take the flop whose clock arrival,
+halfway between early and late, lies nearest the mean arrival of that clock
+at the slow and the fast corner at once, on the routed layout with the
+hand-off parasitics. The SRAMs and the clock gates are left out of the
+mean, as in sign-off. At every release the pin lies within 1.7 ps of the
+mean at both corners. Sign-off looks for its pin at each corner
+separately, so it may pick another flop, whose arrival differs from this
+one's by less than 4 ps.
+
+The hand-off SDC sets propagated clocks, reads no other file and uses only
+SDC and Tcl commands, so it loads alone in any timing tool. The project's
+hand-off SDC check (``make handoff-sdc-check``) loads each one in OpenSTA on
+the routed netlist with nothing else read, and holds its clock periods, port
+delays and reference pins to the tables of this section. The hand-off rules
+resolved these pins on each release's routed layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - SDC
+     - clk period (ns)
+     - reg_clk period (ns)
+     - clk reference
+     - reg_clk reference
+   * - 1.0
+     - ``ibfb.sdc``
+     - 6.944
+     - 20.0
+     - ``u_mac.gen_mode[3].partial_real[24]$_DFF_PP0_/CLK``
+     - ``u_coeffs.gen_entry[1].entry[9]$_SDFF_PP0_/CLK``
+   * - 1.1
+     - ``ibfb.sdc``
+     - 6.944
+     - 20.0
+     - ``u_mac.accumulator_imag[24]$_DFF_PP0_/CLK``
+     - ``u_coeffs.gen_entry[39].entry[3]$_SDFF_PP0_/CLK``
+   * - 1.2
+     - ``ibfb.sdc``
+     - 6.944
+     - 20.0
+     - ``u_mac.accumulator_imag[24]$_DFF_PP0_/CLK``
+     - ``u_coeffs.gen_entry[39].entry[3]$_SDFF_PP0_/CLK``
+   * - 1.3
+     - ``ibfb.sdc``
+     - 6.944
+     - 20.0
+     - ``u_mac.accumulator_imag[24]$_DFF_PP0_/CLK``
+     - ``u_coeffs.gen_entry[39].entry[3]$_SDFF_PP0_/CLK``
+   * - 2.0
+     - ``ibfb.sdc``
+     - 6.944
+     - 20.0
+     - ``gen_bank[2].u_bank.memory_data[11]$_DFF_PP0_/CLK``
+     - ``u_coeffs.gen_entry[10].entry[22]$_SDFF_PP0_/CLK``
+   * - 3.0
+     - ``ibfb.sdc``
+     - 6.25
+     - 20.0
+     - ``u_mac.gen_mode[1].partial_imag[5]$_DFF_PP0_/CLK``
+     - ``u_coeffs.gen_entry[25].entry[5]$_SDFF_PP0_/CLK``
+   * - 3.0
+     - ``ibfb_shift.sdc``
+     - 40.0
+     - 40.0
+     - ``u_mac.gen_mode[1].partial_imag[5]$_DFF_PP0_/CLK``
+     - ``u_coeffs.gen_entry[25].entry[5]$_SDFF_PP0_/CLK``
+   * - 4.0
+     - ``ibfb.sdc``
+     - 6.944
+     - 20.0
+     - ``u_forward.gen_mode[1].product_real[21]$_DFF_PP0_/CLK``
+     - ``u_coeffs.gen_entry[9].entry[9]$_SDFF_PP0_/CLK``
+   * - 4.0
+     - ``ibfb_shift.sdc``
+     - 40.0
+     - 40.0
+     - ``u_forward.gen_mode[1].product_real[21]$_DFF_PP0_/CLK``
+     - ``u_coeffs.gen_entry[9].entry[9]$_SDFF_PP0_/CLK``
 
 The Liberty views carry the ports' arcs against the clock pins, with the
 block's clock tree inside them. The project's view check times every port

@@ -37,6 +37,9 @@ eco%-handoff: build/eco$$*/flow/ibfb.gds
 	$(MAKE) --no-print-directory handoff-views HANDOFF_DIR=build/eco$*/handoff \
 		ROUTED_DEF=build/eco$*/flow/eco$*.def FLOW_GDS=$< VIEWS_STAGE=../eco$*/flow/eco$*
 
+eco%-check-handoff-sdc:
+	$(MAKE) --no-print-directory check-handoff-sdc HANDOFF_DIR=build/eco$*/handoff ROUTED_DEF=build/eco$*/flow/eco$*.def
+
 # SIGN-OFF
 signoff-eco%: build/eco$$*/flow/ibfb.gds $$(ECO_SYNTH) | build/eco$$*/signoff
 	$(MAKE) --no-print-directory build/eco$*/handoff/ibfb_pins.txt HANDOFF_DIR=build/eco$*/handoff \

@@ -323,9 +323,11 @@ f160-handoff: $(F160_FLOW)/ibfb.gds
 	LEVEL_SETTINGS=$(F160_SETTINGS) $(MAKE) --no-print-directory handoff-views $(F160_VIEWS) FLOW_GDS=$< \
 		VIEWS_STAGE=eco $(F160_HANDOFF)/ibfb_shift.sdc
 
-$(F160_HANDOFF)/ibfb_shift.sdc: constraints/ibfb_shift.sdc constraints/ibfb_common.sdc scripts/view_sdc.py
-	@mkdir -p $(@D)
-	python3 scripts/view_sdc.py constraints/ibfb_shift.sdc $@
+.PHONY: f160-check-handoff-sdc
+
+f160-check-handoff-sdc:
+	LEVEL_SETTINGS=$(F160_SETTINGS) $(MAKE) --no-print-directory check-handoff-sdc $(F160_VIEWS) \
+		HANDOFF_SDCS="$(F160_HANDOFF)/ibfb.sdc $(F160_HANDOFF)/ibfb_shift.sdc"
 
 # SIGN-OFF
 F160_OWN_CHECKS := $(addprefix f160-,check-floorplan clock-figures power-corners compare-views equivalence \

@@ -36,9 +36,11 @@ lp-handoff: $(LP_FLOW)/ibfb.gds
 	LEVEL_SETTINGS=$(LP_SETTINGS) $(MAKE) --no-print-directory handoff-views $(LP_VIEWS) FLOW_GDS=$< \
 		VIEWS_STAGE=eco $(LP_HANDOFF)/ibfb_shift.sdc
 
-$(LP_HANDOFF)/ibfb_shift.sdc: constraints/ibfb_shift.sdc constraints/ibfb_common.sdc scripts/view_sdc.py
-	@mkdir -p $(@D)
-	python3 scripts/view_sdc.py constraints/ibfb_shift.sdc $@
+.PHONY: lp-check-handoff-sdc
+
+lp-check-handoff-sdc:
+	LEVEL_SETTINGS=$(LP_SETTINGS) $(MAKE) --no-print-directory check-handoff-sdc $(LP_VIEWS) \
+		HANDOFF_SDCS="$(LP_HANDOFF)/ibfb.sdc $(LP_HANDOFF)/ibfb_shift.sdc"
 
 # SIGN-OFF
 LP_OWN_CHECKS := $(addprefix lp-,check-floorplan clock-figures power-corners compare-views equivalence xcheck \

@@ -145,6 +145,11 @@ m4-handoff: $(M4_FLOW)/ibfb.gds
 	$(MAKE) --no-print-directory handoff-views HANDOFF_DIR=$(M4_HANDOFF) ROUTED_DEF=$(M4_DEF) FLOW_GDS=$< \
 		VIEWS_STAGE=../m4/flow/eco
 
+.PHONY: m4-check-handoff-sdc
+
+m4-check-handoff-sdc:
+	$(MAKE) --no-print-directory check-handoff-sdc HANDOFF_DIR=$(M4_HANDOFF) ROUTED_DEF=$(M4_DEF)
+
 # SIGN-OFF
 M4_OWN_CHECKS := $(addprefix m4-,check-floorplan clock-figures power-corners compare-views equivalence \
 	xcheck scan-sim check-sites mask-runs check-spares bench-seen-failing)

@@ -153,6 +153,7 @@ def main():
     views = os.environ.get("VIEWS_DIR", "build/handoff")
     routed = os.environ.get("ROUTED_DEF", "build/flow/eco.def")
     folder = os.environ.get("CHECK_DIR", "build/checks/views")
+    views_sdc = os.environ.get("VIEWS_SDC", views.rstrip("/") + "-work/ibfb_views.sdc")
     corners = os.environ.get("CORNERS", "slow fast").split()
     os.makedirs(folder, exist_ok=True)
 
@@ -167,7 +168,7 @@ def main():
         inputs = {
             "ROUTED_DEF": routed,
             "VIEWS_SPEF": os.path.join(views, f"ibfb_{corner}.spef"),
-            "VIEWS_SDC": os.path.join(views, "ibfb_views.sdc"),
+            "VIEWS_SDC": views_sdc,
             "VIEWS_LIB": os.path.join(views, f"ibfb_{corner}.lib"),
         }
         absent = [path for path in inputs.values() if not os.path.isfile(path) or os.path.getsize(path) == 0]

@@ -86,7 +86,9 @@ in a clean clone of commit 31a494b with an empty HOME).
 
 `make signoff` rebuilds every level to GDS and runs sign-off and the own
 checks on each, with the kit's extra DRC rules on the GDS of releases 2.0,
-3.0 and 4.0. `make handoff` builds every release's views under `build/`.
+3.0 and 4.0. `make handoff` builds every release's views under `build/`,
+and `make handoff-sdc-check` loads each release's hand-off SDC alone in
+OpenSTA and holds its port delays to the integration notes.
 
 Required tools: the `signoff` command, which is the project's sign-off and
 the only judge of SIGNOFF PASS (only a level at SIGNOFF PASS is signed off),
