@@ -129,7 +129,7 @@ VIEWS_FUNC_SDC := $(FUNC_SDC)
 ROUTED_DB = $(basename $(ROUTED_DEF)).odb
 
 # Every release: release 1.0's views here, each later one's in its own folder.
-handoff: handoff-views eco1-handoff eco2-handoff eco3-handoff m4-handoff f160-handoff lp-handoff
+handoff: handoff-views eco1-handoff eco2-handoff eco3-handoff eco4-handoff m4-handoff f160-handoff lp-handoff
 
 handoff-views: $(VIEWS)
 
@@ -201,7 +201,7 @@ HANDOFF_SDCS := $(HANDOFF_DIR)/ibfb.sdc
 SDC_CHECK_LIBERTY := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
 HANDOFF_SDC_CHECKS := check-handoff-sdc eco1-check-handoff-sdc eco2-check-handoff-sdc eco3-check-handoff-sdc \
-	m4-check-handoff-sdc f160-check-handoff-sdc lp-check-handoff-sdc
+	eco4-check-handoff-sdc m4-check-handoff-sdc f160-check-handoff-sdc lp-check-handoff-sdc
 
 .PHONY: check-handoff-sdc handoff-sdc-check
 
@@ -224,6 +224,7 @@ handoff-sdc-check:
 SIGNOFF_OUT := build/signoff/full
 SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS += check-floorplan
+SIGNOFF_CHECKS += check-handoff-sdc
 
 # Release 1.0, each ECO and the four-mode derivative are signed off in turn,
 # each with its own checks. The speed grade and then the power-recovery level
@@ -251,6 +252,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
 	$(MAKE) --no-print-directory signoff-eco2 || status=1; \
 	$(MAKE) --no-print-directory signoff-eco3 || status=1; \
+	$(MAKE) --no-print-directory signoff-eco4 || status=1; \
 	$(MAKE) --no-print-directory signoff-m4 || status=1; \
 	wait; \
 	echo "signoff-f160:"; grep -E "^(SIGNOFF|f160-[a-z-]+:|[a-z_]+: (PASS|FAIL)|FAIL|PASS)" $(F160_DIR)/signoff.make.log; \
@@ -328,7 +330,7 @@ SIGNOFF_CHECKS += power-corners
 # CONTINUOUS INTEGRATION
 # Each step runs to its end, and the closing line counts the steps that
 # passed and failed.
-CI_STEPS := ci-bench ci-eco1 ci-eco2 ci-eco3 ci-eco3-bench ci-flow equivalence ci-early ci-floorplan \
+CI_STEPS := ci-bench ci-eco1 ci-eco2 ci-eco3 ci-eco3-bench ci-eco4 ci-eco4-bench ci-flow equivalence ci-early ci-floorplan \
 	ci-m4 ci-m4-early ci-m4-flow ci-f160 ci-f160-early
 
 .PHONY: ci ci-bench ci-early ci-floorplan
@@ -357,6 +359,8 @@ include eco/eco1.mk
 include eco/levels.mk
 include eco/eco2.mk
 include eco/eco3.mk
+include eco/metal_levels.mk
+include eco/eco4.mk
 include m4/m4.mk
 include m4/bench.mk
 include f160/f160.mk

@@ -14,7 +14,7 @@ ECO_SYNTH = $(or $(ECO$*_SYNTH),$(ECO1_NETLIST))
 ECO_CHAINS := $(ECO1_FLOW)/eco1_patch.log
 ECO_LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(KIT)/sg13g2_sram/lef/$(SRAM).lef
 ECO_OWN_CHECKS = $(addprefix eco$*-,check-floorplan clock-figures power-corners compare-views \
-	equivalence xcheck scan-sim check-sites mask-runs) $(ECO$*_MORE_CHECKS)
+	check-handoff-sdc equivalence xcheck scan-sim check-sites mask-runs) $(ECO$*_MORE_CHECKS)
 
 build/eco%/checks:
 	mkdir -p $@

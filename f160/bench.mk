@@ -40,7 +40,7 @@ comma := ,
 
 # This failure text stands in a variable because it holds an open
 # parenthesis, which an argument of call cannot.
-F160_BOTH_RESETS_FIELD_0 := INFO reads 0x15 after both resets, expected 0x5 (test
+F160_BOTH_RESETS_FIELD_0 := INFO reads 0x115 after both resets, expected 0x105 (test
 
 # Run folder, design, failure text, plusargs, and a model in place of the
 # grade's own
@@ -86,14 +86,14 @@ f160-bench-seen-failing: $(F160_DIR)/patched $(F160_BAD_TAP)/rtl $(F160_LATE_REA
 	$(call f160_expect_failure,bad_tap_workload,$(F160_BAD_TAP),kick mismatch at clk edge,+test=workload) \
 	$(call f160_expect_failure,bad_tap_commit,$(F160_BAD_TAP),kick mismatch at clk edge,+test=commit) \
 	$(call f160_expect_failure,bad_tap_mask_walk_one,$(F160_BAD_TAP),kick mismatch at clk edge,+test=mask_walk_one) \
-	$(call f160_expect_failure,revision_1_workload,$(F160_DIR),INFO reads 0x15$(comma) expected 0x115,+test=workload +revision=1) \
-	$(call f160_expect_failure,revision_1_both_resets,$(F160_DIR),INFO reads 0x15 after both resets$(comma) expected 0x115,+test=both_resets +revision=1) \
-	$(call f160_expect_failure,revision_1_info_revision,$(F160_DIR),INFO reads 0x15$(comma) expected 0x115,+test=info_revision +revision=1) \
-	$(call f160_expect_failure,revision_7_read_hold,$(F160_DIR),INFO reads 0x15$(comma) expected 0x715,+test=read_hold +revision=7) \
-	$(call f160_expect_failure,base_layers_0_workload,$(F160_DIR),INFO reads 0x15$(comma) expected 0x5 (REVISION 0$(comma) BASE_LAYERS 0$(comma) MODES 5),+test=workload +base_layers=0) \
+	$(call f160_expect_failure,revision_0_workload,$(F160_DIR),INFO reads 0x115$(comma) expected 0x15,+test=workload +revision=0) \
+	$(call f160_expect_failure,revision_0_both_resets,$(F160_DIR),INFO reads 0x115 after both resets$(comma) expected 0x15,+test=both_resets +revision=0) \
+	$(call f160_expect_failure,revision_0_info_revision,$(F160_DIR),INFO reads 0x115$(comma) expected 0x15,+test=info_revision +revision=0) \
+	$(call f160_expect_failure,revision_7_read_hold,$(F160_DIR),INFO reads 0x115$(comma) expected 0x715,+test=read_hold +revision=7) \
+	$(call f160_expect_failure,base_layers_0_workload,$(F160_DIR),INFO reads 0x115$(comma) expected 0x105 (REVISION 1$(comma) BASE_LAYERS 0$(comma) MODES 5),+test=workload +base_layers=0) \
 	$(call f160_expect_failure,base_layers_0_both_resets,$(F160_DIR),$(F160_BOTH_RESETS_FIELD_0),+test=both_resets +base_layers=0) \
-	$(call f160_expect_failure,base_layers_0_info_revision,$(F160_DIR),INFO reads 0x15$(comma) expected 0x5 (REVISION 0$(comma) BASE_LAYERS 0$(comma) MODES 5),+test=info_revision +base_layers=0) \
-	$(call f160_expect_failure,base_layers_15_read_hold,$(F160_DIR),INFO reads 0x15$(comma) expected 0xf5,+test=read_hold +base_layers=15) \
+	$(call f160_expect_failure,base_layers_0_info_revision,$(F160_DIR),INFO reads 0x115$(comma) expected 0x105 (REVISION 1$(comma) BASE_LAYERS 0$(comma) MODES 5),+test=info_revision +base_layers=0) \
+	$(call f160_expect_failure,base_layers_15_read_hold,$(F160_DIR),INFO reads 0x115$(comma) expected 0x1f5,+test=read_hold +base_layers=15) \
 	$(call f160_expect_failure,bad_model_workload,$(F160_DIR),model INFO word,+test=workload,$(F160_BAD_MODEL)) \
 	$(call f160_expect_failure,late_read_data_status,$(F160_LATE_READ),acknowledge at 37443.141 ns of access 0x48 (we 0 data 0x0) read 0x39 fits no allowed landing edge,+test=status) \
 	exit $$status

@@ -1,16 +1,19 @@
-# RELEASE 3.0: THE 160 MHZ SPEED GRADE
-# Release 1.3's function at five modes with REVISION 0 and the base-layer
-# field, timed at 6.25 ns, synthesized and laid out from scratch on an
-# outline of its own. Its RTL, bench and model are release 1.0's copies with
-# release 1.1's and 1.3's patches, release 2.0's bench patch and then the
-# grade's own, in a folder of their own. The grade's patches lie in f160/,
-# outside the patterns that build the other levels' copies.
+# RELEASE 3.1: THE 160 MHZ SPEED GRADE
+# Release 1.3's function at five modes with the base-layer field, timed at
+# 6.25 ns, synthesized and laid out from scratch on an outline of its own
+# (release 3.0, REVISION 0), then rewired in metal (REVISION 1). Release
+# 3.0's RTL, bench and model are release 1.0's copies with release 1.1's and
+# 1.3's patches, release 2.0's bench patch and then the grade's own; the
+# current copy adds the metal revision's patches. The grade's patches lie
+# in f160/, outside the patterns that build the other levels' copies.
 F160_DIR := build/f160
 F160_SYNTH := $(F160_DIR)/synth
 F160_CONFIG := signoff/ibfb_f160.toml
 F160_PATCHES := $(ECO1_PATCHES) $(ECO3_PATCHES) m4/bench.patch f160/rtl.patch f160/bench.patch
-F160_RTL := $(addprefix $(F160_DIR)/,$(RTL_FILES))
+F160_RELEASE_DIR := $(F160_DIR)/release
+F160_RTL := $(addprefix $(F160_RELEASE_DIR)/,$(RTL_FILES))
 F160_NETLIST := $(F160_SYNTH)/ibfb.v
+F160_REFERENCE := $(F160_DIR)/reference/ibfb.v
 F160_FUNC_SDC := constraints/ibfb_f160_func.sdc
 F160_CONSTRAINTS := $(F160_FUNC_SDC) constraints/ibfb_f160_flow.sdc constraints/ibfb_shift.sdc constraints/ibfb_common.sdc
 
@@ -20,21 +23,15 @@ $(F160_DIR) $(F160_SYNTH) $(F160_DIR)/signoff $(F160_DIR)/checks:
 	mkdir -p $@
 
 # PATCHED SOURCES
-$(F160_DIR)/sources.inputs: FORCE | $(F160_DIR)
-	@sha256sum $(F160_PATCHES) $(ECO1_SOURCES) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(F160_DIR)/patched: $(F160_DIR)/sources.inputs
-	rm -rf $(F160_DIR)/rtl $(F160_DIR)/tb $(F160_DIR)/model
-	cp -r rtl tb model $(F160_DIR)/
-	for patch in $(F160_PATCHES); do patch -s -d $(F160_DIR) -p1 < $$patch || exit 1; done
-	touch $@
+$(eval $(call patched_copy,$(F160_RELEASE_DIR),$(F160_PATCHES)))
+$(eval $(call patched_copy,$(F160_DIR),$(F160_PATCHES) $(RESET_COPY_PATCHES) f160/revision.patch))
 
 f160-sources: $(F160_DIR)/patched
 
 # SYNTHESIS
-# Rerun only when the patched RTL's content changes.
-$(F160_SYNTH)/synth.inputs: $(F160_DIR)/patched FORCE | $(F160_SYNTH)
+# Release 3.0's, which the layout was built from. Rerun only when the
+# patched RTL's content changes.
+$(F160_SYNTH)/synth.inputs: $(F160_RELEASE_DIR)/patched FORCE | $(F160_SYNTH)
 	@sha256sum tools/synth.tcl $(F160_CONSTRAINTS) $(F160_RTL) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
@@ -44,6 +41,9 @@ $(F160_NETLIST): $(F160_SYNTH)/synth.inputs
 	@grep -E "^cells|^area|^worst" $(F160_SYNTH)/synth.log
 
 f160-synth: $(F160_NETLIST)
+
+# The current copy's, the reference of the checks.
+$(eval $(call reference_synthesis,$(F160_DIR),$(F160_REFERENCE),$(F160_FUNC_SDC)))
 
 # LAYOUT STAGES
 # The released stage scripts, each run through flow/level_stage.tcl with a
@@ -182,7 +182,7 @@ $(F160_TREE_SIGNOFF)/report.json: $(F160_TREE)/final.odb
 # PLACEMENT CHECKS
 # Both checks read the database of the detailed placement, whose DEF the
 # stage writes beside it, and again the routed layout once it exists.
-F160_DEF := $(F160_FLOW)/eco.def
+F160_DEF := $(F160_FLOW)/metal.def
 
 $(F160_CHECKS): | $(F160_FLOW)
 	mkdir -p $@
@@ -210,8 +210,8 @@ f160-check-sites: $(F160_FLOW)/detail_place.odb | $(F160_CHECKS)
 # is its own start.
 f160-check-spares: $(F160_FLOW)/detail_place.odb
 	@def=$(F160_FLOW)/detail_place.def; if [ -f $(F160_DEF) ]; then def=$(F160_DEF); fi; \
-	echo "python3 scripts/check_spares.py --start $$def --def $$def"; \
-	python3 scripts/check_spares.py --start $$def --def $$def --lef $(ECO_LEFS)
+	echo "python3 scripts/check_spares.py --used --start $$def --def $$def"; \
+	python3 scripts/check_spares.py --used --start $$def --def $$def --lef $(ECO_LEFS)
 
 # SEEN FAILING
 # Each bank-register check must fail on a bad copy of the placed layout. A
@@ -276,8 +276,8 @@ ci-f160: $(F160_DIR)/patched | $(F160_DIR)/signoff
 	signoff run $(F160_CONFIG) --only lock,design,bench --out $(F160_DIR)/signoff/ci \
 		> $(F160_DIR)/signoff/ci.log 2>&1; status=$$?; tail -4 $(F160_DIR)/signoff/ci.log; exit $$status
 
-ci-f160-early: $(F160_NETLIST) | $(F160_DIR)/signoff
-	signoff run $(F160_CONFIG) --early $(F160_NETLIST) --out $(F160_DIR)/signoff/ci-early \
+ci-f160-early: $(F160_REFERENCE) | $(F160_DIR)/signoff
+	signoff run $(F160_CONFIG) --early $(F160_REFERENCE) --out $(F160_DIR)/signoff/ci-early \
 		> $(F160_DIR)/signoff/ci-early.log 2>&1; status=$$?; tail -4 $(F160_DIR)/signoff/ci-early.log; exit $$status
 
 # RTL FREEZE
@@ -286,7 +286,7 @@ ci-f160-early: $(F160_NETLIST) | $(F160_DIR)/signoff
 .PHONY: f160-equivalence-synth
 
 f160-equivalence-synth: $(F160_NETLIST) | $(F160_DIR)/checks
-	RTL_ROOT=$(F160_DIR) $(EQUIVALENCE) $(F160_DIR)/checks/equivalence-synth $(F160_NETLIST) $(F160_SYNTH)/stages
+	RTL_ROOT=$(F160_RELEASE_DIR) $(EQUIVALENCE) $(F160_DIR)/checks/equivalence-synth $(F160_NETLIST) $(F160_SYNTH)/stages
 
 
 # ECO TIMING
@@ -297,18 +297,23 @@ $(F160_ECO_SIGNOFF)/report.json: $(F160_FLOW)/final.odb | $(F160_DIR)
 		> $(F160_ECO_SIGNOFF).log 2>&1; test $$? -le 1 || (tail -20 $(F160_ECO_SIGNOFF).log; exit 1)
 	@tail -4 $(F160_ECO_SIGNOFF).log
 
+# METAL REVISION
+$(eval $(call metal_stage,$(F160_FLOW),$(F160_SETTINGS),set 8))
+
 # GDS
-$(F160_FLOW)/ibfb.gds: $(F160_FLOW)/eco.odb flow/gds.py
+$(F160_FLOW)/ibfb.gds: $(F160_FLOW)/metal.odb flow/gds.py
 	klayout -zz -r flow/gds.py -rd routed=$(F160_DEF) -rd out=$@ -rd lefs="$(ECO_LEFS)" \
 		-rd layers=$(PLATFORM)/sg13g2.map \
 		-rd gds="$(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/$(SRAM).gds" \
 		> $(F160_FLOW)/gds.log 2>&1 || (tail -20 $(F160_FLOW)/gds.log; exit 1)
 
-.PHONY: f160-route f160-eco f160-gds f160-handoff signoff-f160 f160-checks f160-drc-extra
+.PHONY: f160-route f160-eco f160-metal f160-gds f160-handoff signoff-f160 f160-checks f160-drc-extra
 
 f160-route: $(F160_FLOW)/final.odb
 
 f160-eco: $(F160_FLOW)/eco.odb
+
+f160-metal: $(F160_FLOW)/metal.odb
 
 f160-gds: $(F160_FLOW)/ibfb.gds
 
@@ -321,7 +326,7 @@ F160_VIEWS := HANDOFF_DIR=$(F160_HANDOFF) ROUTED_DEF=$(F160_DEF) VIEWS_FUNC_SDC=
 
 f160-handoff: $(F160_FLOW)/ibfb.gds
 	LEVEL_SETTINGS=$(F160_SETTINGS) $(MAKE) --no-print-directory handoff-views $(F160_VIEWS) FLOW_GDS=$< \
-		VIEWS_STAGE=eco $(F160_HANDOFF)/ibfb_shift.sdc
+		VIEWS_STAGE=metal $(F160_HANDOFF)/ibfb_shift.sdc
 
 .PHONY: f160-check-handoff-sdc
 
@@ -330,10 +335,10 @@ f160-check-handoff-sdc:
 		HANDOFF_SDCS="$(F160_HANDOFF)/ibfb.sdc $(F160_HANDOFF)/ibfb_shift.sdc"
 
 # SIGN-OFF
-F160_OWN_CHECKS := $(addprefix f160-,check-floorplan clock-figures power-corners compare-views equivalence \
+F160_OWN_CHECKS := $(addprefix f160-,check-floorplan clock-figures power-corners compare-views check-handoff-sdc equivalence \
 	xcheck scan-sim check-sites bench-netlists check-spares bench-seen-failing checks-seen-failing)
 
-signoff-f160: $(F160_FLOW)/ibfb.gds $(F160_NETLIST) | $(F160_DIR)/signoff
+signoff-f160: $(F160_FLOW)/ibfb.gds $(F160_REFERENCE) | $(F160_DIR)/signoff
 	$(MAKE) --no-print-directory $(F160_HANDOFF)/ibfb_pins.txt $(F160_VIEWS)
 	signoff run $(F160_CONFIG) $(SIGNOFF_FLAGS) --out $(F160_DIR)/signoff/full \
 		> $(F160_DIR)/signoff/full.log 2>&1; echo $$? > $(F160_DIR)/signoff/full.status
@@ -373,23 +378,23 @@ f160-power-corners: $(F160_FLOW)/ibfb.gds | $(F160_DIR)/signoff
 		test "$$(cat $(F160_DIR)/signoff/power-$$corner.status)" -eq 0 || status=1; \
 	done; exit $$status
 
-f160-equivalence: $(F160_NETLIST) $(F160_FLOW)/eco.odb | $(F160_DIR)/checks
-	RTL_ROOT=$(F160_DIR) $(EQUIVALENCE) $(F160_DIR)/checks/equivalence $(F160_FLOW)/eco.v $(F160_SYNTH)/stages
+f160-equivalence: $(F160_REFERENCE) $(F160_FLOW)/metal.odb | $(F160_DIR)/checks
+	RTL_ROOT=$(F160_DIR) $(EQUIVALENCE) $(F160_DIR)/checks/equivalence $(F160_FLOW)/metal.v $(dir $(F160_REFERENCE))stages
 
-f160-xcheck: $(F160_NETLIST) $(F160_FLOW)/eco.odb
+f160-xcheck: $(F160_REFERENCE) $(F160_FLOW)/metal.odb
 	tools/simulate.sh $(F160_DIR)/checks/xcheck/rtl $(F160_DIR) ibfb_xcheck_tb "XCHECK PASS" $(F160_DIR)/tb/ibfb_xcheck_tb.sv
-	tools/simulate.sh $(F160_DIR)/checks/xcheck/synth $(F160_NETLIST) ibfb_xcheck_tb "XCHECK PASS" \
+	tools/simulate.sh $(F160_DIR)/checks/xcheck/synth $(F160_REFERENCE) ibfb_xcheck_tb "XCHECK PASS" \
 		$(F160_DIR)/tb/ibfb_xcheck_tb.sv
-	tools/simulate.sh $(F160_DIR)/checks/xcheck/final $(F160_FLOW)/eco.v ibfb_xcheck_tb "XCHECK PASS" \
+	tools/simulate.sh $(F160_DIR)/checks/xcheck/final $(F160_FLOW)/metal.v ibfb_xcheck_tb "XCHECK PASS" \
 		$(F160_DIR)/tb/ibfb_xcheck_tb.sv
 
-f160-scan-sim: $(F160_FLOW)/eco.odb
-	tools/scan_sim.sh $(F160_DIR)/checks/scan $(F160_FLOW)/eco.v $(F160_FLOW)/scan_stitch.log
+f160-scan-sim: $(F160_FLOW)/metal.odb
+	tools/scan_sim.sh $(F160_DIR)/checks/scan $(F160_FLOW)/metal.v $(F160_FLOW)/scan_stitch.log
 
 # The bench's runs, the extra runs among them, on the RTL, its synthesis
 # and the routed netlist.
-f160-bench-netlists: $(F160_NETLIST) $(F160_FLOW)/eco.odb
-	@status=0; for design in $(F160_DIR) $(F160_NETLIST) $(F160_FLOW)/eco.v; do \
+f160-bench-netlists: $(F160_REFERENCE) $(F160_FLOW)/metal.odb
+	@status=0; for design in $(F160_DIR) $(F160_REFERENCE) $(F160_FLOW)/metal.v; do \
 		$(MAKE) --no-print-directory f160-bench-runs DESIGN=$$design || status=1; \
 	done; exit $$status
 
@@ -402,7 +407,7 @@ f160-drc-extra: $(F160_FLOW)/ibfb.gds | $(F160_DIR)/signoff
 
 # PICTURE
 # The routed grade by unit, with the spare clusters in black.
-doc/layout_f160.png: $(F160_FLOW)/eco.odb flow/picture.py | $(PICTURE_DIR)
+doc/layout_f160.png: $(F160_FLOW)/metal.odb flow/picture.py | $(PICTURE_DIR)
 	klayout -zz -r flow/picture.py -rd routed=$(F160_DEF) -rd out=$@ -rd width=2400 \
 		-rd added='^spare_' -rd added_label='spare clusters' -rd lefs="$(ECO_LEFS)" \
 		> $(PICTURE_DIR)/layout_f160.log 2>&1 || (tail -20 $(PICTURE_DIR)/layout_f160.log; exit 1)

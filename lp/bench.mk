@@ -40,8 +40,8 @@ LP_BAD_MODEL := $(LP_FAILING_DIR)/bad_model/ibfb_model.sv
 
 # The base-layer field's failure texts stand in variables. The one of
 # both_resets holds an open parenthesis, which an argument of call cannot.
-LP_BOTH_RESETS_FIELD_1 := INFO reads 0x25 after both resets, expected 0x15 (test
-LP_FIELD_1 := INFO reads 0x25, expected 0x15 (REVISION 0, BASE_LAYERS 1, MODES 5)
+LP_BOTH_RESETS_FIELD_1 := INFO reads 0x125 after both resets, expected 0x115 (test
+LP_FIELD_1 := INFO reads 0x125, expected 0x115 (REVISION 1, BASE_LAYERS 1, MODES 5)
 
 # Run folder, design, failure text, plusargs, and a model in place of the
 # level's own
@@ -110,9 +110,9 @@ lp-bench-seen-failing: $(LP_DIR)/patched $(LP_BAD_TAP)/rtl $(LP_GATED_INPUT)/rtl
 	$(call lp_expect_failure,bad_tap_workload,$(LP_BAD_TAP),kick mismatch at clk edge,+test=workload) \
 	$(call lp_expect_failure,bad_tap_commit,$(LP_BAD_TAP),kick mismatch at clk edge,+test=commit) \
 	$(call lp_expect_failure,bad_tap_mask_walk_one,$(LP_BAD_TAP),kick mismatch at clk edge,+test=mask_walk_one) \
-	$(call lp_expect_failure,revision_1_workload,$(LP_DIR),INFO reads 0x25$(comma) expected 0x125,+test=workload +revision=1) \
-	$(call lp_expect_failure,revision_1_both_resets,$(LP_DIR),INFO reads 0x25 after both resets$(comma) expected 0x125,+test=both_resets +revision=1) \
-	$(call lp_expect_failure,revision_1_info_revision,$(LP_DIR),INFO reads 0x25$(comma) expected 0x125,+test=info_revision +revision=1) \
+	$(call lp_expect_failure,revision_0_workload,$(LP_DIR),INFO reads 0x125$(comma) expected 0x25,+test=workload +revision=0) \
+	$(call lp_expect_failure,revision_0_both_resets,$(LP_DIR),INFO reads 0x125 after both resets$(comma) expected 0x25,+test=both_resets +revision=0) \
+	$(call lp_expect_failure,revision_0_info_revision,$(LP_DIR),INFO reads 0x125$(comma) expected 0x25,+test=info_revision +revision=0) \
 	$(call lp_expect_failure,base_layers_1_workload,$(LP_DIR),$(LP_FIELD_1),+test=workload +base_layers=1) \
 	$(call lp_expect_failure,base_layers_1_both_resets,$(LP_DIR),$(LP_BOTH_RESETS_FIELD_1),+test=both_resets +base_layers=1) \
 	$(call lp_expect_failure,base_layers_1_info_revision,$(LP_DIR),$(LP_FIELD_1),+test=info_revision +base_layers=1) \

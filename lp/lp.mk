@@ -1,17 +1,20 @@
-# RELEASE 4.0: POWER RECOVERY AT 144 MHZ
-# Release 1.3's function at five modes with REVISION 0, the base-layer field
-# and the level's clock gates, timed at 6.944 ns and synthesized and laid
-# out from scratch on an outline of its own. Its RTL, bench and model are
-# release 3.0's copies (release 1.0's with release 1.1's and 1.3's patches
-# and the bench patches of releases 2.0 and 3.0) with the level's own
-# patches after them, in a folder of their own.
+# RELEASE 4.1: POWER RECOVERY AT 144 MHZ
+# Release 1.3's function at five modes with the base-layer field and the
+# level's clock gates, timed at 6.944 ns and synthesized and laid out from
+# scratch on an outline of its own (release 4.0, REVISION 0), then rewired
+# in metal (REVISION 1). Release 4.0's RTL, bench and model are release
+# 3.0's copies (release 1.0's with release 1.1's and 1.3's patches and the
+# bench patches of releases 2.0 and 3.0) with the level's own patches after
+# them; the current copy adds the metal revision's patches.
 LP_DIR := build/lp
 LP_SYNTH := $(LP_DIR)/synth
 LP_CONFIG := signoff/ibfb_lp.toml
 LP_PATCHES := $(ECO1_PATCHES) $(ECO3_PATCHES) m4/bench.patch f160/rtl.patch f160/bench.patch lp/info.patch lp/rtl.patch \
 	lp/bench.patch
-LP_RTL := $(addprefix $(LP_DIR)/,$(RTL_FILES))
+LP_RELEASE_DIR := $(LP_DIR)/release
+LP_RTL := $(addprefix $(LP_RELEASE_DIR)/,$(RTL_FILES))
 LP_NETLIST := $(LP_SYNTH)/ibfb.v
+LP_REFERENCE := $(LP_DIR)/reference/ibfb.v
 
 .PHONY: lp-sources lp-synth
 
@@ -19,22 +22,16 @@ $(LP_DIR) $(LP_SYNTH) $(LP_DIR)/signoff $(LP_DIR)/checks:
 	mkdir -p $@
 
 # PATCHED SOURCES
-$(LP_DIR)/sources.inputs: FORCE | $(LP_DIR)
-	@sha256sum $(LP_PATCHES) $(ECO1_SOURCES) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(LP_DIR)/patched: $(LP_DIR)/sources.inputs
-	rm -rf $(LP_DIR)/rtl $(LP_DIR)/tb $(LP_DIR)/model
-	cp -r rtl tb model $(LP_DIR)/
-	for patch in $(LP_PATCHES); do patch -s -d $(LP_DIR) -p1 < $$patch || exit 1; done
-	touch $@
+$(eval $(call patched_copy,$(LP_RELEASE_DIR),$(LP_PATCHES)))
+$(eval $(call patched_copy,$(LP_DIR),$(LP_PATCHES) $(RESET_COPY_PATCHES) lp/revision.patch))
 
 lp-sources: $(LP_DIR)/patched
 
 # SYNTHESIS
-# Release 1.0's constraints at 6.944 ns. Rerun only when the patched RTL's
-# content changes.
-$(LP_SYNTH)/synth.inputs: $(LP_DIR)/patched FORCE | $(LP_SYNTH)
+# Release 4.0's, which the layout was built from, with release 1.0's
+# constraints at 6.944 ns. Rerun only when the patched RTL's content
+# changes.
+$(LP_SYNTH)/synth.inputs: $(LP_RELEASE_DIR)/patched FORCE | $(LP_SYNTH)
 	@sha256sum tools/synth.tcl $(CONSTRAINTS) $(LP_RTL) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
@@ -45,13 +42,16 @@ $(LP_NETLIST): $(LP_SYNTH)/synth.inputs
 
 lp-synth: $(LP_NETLIST)
 
+# The current copy's, the reference of the checks.
+$(eval $(call reference_synthesis,$(LP_DIR),$(LP_REFERENCE),$(FUNC_SDC)))
+
 # RTL FREEZE
 # The synthesized netlist against the level's patched RTL, with the scan
 # controls held at 0.
 .PHONY: lp-equivalence-synth lp-freeze
 
 lp-equivalence-synth: $(LP_NETLIST) | $(LP_DIR)/checks
-	RTL_ROOT=$(LP_DIR) $(EQUIVALENCE) $(LP_DIR)/checks/equivalence-synth $(LP_NETLIST) $(LP_SYNTH)/stages
+	RTL_ROOT=$(LP_RELEASE_DIR) $(EQUIVALENCE) $(LP_DIR)/checks/equivalence-synth $(LP_NETLIST) $(LP_SYNTH)/stages
 
 # The bench, coverage and mutants of the level, in a folder of their own.
 lp-freeze: $(LP_DIR)/patched | $(LP_DIR)/signoff
@@ -74,8 +74,8 @@ ci-lp: $(LP_DIR)/patched | $(LP_DIR)/signoff
 	signoff run $(LP_CONFIG) --only lock,design,bench --out $(LP_DIR)/signoff/ci \
 		> $(LP_DIR)/signoff/ci.log 2>&1; status=$$?; tail -4 $(LP_DIR)/signoff/ci.log; exit $$status
 
-ci-lp-early: $(LP_NETLIST) | $(LP_DIR)/signoff
-	signoff run $(LP_CONFIG) --early $(LP_NETLIST) --out $(LP_DIR)/signoff/ci-early \
+ci-lp-early: $(LP_REFERENCE) | $(LP_DIR)/signoff
+	signoff run $(LP_CONFIG) --early $(LP_REFERENCE) --out $(LP_DIR)/signoff/ci-early \
 		> $(LP_DIR)/signoff/ci-early.log 2>&1; status=$$?; tail -4 $(LP_DIR)/signoff/ci-early.log; exit $$status
 
 # LAYOUT
@@ -87,7 +87,7 @@ LP_SETTINGS := flow/lp_settings.tcl
 LP_BANK_ROWS = $(shell sed -n 's/^set bank_register_rows \([0-9]*\).*/\1/p' $(LP_SETTINGS))
 LP_CHECKS := $(LP_FLOW)/checks
 LP_ECO_SIGNOFF := $(LP_DIR)/signoff-final
-LP_DEF := $(LP_FLOW)/eco.def
+LP_DEF := $(LP_FLOW)/metal.def
 
 $(eval $(call level_flow,$(LP_FLOW),$(LP_SETTINGS),$(LP_NETLIST) $(CONSTRAINTS) \
 	flow/bank_registers.tcl flow/m4_spares.tcl flow/spares.tcl $(LAYOUT_M4_OPTIONS),$(LP_ECO_SIGNOFF)))
@@ -132,8 +132,8 @@ lp-check-sites: $(LP_FLOW)/detail_place.odb | $(LP_CHECKS)
 lp-check-spares: $(LP_FLOW)/detail_place.odb
 	@status=0; \
 	for def in $(LP_FLOW)/detail_place.def $(wildcard $(LP_DEF)); do \
-		echo "python3 scripts/check_spares.py --start $$def --def $$def"; \
-		python3 scripts/check_spares.py --start $$def --def $$def --lef $(ECO_LEFS) || status=1; \
+		echo "python3 scripts/check_spares.py --used --start $$def --def $$def"; \
+		python3 scripts/check_spares.py --used --start $$def --def $$def --lef $(ECO_LEFS) || status=1; \
 	done; \
 	exit $$status
 
@@ -218,7 +218,7 @@ lp-gate-trees: $(LP_FLOW)/clock_tree.odb | $(LP_CHECKS)
 
 # PICTURE
 # The routed level by unit, with the spare clusters in black.
-doc/layout_lp.png: $(LP_FLOW)/eco.odb flow/picture.py | $(PICTURE_DIR)
+doc/layout_lp.png: $(LP_FLOW)/metal.odb flow/picture.py | $(PICTURE_DIR)
 	klayout -zz -r flow/picture.py -rd routed=$(LP_DEF) -rd out=$@ -rd width=2400 \
 		-rd added='^spare_' -rd added_label='spare clusters' -rd lefs="$(ECO_LEFS)" \
 		> $(PICTURE_DIR)/layout_lp.log 2>&1 || (tail -20 $(PICTURE_DIR)/layout_lp.log; exit 1)

@@ -1,12 +1,15 @@
-# RELEASE 4.0: ROUTED LAYOUT, SIGN-OFF AND HAND-OFF
+# RELEASES 4.0 AND 4.1: ROUTED LAYOUT, SIGN-OFF AND HAND-OFF
 # The level from its global route to GDS by the released stage scripts, its
-# timing ECO on sign-off's parasitics, its hand-off views and its sign-off
-# with the project's own checks, as at release 3.0.
-.PHONY: lp-route lp-eco lp-gds lp-handoff signoff-lp lp-checks lp-drc-extra
+# timing ECO on sign-off's parasitics, the metal revision of release 4.1,
+# its hand-off views and its sign-off with the project's own checks, as at
+# release 3.1.
+.PHONY: lp-route lp-eco lp-metal lp-gds lp-handoff signoff-lp lp-checks lp-drc-extra
 
 lp-route: $(LP_FLOW)/final.odb
 
 lp-eco: $(LP_FLOW)/eco.odb
+
+lp-metal: $(LP_FLOW)/metal.odb
 
 lp-gds: $(LP_FLOW)/ibfb.gds
 
@@ -18,8 +21,11 @@ $(LP_ECO_SIGNOFF)/report.json: $(LP_FLOW)/final.odb | $(LP_DIR)
 		> $(LP_ECO_SIGNOFF).log 2>&1; test $$? -le 1 || (tail -20 $(LP_ECO_SIGNOFF).log; exit 1)
 	@tail -4 $(LP_ECO_SIGNOFF).log
 
+# METAL REVISION
+$(eval $(call metal_stage,$(LP_FLOW),$(LP_SETTINGS),set 8))
+
 # GDS
-$(LP_FLOW)/ibfb.gds: $(LP_FLOW)/eco.odb flow/gds.py
+$(LP_FLOW)/ibfb.gds: $(LP_FLOW)/metal.odb flow/gds.py
 	klayout -zz -r flow/gds.py -rd routed=$(LP_DEF) -rd out=$@ -rd lefs="$(ECO_LEFS)" \
 		-rd layers=$(PLATFORM)/sg13g2.map \
 		-rd gds="$(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/$(SRAM).gds" \
@@ -34,7 +40,7 @@ LP_VIEWS := HANDOFF_DIR=$(LP_HANDOFF) ROUTED_DEF=$(LP_DEF) VIEWS_FUNC_SDC=$(FUNC
 
 lp-handoff: $(LP_FLOW)/ibfb.gds
 	LEVEL_SETTINGS=$(LP_SETTINGS) $(MAKE) --no-print-directory handoff-views $(LP_VIEWS) FLOW_GDS=$< \
-		VIEWS_STAGE=eco $(LP_HANDOFF)/ibfb_shift.sdc
+		VIEWS_STAGE=metal $(LP_HANDOFF)/ibfb_shift.sdc
 
 .PHONY: lp-check-handoff-sdc
 
@@ -43,10 +49,10 @@ lp-check-handoff-sdc:
 		HANDOFF_SDCS="$(LP_HANDOFF)/ibfb.sdc $(LP_HANDOFF)/ibfb_shift.sdc"
 
 # SIGN-OFF
-LP_OWN_CHECKS := $(addprefix lp-,check-floorplan clock-figures power-corners compare-views equivalence xcheck \
+LP_OWN_CHECKS := $(addprefix lp-,check-floorplan clock-figures power-corners compare-views check-handoff-sdc equivalence xcheck \
 	scan-sim check-sites bench-netlists check-spares bench-seen-failing checks-seen-failing)
 
-signoff-lp: $(LP_FLOW)/ibfb.gds $(LP_NETLIST) | $(LP_DIR)/signoff
+signoff-lp: $(LP_FLOW)/ibfb.gds $(LP_REFERENCE) | $(LP_DIR)/signoff
 	$(MAKE) --no-print-directory $(LP_HANDOFF)/ibfb_pins.txt $(LP_VIEWS)
 	signoff run $(LP_CONFIG) $(SIGNOFF_FLAGS) --out $(LP_DIR)/signoff/full \
 		> $(LP_DIR)/signoff/full.log 2>&1; echo $$? > $(LP_DIR)/signoff/full.status
@@ -87,23 +93,23 @@ lp-power-corners: $(LP_FLOW)/ibfb.gds | $(LP_DIR)/signoff
 		test "$$(cat $(LP_DIR)/signoff/power-$$corner.status)" -eq 0 || status=1; \
 	done; exit $$status
 
-lp-equivalence: $(LP_NETLIST) $(LP_FLOW)/eco.odb | $(LP_DIR)/checks
-	RTL_ROOT=$(LP_DIR) $(EQUIVALENCE) $(LP_DIR)/checks/equivalence $(LP_FLOW)/eco.v $(LP_SYNTH)/stages
+lp-equivalence: $(LP_REFERENCE) $(LP_FLOW)/metal.odb | $(LP_DIR)/checks
+	RTL_ROOT=$(LP_DIR) $(EQUIVALENCE) $(LP_DIR)/checks/equivalence $(LP_FLOW)/metal.v $(dir $(LP_REFERENCE))stages
 
-lp-xcheck: $(LP_NETLIST) $(LP_FLOW)/eco.odb
+lp-xcheck: $(LP_REFERENCE) $(LP_FLOW)/metal.odb
 	tools/simulate.sh $(LP_DIR)/checks/xcheck/rtl $(LP_DIR) ibfb_xcheck_tb "XCHECK PASS" $(LP_DIR)/tb/ibfb_xcheck_tb.sv
-	tools/simulate.sh $(LP_DIR)/checks/xcheck/synth $(LP_NETLIST) ibfb_xcheck_tb "XCHECK PASS" \
+	tools/simulate.sh $(LP_DIR)/checks/xcheck/synth $(LP_REFERENCE) ibfb_xcheck_tb "XCHECK PASS" \
 		$(LP_DIR)/tb/ibfb_xcheck_tb.sv
-	tools/simulate.sh $(LP_DIR)/checks/xcheck/final $(LP_FLOW)/eco.v ibfb_xcheck_tb "XCHECK PASS" \
+	tools/simulate.sh $(LP_DIR)/checks/xcheck/final $(LP_FLOW)/metal.v ibfb_xcheck_tb "XCHECK PASS" \
 		$(LP_DIR)/tb/ibfb_xcheck_tb.sv
 
-lp-scan-sim: $(LP_FLOW)/eco.odb
-	tools/scan_sim.sh $(LP_DIR)/checks/scan $(LP_FLOW)/eco.v $(LP_FLOW)/scan_stitch.log
+lp-scan-sim: $(LP_FLOW)/metal.odb
+	tools/scan_sim.sh $(LP_DIR)/checks/scan $(LP_FLOW)/metal.v $(LP_FLOW)/scan_stitch.log
 
 # The bench's runs, the extra and framing runs among them, on the RTL, its
 # synthesis and the routed netlist.
-lp-bench-netlists: $(LP_NETLIST) $(LP_FLOW)/eco.odb
-	@status=0; for design in $(LP_DIR) $(LP_NETLIST) $(LP_FLOW)/eco.v; do \
+lp-bench-netlists: $(LP_REFERENCE) $(LP_FLOW)/metal.odb
+	@status=0; for design in $(LP_DIR) $(LP_REFERENCE) $(LP_FLOW)/metal.v; do \
 		$(MAKE) --no-print-directory lp-bench-runs DESIGN=$$design || status=1; \
 	done; exit $$status
 

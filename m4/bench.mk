@@ -69,9 +69,9 @@ m4-bench-seen-failing: $(M4_DIR)/patched $(M4_BAD_TAP)/rtl $(M4_BAD_MODEL)
 	$(call m4_expect_failure,bad_tap_workload,$(M4_BAD_TAP),kick mismatch at clk edge,+test=workload) \
 	$(call m4_expect_failure,bad_tap_commit,$(M4_BAD_TAP),kick mismatch at clk edge,+test=commit) \
 	$(call m4_expect_failure,bad_tap_mask_walk_one,$(M4_BAD_TAP),kick mismatch at clk edge,+test=mask_walk_one) \
-	$(call m4_expect_failure,revision_1_workload,$(M4_DIR),INFO reads 0x4$(comma) expected 0x104,+test=workload +revision=1) \
-	$(call m4_expect_failure,revision_1_both_resets,$(M4_DIR),INFO reads 0x4 after both resets,+test=both_resets +revision=1) \
-	$(call m4_expect_failure,revision_1_info_revision,$(M4_DIR),INFO reads 0x4$(comma) expected 0x104,+test=info_revision +revision=1) \
-	$(call m4_expect_failure,revision_7_read_hold,$(M4_DIR),INFO reads 0x4$(comma) expected 0x704,+test=read_hold +revision=7) \
+	$(call m4_expect_failure,revision_0_workload,$(M4_DIR),INFO reads 0x104$(comma) expected 0x4,+test=workload +revision=0) \
+	$(call m4_expect_failure,revision_0_both_resets,$(M4_DIR),INFO reads 0x104 after both resets,+test=both_resets +revision=0) \
+	$(call m4_expect_failure,revision_0_info_revision,$(M4_DIR),INFO reads 0x104$(comma) expected 0x4,+test=info_revision +revision=0) \
+	$(call m4_expect_failure,revision_7_read_hold,$(M4_DIR),INFO reads 0x104$(comma) expected 0x704,+test=read_hold +revision=7) \
 	$(call m4_expect_failure,bad_model_workload,$(M4_DIR),model INFO word,+test=workload,$(M4_BAD_MODEL)) \
 	exit $$status

@@ -1,16 +1,19 @@
-# RELEASE 2.0: THE FOUR-MODE DERIVATIVE
-# Release 1.3's function at MODES = 4 with REVISION 0, synthesized and laid
-# out from scratch on an outline of its own. Its RTL, bench and model are
-# release 1.0's copies with release 1.1's and 1.3's patches and then the
-# derivative's own, in a folder of their own. The derivative's patches lie
-# in m4/, outside the patterns that build the ECO levels' copies.
+# RELEASE 2.1: THE FOUR-MODE DERIVATIVE
+# Release 1.3's function at MODES = 4, synthesized and laid out from scratch
+# on an outline of its own (release 2.0, REVISION 0), then rewired in metal
+# (REVISION 1). Release 2.0's RTL, bench and model are release 1.0's copies
+# with release 1.1's and 1.3's patches and then the derivative's own; the
+# current copy adds the metal revision's patches. The derivative's patches
+# lie in m4/, outside the patterns that build the ECO levels' copies.
 M4_DIR := build/m4
 M4_FLOW := $(M4_DIR)/flow
 M4_SYNTH := $(M4_DIR)/synth
 M4_CONFIG := signoff/ibfb_m4.toml
 M4_PATCHES := m4/rtl.patch m4/bench.patch
-M4_RTL := $(addprefix $(M4_DIR)/,$(RTL_FILES))
+M4_RELEASE_DIR := $(M4_DIR)/release
+M4_RTL := $(addprefix $(M4_RELEASE_DIR)/,$(RTL_FILES))
 M4_NETLIST := $(M4_SYNTH)/ibfb.v
+M4_REFERENCE := $(M4_DIR)/reference/ibfb.v
 
 .PHONY: m4-sources m4-synth
 
@@ -18,22 +21,16 @@ $(M4_DIR) $(M4_FLOW) $(M4_SYNTH) $(M4_DIR)/checks $(M4_DIR)/signoff:
 	mkdir -p $@
 
 # PATCHED SOURCES
-$(M4_DIR)/sources.inputs: FORCE | $(M4_DIR)
-	@sha256sum $(ECO1_PATCHES) $(ECO3_PATCHES) $(M4_PATCHES) $(ECO1_SOURCES) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(M4_DIR)/patched: $(M4_DIR)/sources.inputs
-	rm -rf $(M4_DIR)/rtl $(M4_DIR)/tb $(M4_DIR)/model
-	cp -r rtl tb model $(M4_DIR)/
-	for patch in $(ECO1_PATCHES) $(ECO3_PATCHES) $(M4_PATCHES); do patch -s -d $(M4_DIR) -p1 < $$patch || exit 1; done
-	touch $@
+$(eval $(call patched_copy,$(M4_RELEASE_DIR),$(ECO1_PATCHES) $(ECO3_PATCHES) $(M4_PATCHES)))
+$(eval $(call patched_copy,$(M4_DIR),$(ECO1_PATCHES) $(ECO3_PATCHES) $(M4_PATCHES) $(RESET_COPY_PATCHES) m4/revision.patch))
 
 m4-sources: $(M4_DIR)/patched
 
 # SYNTHESIS
-# Rerun only when the patched RTL's content changes, so that a change of
-# the bench alone leaves the netlist and the layout as they are.
-$(M4_SYNTH)/synth.inputs: $(M4_DIR)/patched FORCE | $(M4_SYNTH)
+# Release 2.0's, which the layout was built from. Rerun only when the
+# patched RTL's content changes, so that a change of the bench alone leaves
+# the netlist and the layout as they are.
+$(M4_SYNTH)/synth.inputs: $(M4_RELEASE_DIR)/patched FORCE | $(M4_SYNTH)
 	@sha256sum tools/synth.tcl $(CONSTRAINTS) $(M4_RTL) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
@@ -43,6 +40,9 @@ $(M4_NETLIST): $(M4_SYNTH)/synth.inputs
 	@grep -E "^cells|^area|^worst" $(M4_SYNTH)/synth.log
 
 m4-synth: $(M4_NETLIST)
+
+# The current copy's, the reference of the checks.
+$(eval $(call reference_synthesis,$(M4_DIR),$(M4_REFERENCE),$(FUNC_SDC)))
 
 # LAYOUT STAGES
 # The released stage scripts, each run through flow/level_stage.tcl with the
@@ -96,6 +96,13 @@ m4-route: $(M4_FLOW)/final.odb
 
 m4-eco: $(M4_FLOW)/eco.odb
 
+# METAL REVISION
+$(eval $(call metal_stage,$(M4_FLOW),flow/m4_settings.tcl,set 8))
+
+.PHONY: m4-metal
+
+m4-metal: $(M4_FLOW)/metal.odb
+
 # ECO TIMING
 # As for release 1.0: sign-off's own timing and parasitics of the routed
 # layout, which the timing ECO repairs.
@@ -125,9 +132,9 @@ $(M4_FLOW)/checks.done: $(M4_FLOW)/checks.inputs
 	@touch $@
 
 # GDS
-M4_DEF := $(M4_FLOW)/eco.def
+M4_DEF := $(M4_FLOW)/metal.def
 
-$(M4_FLOW)/ibfb.gds: $(M4_FLOW)/eco.odb flow/gds.py
+$(M4_FLOW)/ibfb.gds: $(M4_FLOW)/metal.odb flow/gds.py
 	klayout -zz -r flow/gds.py -rd routed=$(M4_DEF) -rd out=$@ -rd lefs="$(ECO_LEFS)" \
 		-rd layers=$(PLATFORM)/sg13g2.map \
 		-rd gds="$(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/$(SRAM).gds" \
@@ -143,7 +150,7 @@ M4_HANDOFF := $(M4_DIR)/handoff
 
 m4-handoff: $(M4_FLOW)/ibfb.gds
 	$(MAKE) --no-print-directory handoff-views HANDOFF_DIR=$(M4_HANDOFF) ROUTED_DEF=$(M4_DEF) FLOW_GDS=$< \
-		VIEWS_STAGE=../m4/flow/eco
+		VIEWS_STAGE=../m4/flow/metal
 
 .PHONY: m4-check-handoff-sdc
 
@@ -151,10 +158,10 @@ m4-check-handoff-sdc:
 	$(MAKE) --no-print-directory check-handoff-sdc HANDOFF_DIR=$(M4_HANDOFF) ROUTED_DEF=$(M4_DEF)
 
 # SIGN-OFF
-M4_OWN_CHECKS := $(addprefix m4-,check-floorplan clock-figures power-corners compare-views equivalence \
+M4_OWN_CHECKS := $(addprefix m4-,check-floorplan clock-figures power-corners compare-views check-handoff-sdc equivalence \
 	xcheck scan-sim check-sites mask-runs check-spares bench-seen-failing)
 
-signoff-m4: $(M4_FLOW)/ibfb.gds $(M4_NETLIST) | $(M4_DIR)/signoff
+signoff-m4: $(M4_FLOW)/ibfb.gds $(M4_REFERENCE) | $(M4_DIR)/signoff
 	$(MAKE) --no-print-directory $(M4_HANDOFF)/ibfb_pins.txt HANDOFF_DIR=$(M4_HANDOFF) ROUTED_DEF=$(M4_DEF)
 	signoff run $(M4_CONFIG) $(SIGNOFF_FLAGS) --out $(M4_DIR)/signoff/full \
 		> $(M4_DIR)/signoff/full.log 2>&1; echo $$? > $(M4_DIR)/signoff/full.status
@@ -175,7 +182,7 @@ m4-checks:
 # again on the routed layout.
 .PHONY: $(M4_OWN_CHECKS)
 
-m4-check-floorplan: $(M4_FLOW)/eco.odb
+m4-check-floorplan: $(M4_FLOW)/metal.odb
 	python3 scripts/check_floorplan.py --flow $(M4_FLOW)
 	python3 scripts/check_floorplan.py --flow $(M4_FLOW) --def $(M4_DEF)
 
@@ -198,31 +205,32 @@ m4-power-corners: $(M4_FLOW)/ibfb.gds | $(M4_DIR)/signoff
 		test "$$(cat $(M4_DIR)/signoff/power-$$corner.status)" -eq 0 || status=1; \
 	done; exit $$status
 
-m4-equivalence: $(M4_NETLIST) $(M4_FLOW)/eco.odb
-	RTL_ROOT=$(M4_DIR) $(EQUIVALENCE) $(M4_DIR)/checks/equivalence $(M4_FLOW)/eco.v $(M4_SYNTH)/stages
+m4-equivalence: $(M4_REFERENCE) $(M4_FLOW)/metal.odb
+	RTL_ROOT=$(M4_DIR) $(EQUIVALENCE) $(M4_DIR)/checks/equivalence $(M4_FLOW)/metal.v $(dir $(M4_REFERENCE))stages
 
-m4-xcheck: $(M4_NETLIST) $(M4_FLOW)/eco.odb
+m4-xcheck: $(M4_REFERENCE) $(M4_FLOW)/metal.odb
 	tools/simulate.sh $(M4_DIR)/checks/xcheck/rtl $(M4_DIR) ibfb_xcheck_tb "XCHECK PASS" $(M4_DIR)/tb/ibfb_xcheck_tb.sv
-	tools/simulate.sh $(M4_DIR)/checks/xcheck/synth $(M4_NETLIST) ibfb_xcheck_tb "XCHECK PASS" $(M4_DIR)/tb/ibfb_xcheck_tb.sv
-	tools/simulate.sh $(M4_DIR)/checks/xcheck/final $(M4_FLOW)/eco.v ibfb_xcheck_tb "XCHECK PASS" \
+	tools/simulate.sh $(M4_DIR)/checks/xcheck/synth $(M4_REFERENCE) ibfb_xcheck_tb "XCHECK PASS" $(M4_DIR)/tb/ibfb_xcheck_tb.sv
+	tools/simulate.sh $(M4_DIR)/checks/xcheck/final $(M4_FLOW)/metal.v ibfb_xcheck_tb "XCHECK PASS" \
 		$(M4_DIR)/tb/ibfb_xcheck_tb.sv
 
-m4-scan-sim: $(M4_FLOW)/eco.odb
-	tools/scan_sim.sh $(M4_DIR)/checks/scan $(M4_FLOW)/eco.v $(M4_FLOW)/scan_stitch.log
+m4-scan-sim: $(M4_FLOW)/metal.odb
+	tools/scan_sim.sh $(M4_DIR)/checks/scan $(M4_FLOW)/metal.v $(M4_FLOW)/scan_stitch.log
 
-m4-check-sites: $(M4_FLOW)/eco.odb
+m4-check-sites: $(M4_FLOW)/metal.odb
 	$(MAKE) --no-print-directory check-sites FLOW_DIR=$(M4_FLOW) ROUTED_DEF=$(M4_DEF) CHECKS_DIR=$(M4_DIR)/checks
 
 # The bench's runs, the mask runs among them, on the RTL, its synthesis
 # and the routed netlist.
-m4-mask-runs: $(M4_NETLIST) $(M4_FLOW)/eco.odb
-	@status=0; for design in $(M4_DIR) $(M4_NETLIST) $(M4_FLOW)/eco.v; do \
+m4-mask-runs: $(M4_REFERENCE) $(M4_FLOW)/metal.odb
+	@status=0; for design in $(M4_DIR) $(M4_REFERENCE) $(M4_FLOW)/metal.v; do \
 		$(MAKE) --no-print-directory m4-bench-runs DESIGN=$$design || status=1; \
 	done; exit $$status
 
-# The spares were placed in the flow, so the layout is its own start.
-m4-check-spares: $(M4_FLOW)/eco.odb
-	python3 scripts/check_spares.py --start $(M4_DEF) --def $(M4_DEF) --lef $(ECO_LEFS)
+# The spares were placed in the flow, so the layout is its own start; the
+# metal revision uses some.
+m4-check-spares: $(M4_FLOW)/metal.odb
+	python3 scripts/check_spares.py --used --start $(M4_DEF) --def $(M4_DEF) --lef $(ECO_LEFS)
 
 # EXTRA DRC RULES
 # Started as soon as the GDS exists, in a folder of its own.
@@ -239,8 +247,8 @@ ci-m4: $(M4_DIR)/patched | $(M4_DIR)/signoff
 	signoff run $(M4_CONFIG) --only lock,design,bench --out $(M4_DIR)/signoff/ci \
 		> $(M4_DIR)/signoff/ci.log 2>&1; status=$$?; tail -4 $(M4_DIR)/signoff/ci.log; exit $$status
 
-ci-m4-early: $(M4_NETLIST) | $(M4_DIR)/signoff
-	signoff run $(M4_CONFIG) --early $(M4_NETLIST) --out $(M4_DIR)/signoff/ci-early \
+ci-m4-early: $(M4_REFERENCE) | $(M4_DIR)/signoff
+	signoff run $(M4_CONFIG) --early $(M4_REFERENCE) --out $(M4_DIR)/signoff/ci-early \
 		> $(M4_DIR)/signoff/ci-early.log 2>&1; status=$$?; tail -4 $(M4_DIR)/signoff/ci-early.log; exit $$status
 
 ci-m4-flow:
@@ -248,7 +256,7 @@ ci-m4-flow:
 
 # PICTURE
 # The spare cells are drawn in black over the units.
-doc/layout_m4.png: $(M4_FLOW)/eco.odb flow/picture.py | $(PICTURE_DIR)
+doc/layout_m4.png: $(M4_FLOW)/metal.odb flow/picture.py | $(PICTURE_DIR)
 	klayout -zz -r flow/picture.py -rd routed=$(M4_DEF) -rd out=$@ -rd width=2400 -rd added='^spare_' \
 		-rd added_label="spare cells" -rd lefs="$(ECO_LEFS)" \
 		> $(PICTURE_DIR)/layout_m4.log 2>&1 || (tail -20 $(PICTURE_DIR)/layout_m4.log; exit 1)

@@ -1,18 +1,27 @@
 include = "signoff/ibfb_f160.limits.toml"
 design = "f160/ibfb_f160.json"
 
-# The RTL, bench and model are release 1.3's at five modes with REVISION 0
-# and the base-layer field, timed at 6.25 ns, and the layout is the grade's
-# own, from its synthesis. The routed layout judged is that of the timing
-# ECO, or with -D layout=final the one before it, whose timing the ECO
-# repairs.
+# The RTL, bench and model are release 1.3's at five modes with the
+# base-layer field and the metal revision's patches (REVISION 1), timed at
+# 6.25 ns, and the netlist that equivalence compares with is their
+# synthesis. The layout is the grade's own, from release 3.0's synthesis.
+# The routed layout judged is that of the metal revision, or with
+# -D layout=final the one before the timing ECO, which the ECO repairs.
 [vars]
-layout = "eco"
+layout = "metal"
 
 [files]
-synth = "build/f160/synth/ibfb.v"
+synth = "build/f160/reference/ibfb.v"
 def = "build/f160/flow/$layout.def"
 gds = "build/f160/flow/ibfb.gds"
+
+# Release 3.0's routed database. The metal revision rewires spare cells and
+# existing nets in metal and vias below Metal5, so every cell keeps its
+# master and place, and the power grid's layers keep every shape.
+[frozen]
+start = "build/f160/flow/eco.def"
+keep = ["ports", "base_layers", "placement", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 
 [[mode]]
 name = "func"
@@ -109,9 +118,9 @@ reason = "request and acknowledge levels of the four-phase handshake, each throu
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_core_reset_copy.stage1", "u_core_reset_copy.stage2"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_core_reset_copy.stage1"]
 modes = ["func"]
-reason = "an outside pin, released through ibfb_reset_sync on clk and on reg_clk"
+reason = "an outside pin, released through ibfb_reset_sync on clk and on reg_clk; the copy on reg_clk asserts through its second stage, which the port's reset clears"
 
 [[crossing]]
 scheme = "reset"
@@ -145,3 +154,20 @@ timescale = "1ns/1ps"
 plusargs = ["+test=mask_single", "+test=mask_clear", "+test=mask_alternate", "+test=mask_walk_one",
             "+test=mask_walk_zero", "+test=mask_commit_last", "+test=mask_resets", "+test=mask_port_reset_sweep", "+test=mask_relock",
             "+test=info_revision", "+test=read_hold"]
+
+# TARGETS OF THE METAL REVISION
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0

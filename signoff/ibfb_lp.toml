@@ -1,18 +1,28 @@
 include = "signoff/ibfb_lp.limits.toml"
 design = "lp/ibfb_lp.json"
 
-# The RTL, bench and model are release 1.3's at five modes with REVISION 0,
-# the base-layer field and the level's clock gates, timed at 6.944 ns, and
-# the layout is the level's own, from its synthesis. The routed layout
-# judged is that of the timing ECO, or with -D layout=final the one before
-# it, whose timing the ECO repairs.
+# The RTL, bench and model are release 1.3's at five modes with the
+# base-layer field, the level's clock gates and the metal revision's
+# patches (REVISION 1), timed at 6.944 ns, and the netlist that equivalence
+# compares with is their synthesis. The layout is the level's own, from
+# release 4.0's synthesis. The routed layout judged is that of the metal
+# revision, or with -D layout=final the one before the timing ECO, which
+# the ECO repairs.
 [vars]
-layout = "eco"
+layout = "metal"
 
 [files]
-synth = "build/lp/synth/ibfb.v"
+synth = "build/lp/reference/ibfb.v"
 def = "build/lp/flow/$layout.def"
 gds = "build/lp/flow/ibfb.gds"
+
+# Release 4.0's routed database. The metal revision rewires spare cells and
+# existing nets in metal and vias below Metal5, so every cell keeps its
+# master and place, and the power grid's layers keep every shape.
+[frozen]
+start = "build/lp/flow/eco.def"
+keep = ["ports", "base_layers", "placement", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 
 [[mode]]
 name = "func"
@@ -109,9 +119,9 @@ reason = "request and acknowledge levels of the four-phase handshake, each throu
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_core_reset_copy.stage1", "u_core_reset_copy.stage2"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_core_reset_copy.stage1"]
 modes = ["func"]
-reason = "an outside pin, released through ibfb_reset_sync on clk and on reg_clk"
+reason = "an outside pin, released through ibfb_reset_sync on clk and on reg_clk; the copy on reg_clk asserts through its second stage, which the port's reset clears"
 
 [[crossing]]
 scheme = "reset"
@@ -146,3 +156,20 @@ plusargs = ["+test=mask_single", "+test=mask_clear", "+test=mask_alternate", "+t
             "+test=mask_walk_zero", "+test=mask_commit_last", "+test=mask_resets", "+test=mask_port_reset_sweep", "+test=mask_relock",
             "+test=info_revision", "+test=read_hold",
             "+test=reframe_phase0", "+test=relock_missing", "+test=first_lock", "+test=phase_landing"]
+
+# TARGETS OF THE METAL REVISION
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
