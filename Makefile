@@ -365,6 +365,7 @@ include m4/m4.mk
 include m4/bench.mk
 include f160/f160.mk
 include f160/bench.mk
+include eco/reset_window.mk
 include lp/lp.mk
 include lp/bench.mk
 include lp/power.mk

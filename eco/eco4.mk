@@ -67,7 +67,7 @@ ECO4_RTL_DIR := $(ECO4_DIR)
 ECO4_SYNTH := $(ECO4_NETLIST)
 ECO4_MASK_RUNS := $(ECO_MASK_RUNS) info_revision read_hold core_reset
 ECO4_MASK_DESIGNS := rtl:$(ECO4_DIR) synth:$(ECO4_NETLIST) final:$(ECO4_FLOW)/eco4.v
-ECO4_MORE_CHECKS := eco4-check-spares eco4-mask-layers
+ECO4_MORE_CHECKS := eco4-check-spares eco4-mask-layers eco4-reset-window reset-window-before
 
 .PHONY: eco4-check-spares eco4-mask-layers ci-eco4 ci-eco4-bench
 

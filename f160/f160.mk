@@ -336,7 +336,7 @@ f160-check-handoff-sdc:
 
 # SIGN-OFF
 F160_OWN_CHECKS := $(addprefix f160-,check-floorplan clock-figures power-corners compare-views check-handoff-sdc equivalence \
-	xcheck scan-sim check-sites bench-netlists check-spares bench-seen-failing checks-seen-failing)
+	xcheck scan-sim check-sites bench-netlists check-spares bench-seen-failing reset-window checks-seen-failing)
 
 signoff-f160: $(F160_FLOW)/ibfb.gds $(F160_REFERENCE) | $(F160_DIR)/signoff
 	$(MAKE) --no-print-directory $(F160_HANDOFF)/ibfb_pins.txt $(F160_VIEWS)

@@ -50,7 +50,7 @@ lp-check-handoff-sdc:
 
 # SIGN-OFF
 LP_OWN_CHECKS := $(addprefix lp-,check-floorplan clock-figures power-corners compare-views check-handoff-sdc equivalence xcheck \
-	scan-sim check-sites bench-netlists check-spares bench-seen-failing checks-seen-failing)
+	scan-sim check-sites bench-netlists check-spares bench-seen-failing reset-window checks-seen-failing)
 
 signoff-lp: $(LP_FLOW)/ibfb.gds $(LP_REFERENCE) | $(LP_DIR)/signoff
 	$(MAKE) --no-print-directory $(LP_HANDOFF)/ibfb_pins.txt $(LP_VIEWS)

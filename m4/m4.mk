@@ -159,7 +159,7 @@ m4-check-handoff-sdc:
 
 # SIGN-OFF
 M4_OWN_CHECKS := $(addprefix m4-,check-floorplan clock-figures power-corners compare-views check-handoff-sdc equivalence \
-	xcheck scan-sim check-sites mask-runs check-spares bench-seen-failing)
+	xcheck scan-sim check-sites mask-runs check-spares bench-seen-failing reset-window)
 
 signoff-m4: $(M4_FLOW)/ibfb.gds $(M4_REFERENCE) | $(M4_DIR)/signoff
 	$(MAKE) --no-print-directory $(M4_HANDOFF)/ibfb_pins.txt HANDOFF_DIR=$(M4_HANDOFF) ROUTED_DEF=$(M4_DEF)
