@@ -50,8 +50,8 @@ First review
    * - DR-6
      - A plain synchronizer let the port acknowledge a PHASE write 19 ns after the core had entered reset.
      - serious
-     - The port's copy of the core reset asserts at once and blocks every new acknowledge.
-     - ``core_reset``
+     - The port's copy of the core reset blocks every new acknowledge. Its second stage is cleared by the port's reset and samples the first, so the copy asserts at the first ``reg_clk`` edge after ``rst_n`` falls and every port register takes one decision from it (releases 1.4, 2.1, 3.1 and 4.1; earlier releases asserted it at once, into the D inputs of ``reg_ack`` and the read word). At that edge the port can still acknowledge an access that the core finished before the reset.
+     - ``core_reset``, the reset window timing run
    * - DR-7
      - Precomputing the next bunch during the current slot overwrote the partial sums before tap 0 was added.
      - serious

@@ -261,31 +261,37 @@ resolved these pins on each release's routed layout:
      - 20.0
      - ``u_mac.accumulator_imag[24]$_DFF_PP0_/CLK``
      - ``u_coeffs.gen_entry[39].entry[3]$_SDFF_PP0_/CLK``
-   * - 2.0
+   * - 1.4
+     - ``ibfb.sdc``
+     - 6.944
+     - 20.0
+     - ``u_mac.accumulator_imag[24]$_DFF_PP0_/CLK``
+     - ``u_coeffs.gen_entry[39].entry[3]$_SDFF_PP0_/CLK``
+   * - 2.1
      - ``ibfb.sdc``
      - 6.944
      - 20.0
      - ``gen_bank[2].u_bank.memory_data[11]$_DFF_PP0_/CLK``
      - ``u_coeffs.gen_entry[10].entry[22]$_SDFF_PP0_/CLK``
-   * - 3.0
+   * - 3.1
      - ``ibfb.sdc``
      - 6.25
      - 20.0
      - ``u_mac.gen_mode[1].partial_imag[5]$_DFF_PP0_/CLK``
      - ``u_coeffs.gen_entry[25].entry[5]$_SDFF_PP0_/CLK``
-   * - 3.0
+   * - 3.1
      - ``ibfb_shift.sdc``
      - 40.0
      - 40.0
      - ``u_mac.gen_mode[1].partial_imag[5]$_DFF_PP0_/CLK``
      - ``u_coeffs.gen_entry[25].entry[5]$_SDFF_PP0_/CLK``
-   * - 4.0
+   * - 4.1
      - ``ibfb.sdc``
      - 6.944
      - 20.0
      - ``u_forward.gen_mode[1].product_real[21]$_DFF_PP0_/CLK``
      - ``u_coeffs.gen_entry[9].entry[9]$_SDFF_PP0_/CLK``
-   * - 4.0
+   * - 4.1
      - ``ibfb_shift.sdc``
      - 40.0
      - 40.0

@@ -300,15 +300,17 @@ Writing 1 to bit 1 or 2 clears that bit. Writing 0 leaves it. When a clear and
 a new event fall on the same edge, the bit stays set.
 
 INFO reads MODES in bits 2:0 and REVISION in bits 10:8. REVISION is the metal
-revision of one set of base layers: 0 in releases 1.0 to 1.2 and 1 in
-release 1.3, and each later metal-only release steps it, so that software can
-tell the revisions apart. Release 2.0 has base layers of its own and starts
-again at 0. BASE_LAYERS in bits 7:4 names the set of base layers. It reads
-0 in releases 1.0 to 2.0, 1 in the 160 MHz grade and 2 in release 4.0,
-whose REVISION starts at 0 in each. Without the field the grade would read 0x005, as releases
-1.1 and 1.2 do, whose masked bunches keep ``kick_valid`` high, so software
-must read both fields before it relies on ``kick_valid`` low for a masked
-bunch. Writes to INFO are ignored.
+revision of one set of base layers: 0 in releases 1.0 to 1.2, 1 in release
+1.3 and 2 in release 1.4, and each later metal-only release steps it, so that
+software can tell the revisions apart. Release 2.0 has base layers of its own
+and starts again at 0, and release 2.1 reads 1. BASE_LAYERS in bits 7:4 names
+the set of base layers. It reads 0 in releases 1.0 to 2.1, 1 in the 160 MHz
+grade and 2 in the power-recovery level, whose REVISION is 0 in releases 3.0
+and 4.0 and 1 in releases 3.1 and 4.1. INFO therefore reads 0x205 in release
+1.4, 0x104 in 2.1, 0x115 in 3.1 and 0x125 in 4.1. Without the field the
+grade would read 0x005, as releases 1.1 and 1.2 do, whose masked bunches keep
+``kick_valid`` high, so software must read both fields before it relies on
+``kick_valid`` low for a masked bunch. Writes to INFO are ignored.
 
 Kick mask
 ~~~~~~~~~
@@ -363,11 +365,11 @@ remaining cases are listed here.
    * - STATUS read across an event
      - the value of one ``clk`` cycle, from before or after the event edge
    * - ``rst_n`` asserted before a forwarded access is acknowledged
-     - no acknowledge while the core or the port's copy of its reset is in reset; the access is forwarded again after the reset while ``reg_req`` is high, and takes effect on the reset core
+     - the port's copy of ``rst_n`` asserts at the first ``reg_clk`` edge after ``rst_n`` falls (the first or the second, when ``rst_n`` falls within the setup and hold window of a ``reg_clk`` edge). At that edge the port can still acknowledge an access that the core finished before ``rst_n`` fell: a read with its whole value, a write whose effect the reset clears; such an access is not repeated. From the next edge there is no acknowledge while the copy is asserted, and the access is forwarded again after the reset while ``reg_req`` is high, and takes effect on the reset core
    * - ``rst_n`` asserted after ``reg_ack`` rose
      - ``reg_ack`` and ``reg_rdata`` stay until ``reg_req`` falls; the access is not repeated
    * - shadow access while ``rst_n`` is asserted
-     - held without acknowledge until the port's copy of ``rst_n`` releases, then served
+     - held without acknowledge until the port's copy of ``rst_n`` releases, then served. One that the port took before ``rst_n`` fell can still be acknowledged at the edge at which the copy asserts
    * - ``reg_rst_n`` asserted during any access
      - ``reg_ack`` falls at once and the access is dropped; a forwarded write may or may not take effect in the core. A ``reg_req`` still high when the port is ready again is served as a new access.
    * - access started in the first cycle after a reset ends

@@ -393,7 +393,7 @@ reset is asserted.
      - Seen in the other domain
    * - ``rst_n``
      - sequencer (unlocked, no run), CONTROL, PHASE, the sticky STATUS bits, the active set and gain (zero), MAC, transforms, kick outputs, the core end of the handshake
-     - through a second ``ibfb_reset_sync`` on ``reg_clk``, which asserts at once. The port gives no new acknowledge while it is asserted. A forwarded access that it has not yet acknowledged is carried out again by the core once the core leaves reset, since the request level stays high and the core's end of the handshake was reset. An access already acknowledged keeps ``reg_ack`` high until ``reg_req`` falls, and is not forwarded again.
+     - through a second ``ibfb_reset_sync`` on ``reg_clk``, whose second stage is cleared by the port's own reset and samples the first: the copy asserts at the first ``reg_clk`` edge after ``rst_n`` falls and releases at the second after it rises. Only that stage samples the asynchronous assertion, and every port register takes one decision from its output. At the copy's edge the port can still acknowledge an access that the core finished before ``rst_n`` fell, with the whole read value; from the next edge it gives no new acknowledge while the copy is asserted. A forwarded access that it has not acknowledged is carried out again by the core once the core leaves reset, since the request level stays high and the core's end of the handshake was reset. An access already acknowledged keeps ``reg_ack`` high until ``reg_req`` falls, and is not forwarded again.
    * - ``reg_rst_n``
      - the port's state, ``reg_ack``, ``reg_rdata``; the shadow set and GAIN are cleared three ``reg_clk`` edges later
      - only through the request level, which the reset lowers and which reaches ``clk`` through ``ibfb_sync``. No core register is reset asynchronously by it.
