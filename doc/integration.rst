@@ -565,9 +565,11 @@ and for at least five ``reg_clk`` cycles.
 
 - ``rst_n`` resets the core (sequencer, CONTROL, PHASE, STATUS, the active
   coefficient set, the datapath and the kick outputs, which read zero). The
-  register port holds any access without acknowledge until the core is out
-  of reset, then serves it. An access already acknowledged keeps ``reg_ack``
-  until ``reg_req`` falls.
+  register port takes the reset at the first ``reg_clk`` edge after
+  ``rst_n`` falls; there it can still acknowledge an access that the core
+  finished before the reset. It holds any other access without acknowledge
+  until the core is out of reset, then serves it. An access already
+  acknowledged keeps ``reg_ack`` until ``reg_req`` falls.
 - ``reg_rst_n`` resets the register port alone. ``reg_ack`` falls at once, a
   forwarded write may or may not take effect, and the shadow set is cleared
   three ``reg_clk`` edges later. The kick stream is not disturbed.
@@ -1038,3 +1040,35 @@ What differs for the chip team:
   release 3.0).
 - Spares: 105 clusters of release 1.2's kind, placed before placement,
   with every kind within 150 um of every cell (flop 142.4 um).
+
+Releases 1.4, 2.1, 3.1 and 4.1
+------------------------------
+
+These are metal revisions of releases 1.3, 2.0, 3.0 and 4.0: the same base
+layers, cells, pins, outline, supply straps and clock tree, with changed
+wiring on Metal2 to Metal4 and Via1 to Via3 alone. A chip that holds one of
+the earlier releases takes the new one as a metal change. The figures of
+this section come from the record and release runs that the release notes
+name.
+
+What differs for the chip team:
+
+- Register port and core reset: the port's copy of ``rst_n`` asserts at the
+  first ``reg_clk`` edge after ``rst_n`` falls, where the earlier releases
+  asserted it at once. At that edge the port can still acknowledge an
+  access that the core finished before ``rst_n`` fell, with the whole read
+  value; a write acknowledged there is cleared by the reset and not
+  repeated (IBFB interface, "Outcomes where requests meet"). The reset's
+  minimum length and the edges after its release are unchanged.
+- INFO: 0x205 at release 1.4, 0x104 at 2.1, 0x115 at 3.1 and 0x125 at 4.1.
+- Timing, power, IR drop, clock insertion and skew: those of the release
+  each one revises (setup +0.424, +0.312, +0.250 and +0.675 ns, hold
+  +0.124, +0.120, +0.106 and +0.101 ns, typical power 30.4, 24.5, 34.2 and
+  25.9 mW at releases 1.4, 2.1, 3.1 and 4.1). The Liberty views are
+  written afresh from each new layout.
+- Views: ``make eco4-handoff``, ``make m4-handoff``, ``make f160-handoff``
+  and ``make lp-handoff`` write the views of releases 1.4, 2.1, 3.1 and 4.1
+  into ``build/eco4/handoff``, ``build/m4/handoff``, ``build/f160/handoff``
+  and ``build/lp/handoff``. The pin order files are those of the releases
+  they revise. The SDCs load on their own, with the reference pins of
+  "Port timing".

@@ -6,10 +6,141 @@ laid out flat on IHP SG13G2. Releases 1.0 to 1.3 are the five-mode block and
 three ECOs, each on the routed database of the release before it. Release
 2.0 is a four-mode derivative, release 3.0 a 160 MHz speed grade and
 release 4.0 a power-recovery level at 144 MHz, each laid out from scratch.
-Every ``make signoff`` rebuilds and signs off all seven. Every figure below
+Releases 1.4, 2.1, 3.1 and 4.1, the current ones, are metal revisions of
+releases 1.3, 2.0, 3.0 and 4.0. Every ``make signoff`` rebuilds and signs
+off releases 1.0 to 1.4 and the three current levels laid out from
+scratch. Every figure below
 names the run and the commit that gave it. Timing is at the slow corner
 (1.08 V, 125 C) and the fast corner with extracted parasitics and 5% OCV.
 Power and IR drop are given at slow, typical and fast.
+
+Releases 1.4, 2.1, 3.1 and 4.1
+------------------------------
+
+Each current release is rewired in metal and vias below Metal5, on the
+routed database of the release it revises, for one fault and INFO's
+metal revision. No cell is added, moved, resized or removed, and the base
+layers, the grid, the pins and the clock tree stay as released.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Level
+     - Revises
+     - INFO
+     - Nets changed
+     - Spares used
+   * - 1.4
+     - ``ibfb_eco4``
+     - 1.3 (``build/eco3/flow/eco3.odb``)
+     - 0x205
+     - 5
+     - none (release 1.3's decode moved from bit 8 to bit 9)
+   * - 2.1
+     - ``ibfb_m4``
+     - 2.0 (``build/m4/flow/eco.odb``)
+     - 0x104
+     - 9
+     - an a21oi and an inverter of one cluster
+   * - 3.1
+     - ``ibfb_f160``
+     - 3.0 (``build/f160/flow/eco.odb``)
+     - 0x115
+     - 10
+     - an a21oi and an inverter of one cluster
+   * - 4.1
+     - ``ibfb_lp``
+     - 4.0 (``build/lp/flow/eco.odb``)
+     - 0x125
+     - 9
+     - an a21oi and an inverter of one cluster
+
+What is new:
+
+- The port's copy of the core reset. Up to releases 1.3, 2.0, 3.0 and 4.0
+  the copy asserted the moment ``rst_n`` fell, and that edge reached the D
+  inputs of ``reg_ack``, ``capture`` and the 24 flops of the read word,
+  each by a path of its own (1.0 to 4.8 ns at the slow corner). A reset a
+  little before the ``reg_clk`` edge that acknowledges a read could leave
+  the flops with different decisions: ``reg_ack`` high with a partly loaded
+  ``reg_rdata``, held until ``reg_req`` falls and never repeated, or an
+  unknown ``reg_ack`` at its pin. Now the copy's second stage is cleared by
+  the port's own reset and samples the first, so the copy asserts at the
+  first ``reg_clk`` edge after ``rst_n`` falls, and every port register
+  takes one decision from it. At that edge the port can still acknowledge
+  an access that the core finished before ``rst_n`` fell (IBFB interface,
+  "Outcomes where requests meet"). In the netlist this is one reset pin,
+  moved by ``flow/metal.tcl`` to the nearest free leaf of the port reset's
+  tree (10 to 74 um away).
+- INFO's REVISION steps: 2 at release 1.4, 1 at releases 2.1, 3.1 and 4.1.
+- The bench (``eco/reset_copy/bench.patch``) allows an acknowledge at the
+  copy's edge only for an access finished before ``rst_n`` fell and checks
+  its read value, and gains a PHASE read sweep and a GAIN sweep across
+  ``rst_n``.
+- A reset window run of each routed netlist with its layout's delays and
+  the cells' timing checks (``make <level>-reset-window``): ``rst_n`` falls
+  at 1,686 offsets around the acknowledging edge of an INFO read. It fails
+  at releases 1.3, 2.0, 3.0 and 4.0 (``make reset-window-before``) and
+  passes at the four current releases.
+- The hand-off SDCs of every release load on their own (Integration notes,
+  "Port timing").
+
+Sign-off: ``signoff run --record`` of each level on commit 62050c1 gave
+SIGNOFF PASS at ``ibfb_eco4``, ``ibfb_m4``, ``ibfb_f160`` and ``ibfb_lp``
+with 31 checks each, and wrote their figures into ``runs/signoff.csv``.
+Every figure equals that of the release revised: setup +0.424, +0.312,
++0.250 and +0.675 ns, hold +0.124, +0.120, +0.106 and +0.101 ns, power on
+the workload at typical 30.424, 24.483, 34.241 and 25.900 mW, static drop
+1.03, 1.40, 6.07 and 4.88 mV, port skew 0.061, 0.053, 0.049 and 0.040 ns,
+for releases 1.4, 2.1, 3.1 and 4.1. ``frozen`` found the base layers,
+placement, pins, outline, clock tree and grid layers unchanged and
+``goals`` no cell added, moved, resized or removed. The rows of the three
+levels laid out from scratch changed only in the cell count of their
+reference synthesis, six fewer excepted endpoints (the copy's second stage
+left the core reset's paths) and 0.02% more wire.
+
+Caveats of these releases:
+
+- The copy's second stage is the only register that samples the reset's
+  assertion, and its output feeds the port's logic directly: it settles
+  within the slack of its worst path, about 14 ns of the 20 ns ``reg_clk``
+  period at the slow corner (release 1.4's metal stage estimate).
+- The spare flop of release 1.4 reaches 237.7 um against 150 um, as at
+  releases 1.2 and 1.3 (``eco4-check-spares``, ``signoff/pending``).
+- The zero-delay bench keeps every ``rst_n`` edge away from ``reg_clk``
+  edges, so the copy always takes the reset at the next edge there. The
+  reset window run covers the edge itself, on INFO reads only, with the
+  timing checks off the synchronizers' first stages, the copy's second
+  stage, ``reset_delay[0]`` and every flop's scan-data pin (which the cell
+  models check while ``scan_en`` holds it unselected).
+- The bench's check of a finished access allows one ``clk`` edge of slack,
+  because release 4.1's model lands a PHASE write one edge after the core
+  acknowledge.
+- ``flow/metal.tcl`` walks the logic below a set of registers twice in the
+  same way (address products and ``access_start``), and
+  ``flow/metal_edit.tcl`` repeats procedures of release 1.3's frozen
+  script; ``scripts/write_sdf.tcl`` repeats the corner-loading preamble of
+  the clock-figure script.
+
+The release run, ``make signoff SIGNOFF_FLAGS=--release`` in a clean
+checkout of commit f5215f9 with the locked limits beside it and an empty
+build folder, gave SIGNOFF PASS at all eight levels in 134 minutes:
+``ibfb`` (31 checks), ``ibfb_eco1`` to ``ibfb_eco4``, ``ibfb_m4``,
+``ibfb_f160`` and ``ibfb_lp`` (32 each), with ``record`` finding the
+figures of the record runs. Released DEFs kept their checksums (486529ea,
+7ea6fdba, ca8e2f2a, e3923a9d); the new ones are eco4.def 7ae51a13 and
+metal.def 5e098297 (2.1), cfc14231 (3.1) and 946b469b (4.1), equal to the
+record runs' layouts. The kit's extra DRC rules passed on the GDS of
+releases 2.1, 3.1 and 4.1 (4,138 s, 5,878 s and 5,522 s). Every own check
+passed, the reset window runs and the hand-off SDC checks among them,
+except the spare checks of releases 1.2 to 1.4 on the flop kind, which
+``signoff/pending`` lists, so ``make signoff`` ended with exit 2 as
+before. Releases 1.4, 2.1, 3.1 and 4.1 are commit f5215f9; later commits
+change documents and run records only.
+
+The layout, bench and timing runs are in the run records, "Metal revisions
+of the current releases (1.4, 2.1, 3.1 and 4.1)".
 
 Release 4.0
 -----------
@@ -1007,12 +1138,12 @@ Open items and caveats
 These hold for releases 1.0 to 1.3 as noted. Release 2.0 lists its own
 above.
 
-- The spare flop misses the 150 um distance at releases 1.2 and 1.3. No free
+- The spare flop misses the 150 um distance at releases 1.2, 1.3 and 1.4. No free
   stretch as wide as the flop (18.24 um) lies within 150 um of the south rows
   under the inverse transform (the nearest is 222.8 um away), and placement
   is frozen since release 1.0. 978 start cells therefore lie over 150 um from
   the nearest spare flop, the worst at (1,640.16, 32.13) um and 237.72 um
-  away. Release 1.3 uses no spare flop, so its figure is the same.
+  away. Releases 1.3 and 1.4 use no spare flop, so their figure is the same.
   ``make eco2-check-spares`` and ``make eco3-check-spares`` fail on this item
   alone, and it stands in ``signoff/pending`` at both levels. Every other
   kind is within 133.2 um, with release 1.3's used spares left out.

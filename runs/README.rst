@@ -11,7 +11,8 @@ four-mode derivative (release 2.0) with its bench, and the 160 MHz speed
 grade (release 3.0): its trial, bank-register rows and outline, bench, and
 routed layout, and the power-recovery level (release 4.0): the power
 breakdown of releases 1.3 and 3.0, the estimate of its fixes at placement,
-and its RTL freeze and placement.
+and its RTL freeze and placement, and the metal revisions of the current
+releases (1.4, 2.1, 3.1 and 4.1).
 
 One row for each run that reached a stage. WNS and TNS are at the slow
 corner, hold at the fast corner, in ns. Area is the standard-cell area
@@ -710,3 +711,73 @@ without the macros, in um2.
      - 
      - 
      - Routed layout of the power-recovery level (release 4.0)
+   * - metal stage of releases 1.3, 2.0, 3.0 and 4.0 (trial)
+     - 2f84423
+     - metal-only ECO; 5, 9, 10 and 9 nets changed, no cell
+     - +0.562 / +0.494 / +0.346 / +0.654 (estimate)
+     - 0
+     - +0.118 / +0.113 / +0.107 / +0.107
+     - 
+     - 0
+     - 553,067 / 456,585 / 563,346 / 560,831
+     - Metal revisions of the current releases (1.4, 2.1, 3.1 and 4.1)
+   * - reset window run on the layouts of releases 1.3, 2.0, 3.0 and 4.0
+     - 1e93d2e
+     - timing simulation; FAIL at each, 259 / 101 / 170 / 128 of 1,686 steps at slow, 96 / 36 / 63 / 47 at fast
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Metal revisions of the current releases (1.4, 2.1, 3.1 and 4.1)
+   * - reset window run on the layouts of releases 1.4, 2.1, 3.1 and 4.1
+     - 1e93d2e
+     - timing simulation; WINDOW PASS at each, 1,686 steps, both corners
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Metal revisions of the current releases (1.4, 2.1, 3.1 and 4.1)
+   * - record runs of ibfb_eco4, ibfb_m4, ibfb_f160, ibfb_lp
+     - 62050c1
+     - sign-off; SIGNOFF PASS at each, 31 checks
+     - +0.424 / +0.312 / +0.250 / +0.675
+     - 0
+     - +0.124 / +0.120 / +0.106 / +0.101
+     - 
+     - 0
+     - 553,067 / 456,585 / 563,346 / 560,831
+     - Metal revisions of the current releases (1.4, 2.1, 3.1 and 4.1)
+   * - release run with --record and --release together
+     - 62050c1
+     - stopped: sign-off writes the record only in a run of its own
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Metal revisions of the current releases (1.4, 2.1, 3.1 and 4.1)
+   * - CI, nineteen steps
+     - 62050c1
+     - ``make ci`` in a clean clone with an empty HOME, 19 passed in 1,483 s beside a sign-off run
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Metal revisions of the current releases (1.4, 2.1, 3.1 and 4.1)
+   * - release run of all eight levels from an empty build folder
+     - f5215f9
+     - sign-off; SIGNOFF PASS at all eight in 134 min, figures equal to the record runs'
+     - +0.424 / +0.312 / +0.250 / +0.675
+     - 0
+     - +0.124 / +0.120 / +0.106 / +0.101
+     - 
+     - 0
+     - 553,067 / 456,585 / 563,346 / 560,831
+     - Metal revisions of the current releases (1.4, 2.1, 3.1 and 4.1)
