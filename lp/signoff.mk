@@ -50,7 +50,8 @@ lp-check-handoff-sdc:
 
 # SIGN-OFF
 LP_OWN_CHECKS := $(addprefix lp-,check-floorplan clock-figures power-corners compare-views check-handoff-sdc equivalence xcheck \
-	scan-sim check-sites bench-netlists check-spares bench-seen-failing reset-window checks-seen-failing)
+	scan-sim check-sites bench-netlists check-spares bench-seen-failing reset-window checks-seen-failing \
+	clock-figures-seen-failing)
 
 signoff-lp: $(LP_FLOW)/ibfb.gds $(LP_REFERENCE) | $(LP_DIR)/signoff
 	$(MAKE) --no-print-directory $(LP_HANDOFF)/ibfb_pins.txt $(LP_VIEWS)
@@ -76,6 +77,22 @@ lp-checks:
 lp-clock-figures: lp-handoff | $(LP_CHECKS)
 	LEVEL_SETTINGS=$(LP_SETTINGS) $(MAKE) --no-print-directory clock-figures $(LP_VIEWS) \
 		CLOCK_FIGURES_DIR=$(LP_CHECKS)
+
+# The clock figures fail at release 4.0's layout, the metal stage's start,
+# where two clock pins exceed the clock-path transition at the slow corner.
+.PHONY: lp-clock-figures-seen-failing
+
+lp-clock-figures-seen-failing: $(LP_FLOW)/eco.odb | $(LP_CHECKS)
+	CORNER=slow VIEWS_DEF=$(LP_FLOW)/eco.def VIEWS_SPEF=$(LP_CHECKS)/eco_slow.spef \
+		openroad -no_splash -threads 8 -exit flow/views_spef.tcl > $(LP_CHECKS)/eco_slow_spef.log 2>&1 \
+		|| (tail -5 $(LP_CHECKS)/eco_slow_spef.log; exit 1)
+	@env -u LIMIT LEVEL_SETTINGS=$(LP_SETTINGS) CORNER=slow DEF=$(LP_FLOW)/eco.def SPEF=$(LP_CHECKS)/eco_slow.spef \
+		REPORT=$(LP_CHECKS)/clock_figures_eco_slow.rpt \
+		timeout 900 openroad -no_splash -threads 4 -exit scripts/clock_figures.tcl > $(LP_CHECKS)/clock_figures_eco_slow.log 2>&1; \
+		status=$$?; grep "^clock_figures: FAIL" $(LP_CHECKS)/clock_figures_eco_slow.log; \
+		if test $$status -ne 0 && grep -q "^clock_figures: FAIL, .*clock-path transition" $(LP_CHECKS)/clock_figures_eco_slow.log; then \
+			echo "lp-clock-figures-seen-failing: PASS, the clock figures fail at release 4.0's layout"; \
+		else echo "lp-clock-figures-seen-failing: FAIL, the clock figures did not fail on the clock-path transition"; exit 1; fi
 
 lp-compare-views: lp-handoff
 	LEVEL_SETTINGS=$(LP_SETTINGS) VIEWS_DIR=$(LP_HANDOFF) ROUTED_DEF=$(LP_DEF) \

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/clock_slew.tcl
 
 proc verdict {text code} {
     puts "clock_figures: $text"
@@ -165,6 +166,33 @@ dict for {name clock_sinks} $sinks {
         $insertion_min $insertion_mean $insertion_max $skew $flop_skew $sram $state]
 }
 
+# CLOCK PIN TRANSITIONS
+# Every pin on a clock path within the constraints' clock-path bound at
+# this corner (flow/clock_slew.tcl).
+if {[catch {sdc_clock_slew_limit $func_sdc} slew_limit]} {
+    verdict "FAIL, $slew_limit" 1
+}
+if {[catch {clock_pin_slews} pin_slews]} {
+    verdict "FAIL, $pin_slews" 1
+}
+set slews_over {}
+foreach entry $pin_slews {
+    if {[lindex $entry 1] > $slew_limit} {
+        lappend slews_over $entry
+    }
+}
+lassign [lindex $pin_slews 0] worst_slew_pin worst_slew
+lappend lines [format "clock_figures: %s clock pins %d, worst transition %.4f ns at %s, %d over %.3f ns %s" \
+    $corner [llength $pin_slews] $worst_slew $worst_slew_pin [llength $slews_over] $slew_limit \
+    [expr {[llength $slews_over] ? "FAIL" : "PASS"}]]
+foreach entry $slews_over {
+    lappend lines [format "clock_figures: %s %s transition %.4f ns over %.3f ns" $corner {*}$entry $slew_limit]
+}
+if {[llength $slews_over]} {
+    lappend failures [format "%d clock pins over the %.3f ns clock-path transition, worst %s %.4f ns" \
+        [llength $slews_over] $slew_limit $worst_slew_pin $worst_slew]
+}
+
 # REPORT
 file mkdir [file dirname $report_file]
 set report [open $report_file w]
@@ -197,4 +225,5 @@ foreach line [concat $lines $offsets] {
 if {[llength $failures]} {
     verdict "FAIL, [join $failures {, }]" 1
 }
-verdict [format "PASS, the flop skew of every clock within %.3f ns at the %s corner" $limit $corner] 0
+verdict [format "PASS, the flop skew of every clock within %.3f ns and every clock pin's transition within %.3f ns at the %s corner" \
+    $limit $slew_limit $corner] 0
