@@ -52,10 +52,12 @@ $(ECO4_FLOW)/eco4.inputs: FORCE | $(ECO4_FLOW)
 $(ECO4_FLOW)/eco4.inputs: $(ECO3_FLOW)/eco3.odb
 
 $(ECO4_FLOW)/eco4.odb: $(ECO4_FLOW)/eco4.inputs
+	$(call clock_slew_nets,$(ECO3_FLOW)/eco3,$(ECO4_FLOW)/eco4_clock_nets.tsv)
 	METAL_START=$(ECO3_FLOW)/eco3 METAL_OUT=$(ECO4_FLOW)/eco4 METAL_REVISION="move 8 9" \
+		METAL_CLOCK_NETS=$(ECO4_FLOW)/eco4_clock_nets.tsv \
 		$(LAYOUT) $(LAYOUT_FLAGS) -exit flow/metal.tcl > $(ECO4_FLOW)/eco4.log 2>&1 \
 		|| (tail -20 $(ECO4_FLOW)/eco4.log; exit 1)
-	@grep -E "^(eco4|metal|metal_spare|metal_tie):" $(ECO4_FLOW)/eco4.log
+	@grep -E "^(eco4|metal|metal_clock|metal_spare|metal_tie):" $(ECO4_FLOW)/eco4.log
 
 eco4: $(ECO4_FLOW)/eco4.odb
 

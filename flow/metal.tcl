@@ -5,7 +5,9 @@
 #   changes only on reg_clk edges;
 # - INFO's metal revision steps, either by a new decode on spare cells
 #   (METAL_REVISION "set BIT") or by moving release 1.3's decode to another
-#   bit of the read register (METAL_REVISION "move FROM TO").
+#   bit of the read register (METAL_REVISION "move FROM TO");
+# - each clock net that METAL_CLOCK_NETS lists is driven through a spare
+#   buffer.
 # METAL_START names the start database without its extension, METAL_OUT the
 # new one; the level's settings come from LEVEL_SETTINGS.
 source flow/settings.tcl
@@ -333,23 +335,72 @@ switch -- [lindex $revision 0] {
     }
 }
 
-# USED SPARES
-foreach inst $used_spares {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} {
-            continue
+# CLOCK NETS
+# Each net that METAL_CLOCK_NETS lists (flow/clock_slew_nets.tcl: over the
+# constraints' clock-path transition at the slow corner) is driven through
+# the spare buffer nearest to its driver. The driver feeds the buffer by a
+# new net, and the buffer drives the net. The net keeps its wire on the
+# fixed layers; its stub from the old driver up to them is replaced by a
+# route from the buffer to the via that joins them. That route is made as
+# a net of its own, to a pin on the via's lower layer in place of the via,
+# and is then written into the net's wire with the via.
+set clock_joins {}
+set clock_nets {}
+if {[info exists ::env(METAL_CLOCK_NETS)]} {
+    set file [open $::env(METAL_CLOCK_NETS)]
+    foreach line [split [read $file] \n] {
+        if {$line ne ""} {
+            lappend clock_nets [lindex [split $line \t] 0]
         }
-        set net [$iterm getNet]
-        set far 0
-        set here [pin_place $iterm]
-        foreach other [$net getITerms] {
-            if {$other ne $iterm} {
-                set far [expr {max($far, [distance $here [pin_place $other]])}]
-            }
-        }
-        puts "metal_spare: [$inst getName] [[$iterm getMTerm] getName] [$net getName] [microns $far] um to its farthest pin"
     }
+    close $file
 }
+set index 0
+foreach name $clock_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [set driver_pin [driver $net]] eq "NULL"} {
+        error "metal: no driven net $name"
+    }
+    set driver_inst [$driver_pin getInst]
+    set driver_name [[$driver_pin getMTerm] getName]
+    lassign [pin_stub $net $driver_pin] stub join
+    set buffer [dict get [nearest_cluster [pin_place $driver_pin] {buf_4_0}] buf_4_0]
+    take_spare $buffer
+    set kept {}
+    foreach shape [wire_shapes $net] {
+        if {$shape ni $stub && $shape ne $join} {
+            lappend kept $shape
+        }
+    }
+    write_shapes $net $kept
+    set feed [new_net metal_clock_$index]
+    $feed setSigType CLOCK
+    join_pin $driver_inst $driver_name $feed
+    join_pin $buffer A [[$driver_inst findITerm $driver_name] getNet]
+
+    # The route from the buffer to the join.
+    lassign $join - via_name x y
+    set via [[ord::get_db_tech] findVia $via_name]
+    set route [new_net metal_clock_join_$index]
+    set term [odb::dbBTerm_create $route metal_clock_join_$index]
+    $term setIoType OUTPUT
+    set term_pin [odb::dbBPin_create $term]
+    foreach box [$via getBoxes] {
+        if {[$box getTechLayer] eq [$via getBottomLayer]} {
+            odb::dbBox_create $term_pin [$via getBottomLayer] \
+                [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]
+        }
+    }
+    $term_pin setPlacementStatus FIRM
+    join_pin $buffer X $route
+    lappend clock_joins [list $net $route $term $buffer $join]
+    puts "metal_clock: $name from [$driver_inst getName]/$driver_name through [$buffer getName],\
+        [llength $stub] stub shapes replaced, joined at $via_name ([microns $x], [microns $y])"
+    incr index
+}
+
+# TIE NETS
+# The tie nets that the used spares left are routed again.
 dict for {name net} $left_ties {
     dict set touched $name $net
     puts "metal_tie: $name keeps [fanout $net] loads"
@@ -386,6 +437,36 @@ route_nets_on_layers [dict keys $rerouted] $metal_route_layers
 eco_route $rerouted $stage
 foreach net $held {
     $net setDoNotTouch 0
+}
+
+# Each clock net takes its join via and the route to the buffer.
+foreach entry $clock_joins {
+    lassign $entry net route term buffer join
+    write_shapes $net [concat [wire_shapes $net] [list $join] [wire_shapes $route]]
+    odb::dbBTerm_destroy $term
+    [$buffer findITerm X] disconnect
+    [$buffer findITerm X] connect $net
+    dict unset touched [$route getName]
+    odb::dbNet_destroy $route
+}
+
+# USED SPARES
+# Each used spare's pins, with the span of their nets.
+foreach inst $used_spares {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set net [$iterm getNet]
+        set far 0
+        set here [pin_place $iterm]
+        foreach other [$net getITerms] {
+            if {$other ne $iterm} {
+                set far [expr {max($far, [distance $here [pin_place $other]])}]
+            }
+        }
+        puts "metal_spare: [$inst getName] [[$iterm getMTerm] getName] [$net getName] [microns $far] um to its farthest pin"
+    }
 }
 
 # Every spare, used or not, is dont_touch again.

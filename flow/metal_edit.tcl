@@ -352,3 +352,225 @@ proc room {nets} {
     }
     return 1
 }
+
+# WIRE SHAPES
+# A net's wire as shapes that can be written back one at a time:
+# {seg LAYER X1 Y1 EXT1 X2 Y2 EXT2}, with EXT empty for the default half
+# width, {via NAME X Y} and {rect LAYER X Y DX1 DY1 DX2 DY2}. Only routed
+# wire of the default rule on tech vias is read.
+proc wire_shapes {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return {}
+    }
+    set shapes {}
+    set layer ""
+    set last ""
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        switch -- $op \
+            $odb::dbWireDecoder_PATH - \
+            $odb::dbWireDecoder_JUNCTION {
+                if {[$decoder getWireType] ne "ROUTED"} {
+                    error "metal: [$net getName] has [$decoder getWireType] wire"
+                }
+                set layer [$decoder getLayer]
+                set last ""
+            } \
+            $odb::dbWireDecoder_POINT - \
+            $odb::dbWireDecoder_POINT_EXT {
+                if {$op == $odb::dbWireDecoder_POINT} {
+                    set point [concat [$decoder getPoint] [list ""]]
+                } else {
+                    set point [$decoder getPoint_ext]
+                }
+                if {$last ne "" && [lrange $last 0 1] ne [lrange $point 0 1]} {
+                    lappend shapes [list seg [$layer getName] {*}$last {*}$point]
+                }
+                set last $point
+            } \
+            $odb::dbWireDecoder_TECH_VIA {
+                set via [$decoder getTechVia]
+                lappend shapes [list via [$via getName] {*}[lrange $last 0 1]]
+                set layer [expr {$layer eq [$via getBottomLayer] ? [$via getTopLayer] : [$via getBottomLayer]}]
+                set last [concat [lrange $last 0 1] [list ""]]
+            } \
+            $odb::dbWireDecoder_RECT {
+                lappend shapes [list rect [$layer getName] {*}[lrange $last 0 1] {*}[$decoder getRect]]
+            } \
+            $odb::dbWireDecoder_ITERM - \
+            $odb::dbWireDecoder_BTERM {} \
+            $odb::dbWireDecoder_RULE {
+                if {[$decoder getRule] ne "NULL"} {
+                    error "metal: [$net getName] has wire of a non-default rule"
+                }
+            } \
+            default {
+                error "metal: [$net getName] has wire of kind $op, which is not read"
+            }
+    }
+    return $shapes
+}
+
+# The net's wire, replaced by the shapes given.
+proc write_shapes {net shapes} {
+    set tech [ord::get_db_tech]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [odb::dbWire_create $net]
+    foreach shape $shapes {
+        switch -- [lindex $shape 0] {
+            seg {
+                lassign $shape - layer x1 y1 ext1 x2 y2 ext2
+                $encoder newPath [$tech findLayer $layer] ROUTED
+                foreach x [list $x1 $x2] y [list $y1 $y2] ext [list $ext1 $ext2] {
+                    if {$ext eq ""} {
+                        $encoder addPoint $x $y
+                    } else {
+                        $encoder addPoint $x $y $ext
+                    }
+                }
+            }
+            via {
+                lassign $shape - name x y
+                set via [$tech findVia $name]
+                $encoder newPath [$via getBottomLayer] ROUTED
+                $encoder addPoint $x $y
+                $encoder addTechVia $via
+            }
+            rect {
+                lassign $shape - layer x y dx1 dy1 dx2 dy2
+                $encoder newPath [$tech findLayer $layer] ROUTED
+                $encoder addPoint $x $y
+                $encoder addRect $dx1 $dy1 $dx2 $dy2
+            }
+        }
+    }
+    $encoder end
+}
+
+# The layers that a shape joins, and the points where it does, as
+# {LAYER X Y}; a segment gives its two ends.
+proc shape_nodes {shape} {
+    switch -- [lindex $shape 0] {
+        seg {
+            lassign $shape - layer x1 y1 - x2 y2
+            return [list [list $layer $x1 $y1] [list $layer $x2 $y2]]
+        }
+        via {
+            lassign $shape - name x y
+            set via [[ord::get_db_tech] findVia $name]
+            return [list [list [[$via getBottomLayer] getName] $x $y] [list [[$via getTopLayer] getName] $x $y]]
+        }
+        rect {
+            lassign $shape - layer x y
+            return [list [list $layer $x $y]]
+        }
+    }
+}
+
+# Whether a node lies on a shape: at a via or a patch, or anywhere along a
+# segment of its layer.
+proc node_on_shape {node shape} {
+    lassign $node layer x y
+    if {[lindex $shape 0] eq "seg"} {
+        lassign $shape - seg_layer x1 y1 - x2 y2
+        return [expr {$layer eq $seg_layer && $x >= min($x1, $x2) && $x <= max($x1, $x2)
+            && $y >= min($y1, $y2) && $y <= max($y1, $y2)}]
+    }
+    expr {$node in [shape_nodes $shape]}
+}
+
+# The top layer of a shape: a via's upper layer, or the shape's own.
+proc shape_layer {shape} {
+    if {[lindex $shape 0] eq "via"} {
+        return [[[[ord::get_db_tech] findVia [lindex $shape 1]] getTopLayer] getName]
+    }
+    lindex $shape 1
+}
+
+# The stub of a pin: the shapes of its net below the fixed layers that
+# connect to the pin without passing through the fixed layers, and the one
+# via that joins them to the wire on the fixed layers. Returns
+# {stub-shapes join-via}. The stub may reach no other pin of the net.
+proc pin_stub {net iterm} {
+    set shapes [wire_shapes $net]
+    set box [$iterm getBBox]
+    set bottom [[[ord::get_db_tech] findRoutingLayer 1] getName]
+    set stub {}
+    set nodes {}
+    foreach shape $shapes {
+        if {[lindex $shape 0] eq "via"} {
+            lassign [shape_nodes $shape] node
+            lassign $node layer x y
+            if {$layer eq $bottom && $x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+                lappend stub $shape
+                lappend nodes {*}[shape_nodes $shape]
+            }
+        }
+    }
+    if {![llength $stub]} {
+        error "metal: no via of [$net getName] on the pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    set joins {}
+    set grown 1
+    while {$grown} {
+        set grown 0
+        foreach shape $shapes {
+            if {$shape in $stub || $shape in $joins} {
+                continue
+            }
+            set touches 0
+            foreach node $nodes {
+                if {[node_on_shape $node $shape]} {
+                    set touches 1
+                    break
+                }
+            }
+            foreach node [shape_nodes $shape] {
+                if {$touches} {
+                    break
+                }
+                foreach other $stub {
+                    if {[node_on_shape $node $other]} {
+                        set touches 1
+                        break
+                    }
+                }
+            }
+            if {!$touches} {
+                continue
+            }
+            if {[shape_layer $shape] in $::metal_fixed_layers} {
+                if {[lindex $shape 0] ne "via"} {
+                    error "metal: the stub of [$net getName] meets [lindex $shape 1] wire that is not a via"
+                }
+                lappend joins $shape
+                continue
+            }
+            lappend stub $shape
+            lappend nodes {*}[shape_nodes $shape]
+            set grown 1
+        }
+    }
+    if {[llength $joins] != 1} {
+        error "metal: the stub of [$net getName] meets the fixed layers by [llength $joins] vias"
+    }
+    foreach other [$net getITerms] {
+        if {$other eq $iterm} {
+            continue
+        }
+        set other_box [$other getBBox]
+        foreach node $nodes {
+            lassign $node layer x y
+            if {$layer eq $bottom && $x >= [$other_box xMin] && $x <= [$other_box xMax]
+                    && $y >= [$other_box yMin] && $y <= [$other_box yMax]} {
+                error "metal: the stub of [$net getName] reaches [[$other getInst] getName] too"
+            }
+        }
+    }
+    list $stub [lindex $joins 0]
+}
