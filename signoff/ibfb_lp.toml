@@ -18,11 +18,15 @@ gds = "build/lp/flow/ibfb.gds"
 
 # Release 4.0's routed database. The metal revision rewires spare cells and
 # existing nets in metal and vias below Metal5, so every cell keeps its
-# master and place, and the power grid's layers keep every shape.
+# master and place, and the power grid's layers keep every shape. Two
+# spare buffers join the clock tree, each between a gated tree's first
+# inverter and the buffer that its Metal5 wire feeds.
 [frozen]
 start = "build/lp/flow/eco.def"
 keep = ["ports", "base_layers", "placement", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+except = ["spare_1_2_buf_4_0", "spare_1_3_buf_4_0", "clkbuf_2_0__f__00194_", "clkbuf_2_0__f__00199_"]
+reason = "clknet_0__00194_ and clknet_0__00199_ exceeded the constraints' 0.15 ns clock-path transition at the slow corner, so the metal stage drives each through a spare buf_4 (flow/metal.tcl, CLOCK NETS)"
 
 [[mode]]
 name = "func"
