@@ -290,13 +290,13 @@ resolved these pins on each release's routed layout:
      - 6.944
      - 20.0
      - ``u_forward.gen_mode[1].product_real[21]$_DFF_PP0_/CLK``
-     - ``u_coeffs.gen_entry[9].entry[9]$_SDFF_PP0_/CLK``
+     - ``u_coeffs.gen_entry[35].entry[20]$_SDFF_PP0_/CLK``
    * - 4.1
      - ``ibfb_shift.sdc``
      - 40.0
      - 40.0
      - ``u_forward.gen_mode[1].product_real[21]$_DFF_PP0_/CLK``
-     - ``u_coeffs.gen_entry[9].entry[9]$_SDFF_PP0_/CLK``
+     - ``u_coeffs.gen_entry[35].entry[20]$_SDFF_PP0_/CLK``
 
 The Liberty views carry the ports' arcs against the clock pins, with the
 block's clock tree inside them. The project's view check times every port
