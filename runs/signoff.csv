@@ -96,14 +96,14 @@ ibfb_lp,core_area_um2,1.38357e+06
 ibfb_lp,die_area_um2,1.51837e+06
 ibfb_lp,excepted_endpoints,10254
 ibfb_lp,exceptions,10
-ibfb_lp,hold_slack_ns,0.101465
+ibfb_lp,hold_slack_ns,0.099057
 ibfb_lp,max_delays_ns,46.944
 ibfb_lp,period_ns,6.944
 ibfb_lp,power_mw,25.8999
 ibfb_lp,setup_slack_ns,0.6746
 ibfb_lp,synth_cells,25944
 ibfb_lp,timed_endpoints,23760
-ibfb_lp,wire_length_um,1.78476e+06
+ibfb_lp,wire_length_um,1.78488e+06
 ibfb_m4,bench_kick_latency_cycles,14
 ibfb_m4,bench_kick_slices_per_turn,1024
 ibfb_m4,cell_area_um2,456585
