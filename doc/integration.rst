@@ -1046,7 +1046,9 @@ Releases 1.4, 2.1, 3.1 and 4.1
 
 These are metal revisions of releases 1.3, 2.0, 3.0 and 4.0: the same base
 layers, cells, pins, outline, supply straps and clock tree, with changed
-wiring on Metal2 to Metal4 and Via1 to Via3 alone. A chip that holds one of
+wiring on Metal2 to Metal4 and Via1 to Via3 alone. At release 4.1 two
+spare buffers join the clock tree, each between the first inverter of a
+gated ``reg_clk`` tree and the buffer that it fed. A chip that holds one of
 the earlier releases takes the new one as a metal change. The figures of
 this section come from the record and release runs that the release notes
 name.
@@ -1063,9 +1065,15 @@ What differs for the chip team:
 - INFO: 0x205 at release 1.4, 0x104 at 2.1, 0x115 at 3.1 and 0x125 at 4.1.
 - Timing, power, IR drop, clock insertion and skew: those of the release
   each one revises (setup +0.424, +0.312, +0.250 and +0.675 ns, hold
-  +0.124, +0.120, +0.106 and +0.101 ns, typical power 30.4, 24.5, 34.2 and
-  25.9 mW at releases 1.4, 2.1, 3.1 and 4.1). The Liberty views are
-  written afresh from each new layout.
+  +0.124, +0.120, +0.106 and +0.099 ns, typical power 30.4, 24.5, 34.2 and
+  25.9 mW at releases 1.4, 2.1, 3.1 and 4.1), except at release 4.1, whose
+  hold is 2 ps less and whose ``reg_clk`` reaches shadow coefficient
+  entries 7 and 2 later: insertion 0.782 to 1.009 ns with 0.144 ns of
+  flop skew at the slow corner, and 0.334 to 0.436 ns with 0.066 ns at the
+  fast corner. The Liberty views are written afresh from each new layout.
+- Clock pins: every pin on a clock path within 0.15 ns at the slow corner,
+  worst 0.1470, 0.1428, 0.1394 and 0.1481 ns at releases 1.4, 2.1, 3.1 and
+  4.1 (the clock figures on the hand-off extraction).
 - Views: ``make eco4-handoff``, ``make m4-handoff``, ``make f160-handoff``
   and ``make lp-handoff`` write the views of releases 1.4, 2.1, 3.1 and 4.1
   into ``build/eco4/handoff``, ``build/m4/handoff``, ``build/f160/handoff``

@@ -478,7 +478,9 @@ to these bounds:
   point is 1.26 ns. It is 8.6% of the period.
 - Clock pins: 0.15 ns, the sign-off limit at the typical corner, held at the
   slow corner too, so that the flops' clock to output and setup stay at their
-  low-slew values.
+  low-slew values. It binds every pin on a clock path, the clock buffers'
+  own included. The clock figures check it at the slow and fast corners,
+  and a metal revision drives a clock net over it through a spare buffer.
 - Fanout: 8, the library's limit, on clock nets too.
 
 The clock tree keeps the skew among the registers of one clock within

@@ -20,7 +20,9 @@ Releases 1.4, 2.1, 3.1 and 4.1
 Each current release is rewired in metal and vias below Metal5, on the
 routed database of the release it revises, for one fault and INFO's
 metal revision. No cell is added, moved, resized or removed, and the base
-layers, the grid, the pins and the clock tree stay as released.
+layers, the grid and the pins stay as released. The clock tree stays as
+released too, except at release 4.1, where two spare buffers each drive a
+gated ``reg_clk`` tree that was over the clock-path transition.
 
 .. list-table::
    :header-rows: 1
@@ -53,8 +55,9 @@ layers, the grid, the pins and the clock tree stay as released.
      - ``ibfb_lp``
      - 4.0 (``build/lp/flow/eco.odb``)
      - 0x125
-     - 9
-     - an a21oi and an inverter of one cluster
+     - 15
+     - an a21oi and an inverter of one cluster, and the buffers of two
+       more on clock nets
 
 What is new:
 
@@ -85,18 +88,30 @@ What is new:
   passes at the four current releases.
 - The hand-off SDCs of every release load on their own (Integration notes,
   "Port timing").
+- Clock pins: the clock figures hold every pin on a clock path to the
+  constraints' 0.15 ns clock-path transition at the slow and fast corners,
+  which sign-off checks at the typical corner only. Release 4.0 had three
+  pins over it at the slow corner (0.1565 ns worst, ``clkbuf_2_0__f__00194_/A``,
+  two gated trees of the shadow coefficient entries). Release 4.1's metal
+  stage drives each of those two trees through a spare ``buf_4``, and its
+  worst clock pin reads 0.1481 ns; releases 1.4, 2.1 and 3.1 read 0.1470,
+  0.1428 and 0.1394 ns without a change.
 
 Sign-off: ``signoff run --record`` of each level on commit 62050c1 gave
-SIGNOFF PASS at ``ibfb_eco4``, ``ibfb_m4``, ``ibfb_f160`` and ``ibfb_lp``
-with 31 checks each, and wrote their figures into ``runs/signoff.csv``.
-Every figure equals that of the release revised: setup +0.424, +0.312,
-+0.250 and +0.675 ns, hold +0.124, +0.120, +0.106 and +0.101 ns, power on
-the workload at typical 30.424, 24.483, 34.241 and 25.900 mW, static drop
-1.03, 1.40, 6.07 and 4.88 mV, port skew 0.061, 0.053, 0.049 and 0.040 ns,
-for releases 1.4, 2.1, 3.1 and 4.1. ``frozen`` found the base layers,
-placement, pins, outline, clock tree and grid layers unchanged and
-``goals`` no cell added, moved, resized or removed. The rows of the three
-levels laid out from scratch changed only in the cell count of their
+SIGNOFF PASS at ``ibfb_eco4``, ``ibfb_m4`` and ``ibfb_f160`` with 31 checks
+each, and wrote their figures into ``runs/signoff.csv``; release 4.1's
+present layout was recorded so on commit 18163bc, also with 31 checks.
+Every figure equals that of the release revised but release 4.1's hold:
+setup +0.424, +0.312, +0.250 and +0.675 ns, hold +0.124, +0.120, +0.106
+and +0.099 ns (release 4.0: +0.101 ns; the scan path into entry 7, whose
+clock now comes later), power on the workload at typical 30.424, 24.483,
+34.241 and 25.900 mW, static drop 1.03, 1.40, 6.07 and 4.88 mV, port skew
+0.061, 0.053, 0.049 and 0.040 ns, for releases 1.4, 2.1, 3.1 and 4.1.
+``frozen`` found the base layers, placement, pins, outline, clock tree and
+grid layers unchanged, but for the two spare buffers and the two tree
+buffers they drive at release 4.1, which ``signoff/ibfb_lp.toml`` lists,
+and ``goals`` no cell added, moved, resized or removed. The rows of the
+three levels laid out from scratch changed only in the cell count of their
 reference synthesis, six fewer excepted endpoints (the copy's second stage
 left the core reset's paths) and 0.02% more wire.
 
@@ -117,6 +132,9 @@ Caveats of these releases:
 - The bench's check of a finished access allows one ``clk`` edge of slack,
   because release 4.1's model lands a PHASE write one edge after the core
   acknowledge.
+- Release 4.1's ``reg_clk`` flop skew is 0.144 ns at the slow corner
+  against the 0.15 ns limit (0.084 ns at release 4.0), from the two
+  rebuffered trees.
 - ``flow/metal.tcl`` walks the logic below a set of registers twice in the
   same way (address products and ``access_start``), and
   ``flow/metal_edit.tcl`` repeats procedures of release 1.3's frozen
@@ -286,8 +304,8 @@ estimate, RTL freeze and placement in its earlier records.
      - sign-off ``sdc``, ``clocks``, ``slack``
    * - Slew and fanout
      - 0.595 ns data, 0.15 ns clock paths, fanout 8
-     - met, worst data slew 0.523 ns at slow, clock slew 70.5 ps at typical
-     - sign-off ``electrical``, ``clocks``
+     - data slew and fanout met, worst data slew 0.523 ns at slow; clock pins 70.5 ps at typical, but three over 0.15 ns at slow, worst ``clkbuf_2_0__f__00194_/A`` 0.1565 ns (0.1559 ns on sign-off's parasitics), which release 4.1 mends
+     - sign-off ``electrical``, ``clocks``; clock figures
    * - Clock skew
      - 0.15 ns among the flops of a clock
      - 0.129 ns (``clk``, slow), 0.060 ns (fast), ``reg_clk`` 0.084 ns and 0.039 ns; banks 0.002 to 0.050 ns ahead of the mean flop at slow

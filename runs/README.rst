@@ -11,8 +11,9 @@ four-mode derivative (release 2.0) with its bench, and the 160 MHz speed
 grade (release 3.0): its trial, bank-register rows and outline, bench, and
 routed layout, and the power-recovery level (release 4.0): the power
 breakdown of releases 1.3 and 3.0, the estimate of its fixes at placement,
-and its RTL freeze and placement, and the metal revisions of the current
-releases (1.4, 2.1, 3.1 and 4.1).
+and its RTL freeze and placement, the metal revisions of the current
+releases (1.4, 2.1, 3.1 and 4.1), and the clock pin transitions of release
+4.1.
 
 One row for each run that reached a stage. WNS and TNS are at the slow
 corner, hold at the fast corner, in ns. Area is the standard-cell area
@@ -781,3 +782,43 @@ without the macros, in um2.
      - 0
      - 553,067 / 456,585 / 563,346 / 560,831
      - Metal revisions of the current releases (1.4, 2.1, 3.1 and 4.1)
+   * - clock figures with clock pin transitions on the layouts of releases 1.0 to 4.0, and of 4.1 at 8f4d2f8
+     - 0989c58
+     - own check; 3 clock pins over 0.15 ns at the slow corner at release 4.0 (worst 0.1565 ns), none at the others
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Clock pin transitions of release 4.1
+   * - metal stage of release 4.0 with its two clock nets over the bound
+     - 0989c58
+     - metal-only ECO; 15 nets changed, two spare buffers on clock nets, no cell
+     - +0.654 (estimate)
+     - 0
+     - +0.103
+     - 
+     - 0
+     - 560,831
+     - Clock pin transitions of release 4.1
+   * - ``make signoff-lp``
+     - 0989c58
+     - sign-off; SIGNOFF FAIL on ``frozen`` (clock tree, four changes), 31 passed; own checks passed but the hand-off SDC check
+     - +0.675
+     - 0
+     - +0.099
+     - 
+     - 0
+     - 560,831
+     - Clock pin transitions of release 4.1
+   * - record run of ibfb_lp
+     - 18163bc
+     - sign-off; SIGNOFF PASS, 31 checks
+     - +0.675
+     - 0
+     - +0.099
+     - 
+     - 0
+     - 560,831
+     - Clock pin transitions of release 4.1

@@ -22,7 +22,9 @@ loaded `reg_rdata`:
 - 4.1, `ibfb_lp`, release 1.3's function at 144 MHz with 28 more clock
   gates on idle register words (INFO 0x125). Its workload power is 25.9 mW
   at the typical corner, 14.9% below release 1.3's 30.4 mW, against at
-  most 27.3 mW.
+  most 27.3 mW. Two of its gated `reg_clk` trees are driven through spare
+  buffers, so that every clock pin stays within the constraints' 0.15 ns
+  clock-path transition at the slow corner.
 
 The IBFB release notes give every release with the run and commit of each
 figure, and the IBFB block specification the design.
@@ -34,7 +36,12 @@ on commit 62050c1, and the release run, `make signoff
 SIGNOFF_FLAGS=--release` in a clean checkout of commit f5215f9 (release
 1.4, 2.1, 3.1 and 4.1), which signed off all eight levels from an empty
 build folder with the same figures; the own checks' figures come from that
-run. Each revision left every figure of the release it revises as it was.
+run. Each revision left every figure of the release it revises as it was,
+except release 4.1, whose later layout (two spare buffers on clock nets)
+gives the figures of `signoff run --record` on commit 18163bc and of its
+own checks in `make signoff-lp` on commit 0989c58. The clock pin
+transitions of releases 1.4, 2.1 and 3.1 come from the clock figures on
+their layouts rebuilt at commit 0989c58, with unchanged DEF checksums.
 Timing is at the slow corner (1.08 V, 125 C) and the fast corner with
 extracted parasitics and 5% OCV.
 
@@ -42,12 +49,13 @@ extracted parasitics and 5% OCV.
 |---|---|---|---|---|
 | Core clock | 6.944 ns | 6.944 ns | 6.25 ns | 6.944 ns |
 | Setup at slow | +0.424 ns | +0.312 ns | +0.250 ns | +0.675 ns |
-| Hold, fast and slow | +0.124, +0.312 ns | +0.120, +0.327 ns | +0.106, +0.308 ns | +0.101, +0.337 ns |
-| Scan shift at 25 MHz, setup and hold | +26.5, +0.125 ns | +26.9, +0.132 ns | +27.4, +0.112 ns | +27.4, +0.101 ns |
+| Hold, fast and slow | +0.124, +0.312 ns | +0.120, +0.327 ns | +0.106, +0.308 ns | +0.099, +0.337 ns |
+| Scan shift at 25 MHz, setup and hold | +26.5, +0.125 ns | +26.9, +0.132 ns | +27.4, +0.112 ns | +27.4, +0.099 ns |
 | Full scan, 8 chains | 522 to 534 flops a chain | 425 to 438 | 524 to 534 | 527 to 534 |
 | Port budgets, port skew | met, 0.061 ns | met, 0.053 ns | met, 0.049 ns | met, 0.040 ns |
-| Slew and fanout | met | met | met | met |
-| Flop skew of `clk` (0.15 ns) | met at both corners | met | met | met |
+| Slew (0.595 ns) and fanout | met | met | met | met |
+| Clock pin transition (0.15 ns), worst at slow | 0.147 ns | 0.143 ns | 0.139 ns | 0.148 ns |
+| Flop skew (0.15 ns) | met at both corners | met | met | met; `reg_clk` 0.144 ns at slow |
 | Outline 4:1, 54% start | 2,419.20 x 604.80 um | 2,222.40 x 555.66 um | 2,464.32 x 616.14 um | 2,464.32 x 616.14 um |
 | Pin edges and buses | as required | as required | as required | as required |
 | Signal layers | Metal2 to Metal5 | Metal2 to Metal5 | Metal2 to Metal5 | Metal2 to Metal5 |
@@ -58,7 +66,7 @@ extracted parasitics and 5% OCV.
 | DRC and LVS | 0 markers; clean | 0 markers, extra rules too; clean | 0 markers, extra rules too; clean | 0 markers, extra rules too; clean |
 | Cells | 33,327 placed, none changed | 28,016, none changed | 34,796, none changed | 34,255, none changed |
 | Power on the workload, typical | 30.4 mW | 24.5 mW | 34.2 mW | 25.9 mW (27.3 mW at most) |
-| Spares within 150 um | flop 237.7 um (open) | flop 136.6 um, others 112.2 um | flop 129.0 um, others 115.2 um | flop 142.4 um, others 112.9 um |
+| Spares within 150 um | flop 237.7 um (open) | flop 136.6 um, others 112.2 um | flop 129.0 um, others 115.2 um | flop 142.4 um, buffer 144.1 um, others 112.9 um |
 | Core reset across the acknowledging edge, 1,686 steps | whole read or none at every step | at every step | at every step | at every step |
 | Hand-off SDC loads alone | yes | yes | yes | yes |
 
@@ -84,6 +92,12 @@ same rule, so the saving stands.
   column of cuts, which raised the block's own static drop from about 1 mV
   to 4 to 7 mV (under 0.6% of the 3% budget).
 - Release 4.1's power figures are zero-delay, without glitch power.
+- Sign-off holds clock pins to 0.15 ns at the typical corner only; the
+  project's clock figures (`make <level>-clock-figures`) hold every pin on
+  a clock path to the constraints' 0.15 ns at the slow and fast corners.
+  At the slow corner the worst pin keeps 2 ps of margin at release 4.1 and
+  3 ps at release 1.4, and release 4.1's `reg_clk` flop skew is 0.144 ns
+  against 0.15 ns.
 - The kit's density rules were not run.
 - Further caveats of each release stand in the release notes.
 
