@@ -223,3 +223,15 @@ doc/layout_lp.png: $(LP_FLOW)/metal.odb flow/picture.py | $(PICTURE_DIR)
 		-rd added='^spare_' -rd added_label='spare clusters' -rd lefs="$(ECO_LEFS)" \
 		> $(PICTURE_DIR)/layout_lp.log 2>&1 || (tail -20 $(PICTURE_DIR)/layout_lp.log; exit 1)
 	@grep "^picture:" $(PICTURE_DIR)/layout_lp.log
+
+# The two gated reg_clk trees that the metal stage drives through spare
+# buffers: clock gates, first inverters, spare buffers and the buffers fed
+# over Metal5, with the wires of the four nets between them.
+LP_CLOCK_NET_CELLS := ^(spare_1_[23]_buf_4_0|clkbuf_0__0019[49]_|clkbuf_2_0__f__0019[49]_|u_coeffs\.gen_entry\[[27]\]\.u_gate\.u_cell)$$
+
+doc/layout_lp_clock.png: $(LP_FLOW)/metal.odb flow/picture_nets.py | $(PICTURE_DIR)
+	klayout -zz -r flow/picture_nets.py -rd routed=$(LP_DEF) -rd out=$@ -rd width=1600 -rd window="220 190 490 310" \
+		-rd nets="clknet_0__00194_ clknet_0__00199_ metal_clock_0 metal_clock_1" -rd cells='$(LP_CLOCK_NET_CELLS)' \
+		-rd caption="gates, inverters, spare buffers, buf_16" -rd lefs="$(ECO_LEFS)" \
+		> $(PICTURE_DIR)/layout_lp_clock.log 2>&1 || (tail -20 $(PICTURE_DIR)/layout_lp_clock.log; exit 1)
+	@grep "^picture_nets:" $(PICTURE_DIR)/layout_lp_clock.log
