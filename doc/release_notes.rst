@@ -90,12 +90,12 @@ What is new:
   "Port timing").
 - Clock pins: the clock figures hold every pin on a clock path to the
   constraints' 0.15 ns clock-path transition at the slow and fast corners,
-  which sign-off checks at the typical corner only. Release 4.0 had three
-  pins over it at the slow corner (0.1565 ns worst, ``clkbuf_2_0__f__00194_/A``,
-  two gated trees of the shadow coefficient entries). Release 4.1's metal
-  stage drives each of those two trees through a spare ``buf_4``, and its
-  worst clock pin reads 0.1481 ns; releases 1.4, 2.1 and 3.1 read 0.1470,
-  0.1428 and 0.1394 ns without a change.
+  which sign-off checks on register clock pins at the typical corner only.
+  Release 4.0 has three pins over it at the slow corner (0.1565 ns worst,
+  ``clkbuf_2_0__f__00194_/A``, two gated trees of the shadow coefficient
+  entries). Release 4.1's metal stage drives each of those two trees through
+  a spare ``buf_4``, and its worst clock pin reads 0.1481 ns; releases 1.4,
+  2.1 and 3.1 read 0.1470, 0.1428 and 0.1394 ns without a change.
 
 Sign-off: ``signoff run --record`` of each level on commit 62050c1 gave
 SIGNOFF PASS at ``ibfb_eco4``, ``ibfb_m4`` and ``ibfb_f160`` with 31 checks

@@ -92,11 +92,11 @@ same rule, so the saving stands.
   column of cuts, which raised the block's own static drop from about 1 mV
   to 4 to 7 mV (under 0.6% of the 3% budget).
 - Release 4.1's power figures are zero-delay, without glitch power.
-- Sign-off holds clock pins to 0.15 ns at the typical corner only; the
-  project's clock figures (`make <level>-clock-figures`) hold every pin on
-  a clock path to the constraints' 0.15 ns at the slow and fast corners.
-  At the slow corner the worst pin keeps 2 ps of margin at release 4.1 and
-  3 ps at release 1.4, and release 4.1's `reg_clk` flop skew is 0.144 ns
+- Sign-off holds register clock pins to 0.15 ns at the typical corner only;
+  the project's clock figures (`make <level>-clock-figures`) hold every pin
+  on a clock path to the constraints' 0.15 ns at the slow and fast corners.
+  At the slow corner the worst pin keeps 2 ps of margin at release 4.1 and 3
+  ps at release 1.4, and release 4.1's `reg_clk` flop skew is 0.144 ns
   against 0.15 ns.
 - The kit's density rules were not run.
 - Further caveats of each release stand in the release notes.
