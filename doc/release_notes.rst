@@ -139,7 +139,10 @@ Caveats of these releases:
   same way (address products and ``access_start``), and
   ``flow/metal_edit.tcl`` repeats procedures of release 1.3's frozen
   script; ``scripts/write_sdf.tcl`` repeats the corner-loading preamble of
-  the clock-figure script.
+  the clock-figure script. ``flow/metal_edit.tcl`` reads a net's wire twice
+  in the same way (``wire_items`` for comparison, ``wire_shapes`` for
+  rewriting), and ``flow/picture_nets.py`` repeats the drawing and legend
+  code of ``flow/picture.py``.
 
 The release run, ``make signoff SIGNOFF_FLAGS=--release`` in a clean
 checkout of commit f5215f9 with the locked limits beside it and an empty
