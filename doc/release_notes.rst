@@ -145,23 +145,26 @@ Caveats of these releases:
   code of ``flow/picture.py``.
 
 The release run, ``make signoff SIGNOFF_FLAGS=--release`` in a clean
-checkout of commit f5215f9 with the locked limits beside it and an empty
-build folder, gave SIGNOFF PASS at all eight levels in 134 minutes:
+checkout of commit 93f77a9 with the locked limits beside it and an empty
+build folder, gave SIGNOFF PASS at all eight levels in 117 minutes:
 ``ibfb`` (31 checks), ``ibfb_eco1`` to ``ibfb_eco4``, ``ibfb_m4``,
 ``ibfb_f160`` and ``ibfb_lp`` (32 each), with ``record`` finding the
 figures of the record runs. Released DEFs kept their checksums (486529ea,
-7ea6fdba, ca8e2f2a, e3923a9d); the new ones are eco4.def 7ae51a13 and
-metal.def 5e098297 (2.1), cfc14231 (3.1) and 946b469b (4.1), equal to the
-record runs' layouts. The kit's extra DRC rules passed on the GDS of
-releases 2.1, 3.1 and 4.1 (4,138 s, 5,878 s and 5,522 s). Every own check
-passed, the reset window runs and the hand-off SDC checks among them,
-except the spare checks of releases 1.2 to 1.4 on the flop kind, which
-``signoff/pending`` lists, so ``make signoff`` ended with exit 2 as
-before. Releases 1.4, 2.1, 3.1 and 4.1 are commit f5215f9; later commits
-change documents and run records only.
+7ea6fdba, ca8e2f2a, e3923a9d), and so did eco4.def 7ae51a13 (1.4) and
+metal.def 5e098297 (2.1) and cfc14231 (3.1), as in the release run of
+commit f5215f9; release 4.1's metal.def is c5cf14ab, equal to its record
+run's layout. The kit's extra DRC rules passed on the GDS of releases 2.1,
+3.1 and 4.1 (3,032 s, 3,990 s and 3,987 s). Every own check passed, the
+clock figures with the clock pin transitions, the reset window runs and
+the hand-off SDC checks among them, except the spare checks of releases
+1.2 to 1.4 on the flop kind, which ``signoff/pending`` lists, so ``make
+signoff`` ended with exit 2 as before. Release 4.1 is commit 93f77a9, and
+releases 1.4, 2.1 and 3.1 are commit f5215f9, whose layouts 93f77a9
+rebuilds unchanged; later commits change documents and run records only.
 
 The layout, bench and timing runs are in the run records, "Metal revisions
-of the current releases (1.4, 2.1, 3.1 and 4.1)".
+of the current releases (1.4, 2.1, 3.1 and 4.1)" and "Clock pin transitions
+of release 4.1".
 
 Release 4.0
 -----------

@@ -822,3 +822,23 @@ without the macros, in um2.
      - 0
      - 560,831
      - Clock pin transitions of release 4.1
+   * - release run of all eight levels from an empty build folder
+     - 93f77a9
+     - sign-off; SIGNOFF PASS at all eight in 117 min, figures equal to the record runs'; clock figures with clock pin transitions passed at every level
+     - +0.424 / +0.312 / +0.250 / +0.675
+     - 0
+     - +0.124 / +0.120 / +0.106 / +0.099
+     - 
+     - 0
+     - 553,067 / 456,585 / 563,346 / 560,831
+     - Clock pin transitions of release 4.1
+   * - CI, nineteen steps
+     - df6677c
+     - ``make ci`` in a clean clone with an empty HOME, 19 passed in 908 s beside the release run
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Clock pin transitions of release 4.1

@@ -156,6 +156,18 @@ On the new layout (commit 0989c58 onwards, DEF checksum c5cf14ab):
   checkout, kept their DEF checksums: 486529ea, 7ea6fdba, ca8e2f2a and
   e3923a9d (releases 1.0 to 1.3), 7ae51a13 (1.4), 5e098297 (2.1) and
   cfc14231 (3.1).
+- The release run, ``make signoff SIGNOFF_FLAGS=--release`` in a clean
+  checkout of commit 93f77a9 from an empty build folder, gave SIGNOFF PASS
+  at all eight levels in 117 minutes, with the same DEF checksums and
+  c5cf14ab at release 4.1. The clock figures, with the clock pin
+  transitions, passed at every level at both corners with the figures of
+  the table above, and ``lp-clock-figures-seen-failing`` failed the check
+  on release 4.0's layout as it must. The kit's extra DRC rules passed on
+  the GDS of releases 2.1, 3.1 and 4.1 (3,032, 3,990 and 3,987 s). Every
+  other own check passed but the spare checks of releases 1.2 to 1.4 that
+  ``signoff/pending`` lists, so the run ended with exit 2, as before.
+- ``make ci`` in a clean clone of commit df6677c with an empty HOME: 19
+  steps passed in 908 s, beside the release run.
 
 Open points:
 

@@ -32,18 +32,16 @@ figure, and the IBFB block specification the design.
 ## Targets and results
 
 The sign-off figures come from `signoff run --record` of the four levels
-on commit 62050c1, and the release run, `make signoff
-SIGNOFF_FLAGS=--release` in a clean checkout of commit f5215f9 (release
-1.4, 2.1, 3.1 and 4.1), which signed off all eight levels from an empty
-build folder with the same figures; the own checks' figures come from that
-run. Each revision left every figure of the release it revises as it was,
-except release 4.1, whose later layout (two spare buffers on clock nets)
-gives the figures of `signoff run --record` on commit 18163bc and of its
-own checks in `make signoff-lp` on commit 0989c58. The clock pin
-transitions of releases 1.4, 2.1 and 3.1 come from the clock figures on
-their layouts rebuilt at commit 0989c58, with unchanged DEF checksums.
-Timing is at the slow corner (1.08 V, 125 C) and the fast corner with
-extracted parasitics and 5% OCV.
+(releases 1.4, 2.1 and 3.1 on commit 62050c1, release 4.1 on commit
+18163bc), and the release run, `make signoff SIGNOFF_FLAGS=--release` in a
+clean checkout of commit 93f77a9 (release 4.1; releases 1.4, 2.1 and 3.1
+rebuilt with unchanged DEF checksums), which signed off all eight levels
+from an empty build folder with the same figures; the own checks' figures,
+the clock pin transitions among them, come from that run. Each revision
+left every figure of the release it revises as it was, but release 4.1's
+hold and `reg_clk` skew, from its two spare buffers on clock nets. Timing
+is at the slow corner (1.08 V, 125 C) and the fast corner with extracted
+parasitics and 5% OCV.
 
 | Target | Release 1.4 | Release 2.1 | Release 3.1 | Release 4.1 |
 |---|---|---|---|---|
@@ -110,8 +108,8 @@ The test command, which CI runs, is
 It runs sign-off on the lock, design and testbench of every level, the
 layout flow of releases 1.0 and 2.0 through scan stitching with its checks,
 equivalence of release 1.0's stitched netlist, the early sign-off run at
-every new level and every bench run of release 4.1 (nineteen steps, 1,483 s
-in a clean clone of commit 62050c1 with an empty HOME, beside a sign-off
+every new level and every bench run of release 4.1 (nineteen steps, 908 s
+in a clean clone of commit df6677c with an empty HOME, beside the release
 run).
 
 `make signoff` rebuilds every level to GDS and runs sign-off and the own
